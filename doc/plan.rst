@@ -1,0 +1,334 @@
+Handan-TRM specification
+========================
+
+Handan-TRM is the token regex matcher of the DNS and URL filtering chip. It takes host names and URL paths from the packet parsers on ``LANES`` AXI4-Stream lanes, splits each name into tokens, turns each token into an identifier through a hashed dictionary, steps a table-driven automaton on the identifiers, and emits one verdict for each name to the policy engine at a fixed number of cycles after the name's last beat. It is one flat level, ``handan_trm``, implemented in ASAP7 at 850 MHz. ``LANES`` is 5. The ports, registers, ring packets and TAP registers are given in the interface manual (*Handan-TRM interface*).
+
+Function
+--------
+
+Bytes and tokens
+~~~~~~~~~~~~~~~~
+
+Byte ``i`` of a beat is ``TDATA[8i+7:8i]``. The valid bytes are those whose ``TKEEP`` bit is set, contiguous from byte 0, so a beat holds 0 to 8 bytes. Bytes are taken in order of arrival, and a name ends with the beat that has ``TLAST`` set.
+
+Every byte is folded to lower case (0x41 to 0x5A become 0x61 to 0x7A). A folded byte in 0x30 to 0x39 or 0x61 to 0x7A is a token character. Every other byte is a delimiter. A token is a maximal run of token characters within one name, and it can span any number of beats.
+
+A token ends at a delimiter whose preceding byte in the name is a token character, and at the end of a name whose last byte is a token character. Runs of delimiters therefore produce no empty tokens. A beat other than the last of a name holds at most four token ends (a delimiter at bytes 0, 2, 4 and 6). A last beat holds at most five, the fifth being the end of the name.
+
+Dictionary hash
+~~~~~~~~~~~~~~~
+
+The dictionary hash is defined on the folded token bytes ``t[0] .. t[n-1]`` (``n`` at least 1), aligned to the token's first byte and independent of where the token lies in the beats.
+
+1. The token is cut into 8-byte blocks ``B[k]``, ``k = 0 .. m`` with ``m = (n-1) div 8``. Byte ``t[8k+i]`` is placed at bits ``8i+7:8i`` of ``B[k]``, and the bytes past the end of the token are 0.
+2. The fold is ``F = B[0] ror (m) xor B[1] ror (m-1) xor ... xor B[m]``, where ``ror`` is a 64-bit rotation to the right by the given number of bits.
+3. The seeded finaliser uses the 32-bit dictionary seed ``S`` and the round function ``R``. With ``K = {S, S}`` (the seed in both halves), ``X = R(R(F xor K))``.
+4. ``R(x)`` first forms ``y = x xor (x rol 7) xor (x rol 23)`` and then returns ``z`` with ``z[i] = y[i] xor (not y[(i+1) mod 64] and y[(i+2) mod 64])``.
+5. ``H = X[38:0] xor X[63:39]`` (the upper 25 bits zero-extended). The dictionary address is ``H[10:0]`` and the fingerprint is ``H[38:11]``.
+
+The fold is linear, so it can be built one beat at a time, and the round function is not, so the seed changes which tokens share an address. In hardware the running fold is kept relative to the token's current block. When a beat adds bytes to the next block, the running value is rotated right by one bit before the new block's bytes are added, which gives the rotation of step 2 without a barrel shifter.
+
+Tables
+~~~~~~
+
+Each lane owns one dictionary macro and one transition macro of 2048 words of 39 bits, and every lane holds the same tables.
+
+.. list-table:: Dictionary entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 38:11
+     - fingerprint
+   * - 10:0
+     - identifier
+
+A lookup reads the entry at the token's address. It hits when the entry's fingerprint equals the token's, and the identifier is then the entry's. On a miss the identifier is 0, which means any other token. An empty entry is all zeros, so a token with a fingerprint of 0 at an empty entry also gets identifier 0.
+
+.. list-table:: Transition entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 38:23
+     - check, ``{5'b10110, identifier}``
+   * - 22:12
+     - next state
+   * - 11
+     - accept
+   * - 10:0
+     - rule number
+
+The transition address is ``state xor identifier xor T`` over 11 bits, where ``T`` is the 11-bit transition seed. An entry hits when its check equals ``{5'b10110, identifier}``. The marker bits make an all-zero entry miss for every identifier. Given the address and the identifier only one state can have produced it, so a hit is exact.
+
+Automaton and verdict
+~~~~~~~~~~~~~~~~~~~~~
+
+Each name starts in state 0, the start state, with no match. For each token in order, the identifier is looked up and the transition entry is read. On a hit the state becomes the entry's next state, and if the entry's accept bit is set and the name has no match yet, the name takes match 1 and the entry's rule number. On a miss the state returns to 0.
+
+The verdict of a name carries the flow tag (``TUSER`` of its last beat), the match bit and the rule number, or match 0 and rule 0. A name with no token gets match 0 and rule 0 in its slot. Rule numbers 1 to 2047 are used by the rule compiler. An accepting entry with rule 0 gives match 1 and rule 0.
+
+The reference model (``model/trm_model.py``) implements this section bit-exactly and gives every verdict and its slot for any stream. The rule compiler (``model/rule_compiler.py``) uses the same definitions.
+
+Rule compiler
+~~~~~~~~~~~~~
+
+A rule is a number and a sequence of token patterns, each a literal token or ``*`` (any one token). A rule matches a name where its patterns match consecutive tokens of the name. The compiler builds a deterministic automaton over the identifiers of the literal tokens and identifier 0, by subset construction, and omits every transition that leads back to state 0, because the hardware returns there on a miss. An entry that leads into a state in which a rule has completed has its accept bit set and carries the lowest such rule number.
+
+The dictionary holds at most 192 distinct tokens. A random single-probe table of 2048 entries holds ``N`` keys without a collision with probability of about ``exp(-N^2 / 4096)``, which for 192 keys is 1.2e-4. The compiler tries dictionary seeds in a fixed order until every token has its own address, and it rejects a token set over 192, or one for which no seed is found within its search bound.
+
+The transition table is packed by state numbering. State 0 keeps number 0, and the other states are numbered in order of decreasing transition count, each taking the lowest free number for which all of its entries fall on free addresses. The compiler rejects a rule set whose automaton has more than 2048 states or cannot be packed. Its tests pack a transition table to at least 75% of its entries.
+
+Lane pipeline
+-------------
+
+Stages
+~~~~~~
+
+A beat is accepted at the rising edge at which ``TVALID`` and ``TREADY`` are both high. Cycle ``c`` is the clock period that begins at edge ``c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - input
+     - ``lane_front``
+     - fold and mark the offered beat, count its token ends, decide the next ``TREADY``, load the input register at the accepting edge
+   * - T
+     - ``lane_tokenizer``
+     - fold the bytes up to the next token end into the token hash, finalise it with the dictionary seed and drive the dictionary address through the collar; with the beat's last token end, also fold the bytes after it into the next token's running hash
+   * - A
+     - ``lane_lookup``
+     - read the dictionary, compare the fingerprint, form the transition address and drive it through the collar
+   * - B
+     - ``lane_automaton``
+     - read the transition entry, compare the check, load the next state and note the first accepting transition
+
+The A and B stages form the two-cycle automaton step, because the state loaded at the end of B is needed by the next token's A. The token ends of a lane therefore use T cycles at least two cycles apart. A token end whose T cycle is ``c`` has its A cycle in ``c+1``, its B cycle in ``c+2``, and its state loaded at edge ``c+3``.
+
+Acceptance rule
+~~~~~~~~~~~~~~~
+
+The input register holds one beat. A beat with ``k`` token ends uses ``max(1, k)`` T cycles. The bytes after a beat's last token end are folded in the same cycle as that end, so a trailing part costs no cycle of its own. The lane keeps two times:
+
+* ``busy``, the last T cycle of the held beat;
+* ``next``, the earliest cycle in which the next token end may use T, which is the last token end's T cycle plus 2.
+
+When a beat with ``k`` token ends is accepted at edge ``a``, its first token end uses T in cycle ``f = max(a, next)``, and the others in ``f+2``, ``f+4`` and so on. Then ``busy = f + 2(k-1)`` and ``next = busy + 2``. A beat with no token end uses T in cycle ``a``, so ``busy = a``, and ``next`` is unchanged.
+
+``TREADY`` is high at edge ``e`` exactly when the lane is taking beats, ``busy <= e-1`` and ``next <= e+1``. The first condition frees the input register, and the second lets the first token end of any beat start at the accepting edge or one cycle later. The decision for edge ``e+1`` is made at edge ``e`` from the beat offered at edge ``e`` itself, through logic between the west ports and the ``TREADY`` register, so no path runs from an input port to an output port.
+
+With tokens of 16 bytes or more, token ends are at least 17 bytes and so two beats apart, and the lane takes a beat every cycle wherever they end. With shorter tokens the lane takes one token end every two cycles.
+
+Latency
+~~~~~~~
+
+The verdict of a name is loaded into the lane's output registers at the twelfth rising edge after the edge ``a`` that accepted its last beat, for every name. The acceptance rule starts a last beat's first token end at ``a`` or ``a+1``. Its fifth token end then uses T at ``a+9`` at the latest, and its state is loaded at ``a+12``, the edge at which the verdict is loaded. A last beat with fewer token ends finishes earlier, and the verdict is held in ``lane_verdict`` until its slot. The verdict ports change only at a slot, so every verdict leaves exactly 12 cycles after its last beat was accepted.
+
+No stage can be added on the lane path without breaking this bound, so the long paths are kept within their cycle by placement and by the logic depth given under `Sizes and margins`_.
+
+Throughput
+~~~~~~~~~~
+
+A lane takes 8 bytes a cycle with tokens of 16 bytes or more, so the block takes ``8 * LANES`` bytes a cycle, 40 at five lanes, or 34 GB/s at 850 MHz. The sustained workload of the testbench measures it with names whose tokens end at every byte offset of a beat.
+
+Lane enable and idle
+~~~~~~~~~~~~~~~~~~~~
+
+A lane takes beats only while it is enabled. A cleared enable takes effect at the next name boundary: the lane takes beats up to and including the last beat of the current name and then holds ``TREADY`` low. Once its last verdict has left, the lane shows idle. Table and seed writes are refused unless every lane is disabled and idle, so no name is matched against two rule sets.
+
+After a core reset each lane discards beats through the first beat with ``TLAST``, without a verdict or a count, unless the register write that enables it also sets the lane's restart-at-boundary bit, which says that the source restarts at a name boundary. While discarding, the lane holds ``TREADY`` high. This keeps the tail of a name that was cut by the reset from being matched as a new name.
+
+Registers, tables and the ring
+------------------------------
+
+The control port is an 8-bit register ring on its own clock, ``ring_clk`` at 250 MHz. A packet starts with a byte marked by ``ring_in_first``. The ring node of each matcher decodes packets from ``ring_in``, passes on what is not addressed to it, and sends its answers onward on ``ring_out``. A matcher is addressed by a hop count that each node decrements, so the four matchers of the chip need no strap pins. Both ring interfaces are flow-controlled by a ready that is driven from a register, so a node that is in reset or busy stalls the ring without losing bytes.
+
+The first-byte marker lets a node find the next packet after its own reset. A node leaves reset discarding bytes until a marked byte, and a marked byte in the middle of a packet cancels the partial packet. A packet that is cut by a reset of any node on its way is lost, and the ring master retries it after its time-out.
+
+Register accesses cross to the core through a four-phase request and acknowledge handshake with two-flop synchronizers on both signals. The address and write data are held stable while the request is high, and the read data and status while the acknowledge is high. These holding registers have no reset. They are loaded only for a new transfer, after the previous request and acknowledge have both returned low, so a reset of either side can never change data that the other side is still using.
+
+The ring node sees the core reset through a synchronizer. While the core is in reset, the node answers this matcher's requests with the status core-in-reset and withdraws a pending request. The core acts only on a request that it has seen low after its reset ended, so a request is never done twice.
+
+Tables are written through an indirect port and broadcast to every lane. A table command uses the macros only while every lane is disabled and idle, so it never meets a lookup. A clear command writes zeros to every entry of both tables in 2048 cycles.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.176 ns
+     - lanes, macros, ``config_hub``, ``mbist_controller``
+   * - ``ring_clk``
+     - 4.0 ns
+     - ``ring_node``
+   * - ``tck``
+     - 20 ns
+     - ``jtag_tap``, with ``tdo`` and ``tdo_en`` launched on the falling edge
+
+The three clocks are mutually asynchronous. Every crossing goes through a ``sync_2ff`` or ``reset_sync`` wrapper, or is held data qualified by a synchronized handshake, and keeps a bounded delay in the constraints. The macros' clock pins are on the lanes' register clock tree, not on a separate macro tree, because the T stage leaves no room for a macro clock that arrives early.
+
+Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars and macros run on the ungated clock.
+
+Resets
+~~~~~~
+
+Each reset is taken through a two-flop synchronizer of its domain. ``rst_n`` and ``ring_rst_n`` are sampled on both edges, and the functional flip-flops take a synchronous reset from one register stage after the synchronizer, so every one of them can be a scan flip-flop and the reset tree is an ordinary timed path. The port handshakes (``s_axis_tready``, ``verdict_valid``, ``ring_in_ready``, ``ring_out_valid``) are cleared from the synchronizer output itself, one cycle before the logic behind them enters reset, and rise only after it has left, so no port takes or gives a transfer while the logic behind it is in reset.
+
+``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires. Its synchronizer clears at once, and its release is synchronized to ``tck``, so the TAP state, the instruction register and the TEST_CTRL and BIST_CTRL registers reach their reset values without any ``tck`` edge. At power-up with ``tck`` idle and ``trst_n`` low, the block therefore starts in functional mode with no BIST request.
+
+.. list-table:: Resets alone
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 12 ns (3 ``ring_clk`` periods, 11 ``clk`` periods)
+     - lanes, lane enables (set to discard), counters, ``config_hub``, a BIST run, and it sets TABLES_INVALID
+     - tables, seeds, the ring node, the TAP
+   * - ``ring_rst_n``
+     - 12 ns (3 ``ring_clk`` periods)
+     - the ring node and any packet passing through it
+     - the core, including an access that the core has already begun
+   * - ``trst_n``
+     - 10 ns, with no ``tck`` edge needed
+     - the TAP, test mode and the BIST request, so a BIST run stops
+     - the core and the ring
+
+The core reset lasts at least three ``ring_clk`` periods so that the ring node always sees it, and this also covers the core's own synchronizer, reset stage and pipeline, which clear in four ``clk`` cycles. A ring reset must cover two synchronizer stages and the node's reset stage. A TAP reset needs only the asynchronous clear.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``tck``
+     - held values
+   * - ``func``
+     - 1.176 ns
+     - 4.0 ns
+     - 20 ns
+     - test mode 0, ``scan_en`` 0, collars on the lanes
+   * - ``shift``
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - 20 ns
+     - test mode 1, ``scan_en`` 1
+   * - ``capture``
+     - 1.176 ns
+     - 4.0 ns
+     - 20 ns
+     - test mode 1, ``scan_en`` 0
+   * - ``bist``
+     - 1.176 ns
+     - 4.0 ns
+     - 20 ns
+     - test mode 0, collars on the BIST controller
+   * - ``tap``
+     - 1.176 ns
+     - 4.0 ns
+     - 20 ns
+     - ``scan_en`` 0, test and BIST controls free
+
+The test mode is bit 0 of the TAP's TEST_CTRL register, carried to the block through ``u_test_mode_buffer``. It is treated as static, because it changes only while the core clocks are stopped. In test mode the macros' chip enables are held low, so scan cannot corrupt the tables, and BIST cannot start. The collar select is carried from ``mbist_controller`` through ``u_bist_select_buffer``.
+
+Test
+----
+
+Scan
+~~~~
+
+Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist_controller`` runs March C- on every macro at once at 850 MHz, which is also the peak-draw case:
+
+``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``
+
+with all-zero and all-one words. A run takes 10 x 2048 operations, about 20,500 cycles or 24 us. Each ``bist_collar`` compares the read data with the expected word one cycle after each read and keeps a sticky fail flag. The TAP starts a run through a synchronized request and reads the running, done and refused bits and the fail flags back through synchronizers.
+
+A run starts only while every lane is disabled and idle and no table command is in progress; otherwise it is refused. While it runs, lane enables, table commands, seed writes and the clear of TABLES_INVALID are refused. A passing run leaves both tables all zero, and a failing one leaves them undefined. Either way the run sets TABLES_INVALID, and lanes cannot be enabled until software has loaded the tables and cleared it.
+
+TAP
+~~~
+
+``jtag_tap`` is an IEEE 1149.1 controller with a 4-bit instruction register and the data registers BYPASS, IDCODE, TEST_CTRL and BIST_CTRL, given in the interface manual. Scan and BIST are entered through it, because the test mode is not a port.
+
+Floorplan
+---------
+
+The outline is about 1.5 times as wide as it is tall, with standard cells and macros filling 54% of the core. The first estimate is 335 x 223 um, and the outline is fixed at RTL freeze.
+
+The ten macros (20.33 x 166.6 um) stand upright in one row across the middle of the block, in orientations R0, MY, MX and R180 only, because their pins lie on one long edge on M4. Each lane is a vertical slice of one fifth of the width, from lane 0 in the west to lane 4 in the east. In a slice the dictionary macro (MY) and the transition macro (MX) face each other with their pins, and the lane's logic sits in the channel of about 21 um between them. Adjacent lanes meet back to back. The dictionary's read data and the transition table's address lie at the same end of the row, which keeps the A stage short.
+
+A band of about 27 um between the west edge and the macro row holds every lane's ``lane_front`` beside its pins, and only the input register's path crosses the block. A band of about 40 um along the north edge holds the ring node, the config hub, the TAP, the BIST controller and the reset synchronizers under their pins. A narrow band along the south edge holds the scan port buffers and the clock entry.
+
+Stream pins are on the west edge and verdict pins on the east edge, grouped by lane in lane order. The ring and TAP pins are on the north edge, and the scan ports, ``clk`` and ``rst_n`` on the south, with ``clk`` and ``rst_n`` at its middle. Each lane's input register path and verdict path cross the other slices over the macros on M6, the only horizontal signal layer above the macros' M1 to M4 obstructions, with repeaters in the channels.
+
+Signals use M1 to M7. The standard-cell rails are on M1 and M2, the mesh on M5 and M6, and M7 straps join M6 to M8 only. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap through a column of bump centres carries one rail, and M8 straps join the columns of each rail. Each bump feeds its rail at one point, its centre, on that M9 strap.
+
+Power
+-----
+
+Peak draw is the worse of full-rate traffic and BIST on every macro at speed. The macro's Liberty already charges about 2.42 mW at 850 MHz on its clock pin, whether it is accessed or not, so the sign-off power run adds 0.1 mW a macro to reach 2.5 mW. The static drop limit of 3% at 1.25 times peak draw becomes 2.4% of the supply on each rail at the measured peak.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - clock period
+     - 1176 ps
+     - 850 MHz
+   * - macro clock to output
+     - 240 ps
+     - 218 ps in the Liberty, with the 10% derate of a typical-only view
+   * - macro input setup
+     - 55 ps
+     - 50 ps with the 10% derate
+   * - T stage
+     - about 900 ps of 1086 ps
+     - 1176 ps less 35 ps uncertainty and 55 ps macro setup; token-end select, alignment rotate, fold, two finaliser rounds, collar mux and wire
+   * - A stage
+     - about 650 ps of 1086 ps
+     - macro clock to output, fingerprint compare, address XOR, collar mux
+   * - B stage
+     - about 500 ps of 1120 ps
+     - macro clock to output, check compare, state and verdict registers
+   * - input stage
+     - 578 ps
+     - 1176 ps less 530 ps budget, 35 ps uncertainty and about 33 ps register setup
+   * - output stage
+     - 671 ps
+     - 1176 ps less 470 ps budget and 35 ps uncertainty
+   * - latency
+     - 12 cycles
+     - five token ends at two cycles each, plus a late start and the B stage
+   * - throughput
+     - 40 bytes a cycle
+     - 8 bytes a lane at five lanes
+   * - flip-flops
+     - about 470 a chain
+     - about 1,000 a lane and 600 shared, in twelve chains

@@ -1,0 +1,11 @@
+module test_buffer (
+  input  logic a,
+  output logic y
+);
+
+  BUFx2_ASAP7_75t_R u_cell (
+    .A (a),
+    .Y (y)
+  );
+
+endmodule

@@ -1,0 +1,99 @@
+Handan-TRM design review
+========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan found five more cases (R2-1 to R2-5). Each finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and runs by their record under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With a random single-probe hash, 256 keys land on distinct addresses of 2048 with probability 5.9e-8, so no seed search fills more than about 14% of a macro.
+     - high
+     - The transition address is state xor identifier xor seed, with the identifier in the check, and the compiler numbers states so that transitions fall on free entries. The dictionary keeps a seeded hash, with a stated capacity of 192 tokens.
+     - model tests ``test_pack_fill``, ``test_dictionary_capacity``, ``test_reject_over_capacity``; bench case ``capacity``
+   * - DR-2
+     - A path of 15 letters and a slash puts a token end on byte 0 of every second beat with 7 bytes behind it. One segment a cycle takes 16 bytes in 3 cycles.
+     - high
+     - The T cycle of a beat's last token end also folds the trailing bytes, so a beat takes ``max(1, k)`` T cycles.
+     - model test ``test_schedule_slash_path``; bench ``+test=workload`` (``FIGURE bytes_per_cycle``)
+   * - DR-3
+     - The input-stage budget left out uncertainty and setup (578 ps, not 646), and lane 4's path across the block to the TREADY register misses it.
+     - high
+     - Each lane's acceptance logic sits in the west band beside its pins, and only the input register's path crosses the block.
+     - placement run record, port-to-TREADY and port-to-input-register paths of every lane
+   * - DR-4
+     - A ring access to a core held in reset is never answered, and a short reset during a write can make the core repeat it at address 0.
+     - high
+     - The ring node sees the core reset through a synchronizer, answers core-in-reset and withdraws its request, and the core acts only on a request it has seen low after its reset. ``rst_n`` lasts at least 12 ns.
+     - bench ``+test=reset_sweep``
+   * - DR-5
+     - ``rst_n`` falls just after an edge, and the TREADY flop stays high for one more edge into a lane that is clearing.
+     - medium-high
+     - Resets are synchronized on both edges, functional flops reset one stage later, and the port handshakes are cleared from the synchronizer output one cycle earlier.
+     - bench ``+test=resets``
+   * - DR-6
+     - With no ready on the ring, a node in reset drops bytes or forwards them without the hop decrement.
+     - medium
+     - ``ring_in_ready`` and ``ring_out_ready``, driven from registers, and the first-byte marker of R2-2.
+     - bench ``+test=ring``
+   * - DR-7
+     - A table load between two beats of one name matches it against two rule sets.
+     - medium
+     - A cleared lane enable takes effect at the name boundary, lanes show idle, and table and seed writes are refused unless every lane is disabled and idle.
+     - bench ``+test=reload``
+   * - DR-8
+     - With checkerboard bumps a continuous M9 strap meets both rails, so half the feed points are on the wrong net.
+     - medium
+     - Rails alternate by bump column, each M9 strap carries one rail, and M8 joins the columns of a rail.
+     - IR analysis of the first full pass, with exactly the bump feed points
+   * - DR-9
+     - The T stage needs an alignment shift besides the fold and the finaliser, about 900 ps rather than 600, and an early macro clock would take the rest.
+     - medium
+     - The budget is restated, the macros' clock pins join the register tree, and the port crossing stays out of T.
+     - placement run record, T-stage paths with the macro clock arrival
+   * - DR-10
+     - Six lanes need 394 um of width against 364 um at 54% and 1.5:1, and four lanes need more height than the outline gives.
+     - medium
+     - The floorplan is drawn for five lanes and redrawn before any further run if the first synthesis picks another count.
+     - synthesis run record, cell counts at each lane count and the choice
+   * - DR-11
+     - The macro Liberty already charges 2.42 mW at 850 MHz, so a sign-off macro power of 2.5 mW counts each macro twice.
+     - low
+     - The sign-off run adds 0.1 mW a macro, and the project's own script compares traffic and BIST.
+     - power and IR runs of the first full pass
+   * - DR-12
+     - Only M6 runs horizontally above the macros, and about 393 nets cross at the lane 0 and 1 boundary.
+     - low
+     - The plan names M6 for the crossings.
+     - placement run record, global-route congestion over the macro row
+   * - R2-1
+     - At power-up with TCK idle and ``trst_n`` low, a TAP reset through a sampled synchronizer never acts, so the block can start in test mode or BIST.
+     - high
+     - ``trst_n`` clears the TAP state, instruction register, TEST_CTRL and BIST_CTRL asynchronously, with a release synchronized to TCK.
+     - bench ``+test=tap``
+   * - R2-2
+     - A ring reset in mid-packet loses a byte, and the node after it takes a data byte as a header, so later accesses are misread.
+     - medium
+     - A first-byte marker beside the ring data. A node leaves reset discarding bytes until a marker, and a marker in mid-packet cancels the partial packet, which is lost.
+     - bench ``+test=ring``
+   * - R2-3
+     - After a core reset in mid-name, the rest of the name is matched as a new name and can hit a rule that the whole token does not.
+     - medium
+     - After a core reset each lane discards beats through the first TLAST, unless the enabling write sets restart-at-boundary.
+     - bench ``+test=resets``
+   * - R2-4
+     - A core reset clears the read-data register while the ring is about to capture it, so a read returns 0 with a good status. A ring reset clears the request's address and data while the core still sees the request.
+     - medium
+     - The address, write-data and read-data holding registers have no reset and are loaded only for a new transfer, after request and acknowledge are both low.
+     - bench ``+test=reset_sweep``
+   * - R2-5
+     - BIST started under traffic overwrites the tables of enabled lanes, and names then miss without an error.
+     - medium
+     - BIST starts only while every lane is disabled and idle, lane enables and table writes are refused while it runs, and TABLES_INVALID keeps the lanes disabled until the tables are reloaded.
+     - bench ``+test=bist``

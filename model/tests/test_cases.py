@@ -1,0 +1,101 @@
+import collections
+import filecmp
+import os
+
+import pytest
+
+import case_format
+import make_cases
+import rule_compiler
+import trm_model as model
+
+CASES = os.path.join(make_cases.REPOSITORY, "tests", "cases")
+LANES = range(make_cases.LANE_FILES)
+
+
+def load(case, lane):
+    folder = os.path.join(CASES, case)
+    tables = case_format.read_tables(os.path.join(folder, "tables.hex"))
+    seeds = case_format.read_seeds(os.path.join(folder, "seeds.hex"))
+    beats = case_format.read_lane(os.path.join(folder, f"lane{lane}.hex"))
+    verdicts = case_format.read_verdicts(os.path.join(folder, f"verdicts{lane}.hex"))
+    return tables, seeds, beats, verdicts
+
+
+def test_committed_cases_are_current(tmp_path):
+    make_cases.generate(str(tmp_path))
+    comparison = filecmp.dircmp(CASES, str(tmp_path))
+    assert sorted(comparison.left_list) == sorted(comparison.right_list)
+    for case in make_cases.CASES:
+        files = sorted(os.listdir(tmp_path / case))
+        assert sorted(os.listdir(os.path.join(CASES, case))) == files
+        match, mismatch, errors = filecmp.cmpfiles(os.path.join(CASES, case), str(tmp_path / case), files, shallow=False)
+        assert not mismatch and not errors, (case, mismatch, errors)
+    assert filecmp.cmp(os.path.join(CASES, "README.md"), str(tmp_path / "README.md"), shallow=False)
+
+
+@pytest.mark.parametrize("case", make_cases.CASES)
+def test_verdicts_follow_from_the_files(case):
+    for lane in LANES:
+        tables, seeds, beats, verdicts = load(case, lane)
+        result = model.schedule(beats, None, tables, seeds)
+        assert [(v.tag, v.match, v.rule) for v in result.verdicts] == verdicts
+        assert [tag for tag, _, _ in verdicts] == [make_cases.lane_tag(lane, i) for i in range(len(verdicts))]
+        for name in os.listdir(os.path.join(CASES, case)):
+            assert os.path.getsize(os.path.join(CASES, case, name)) < 200_000
+
+
+def test_basic_covers_its_corners():
+    for lane in LANES:
+        _, _, beats, verdicts = load("basic", lane)
+        names = model.names_from_beats(beats)
+        assert 50 <= len(names) <= 70
+        matches = sum(match for _, match, _ in verdicts)
+        assert 0.3 * len(names) <= matches <= 0.7 * len(names)
+        assert any(beat.tkeep == 0 and not beat.tlast for beat in beats)
+        assert any(beat.tkeep == 0 and beat.tlast for beat in beats)
+        assert any(not model.tokens(name) for name, _ in names)
+        assert any(any(0x41 <= byte <= 0x5A for byte in name) for name, _ in names)
+        assert any(b"\xff" in name or b"\x80" in name for name, _ in names)
+
+
+def test_reload_changes_the_verdicts_of_the_same_beats():
+    for lane in LANES:
+        _, _, basic_beats, basic = load("basic", lane)
+        _, _, reload_beats, reload = load("reload", lane)
+        assert basic_beats == reload_beats
+        assert sum(a != b for a, b in zip(basic, reload)) >= len(basic) // 4
+    assert case_format.read_seeds(os.path.join(CASES, "basic", "seeds.hex")) != \
+        case_format.read_seeds(os.path.join(CASES, "reload", "seeds.hex"))
+
+
+def test_dense_has_four_and_five_token_ends():
+    for lane in LANES:
+        _, _, beats, verdicts = load("dense", lane)
+        counts = collections.Counter((k, beat.tlast) for k, beat in zip(model.token_end_counts(beats), beats))
+        assert counts[(5, True)] >= 10
+        assert counts[(4, False)] >= 10
+        assert 30 <= len(verdicts) <= 50
+
+
+def test_workload_takes_a_beat_every_cycle():
+    for lane in LANES:
+        _, _, beats, _ = load("workload", lane)
+        assert len(beats) >= 1500
+        assert all(beat.tkeep == 0xFF for beat in beats)
+        words = [token for name, _ in model.names_from_beats(beats) for token in model.tokens(name)]
+        assert min(len(token) for token in words) >= 16
+        offsets = {offset for ends in model.beat_token_ends(beats) for offset in ends}
+        assert offsets >= set(range(8))
+        result = model.schedule(beats)
+        assert result.bytes_per_cycle() >= 7.84
+        with open(os.path.join(CASES, "workload", "info.txt")) as handle:
+            assert f"lane {lane}:" in handle.read()
+
+
+def test_capacity_fills_both_tables():
+    tables, seeds, _, verdicts = load("capacity", 0)
+    dictionary, transition = tables
+    assert sum(1 for word in dictionary if word) == rule_compiler.DICTIONARY_CAPACITY
+    assert sum(1 for word in transition if word) >= 0.75 * model.TABLE_WORDS
+    assert any(match for _, match, _ in verdicts)

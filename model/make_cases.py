@@ -283,6 +283,12 @@ def write_case(out, name, description, rules_text, trans_seed, lane_names, extra
             f"lane {lane}: names {len(verdicts)}, beats {len(beats)}, token ends {sum(result.token_ends)}, "
             f"matches {matches}, bytes {result.byte_count}"
         )
+        if name == "dense":
+            late = sum(
+                1 for beat, edge, cycles in zip(beats, result.accept_edges, result.t_cycles)
+                if beat.tlast and len(cycles) == 5 and cycles[0] == edge + 1
+            )
+            line += f", last beats with five token ends starting a cycle late {late}"
         if name == "workload":
             line += f", bytes per cycle with TVALID always high {result.bytes_per_cycle():.3f}"
         info.append(line)

@@ -75,6 +75,12 @@ def test_dense_has_four_and_five_token_ends():
         counts = collections.Counter((k, beat.tlast) for k, beat in zip(model.token_end_counts(beats), beats))
         assert counts[(5, True)] >= 10
         assert counts[(4, False)] >= 10
+        result = model.schedule(beats)
+        late = [
+            cycles for beat, edge, cycles in zip(beats, result.accept_edges, result.t_cycles)
+            if beat.tlast and len(cycles) == 5 and cycles[0] == edge + 1
+        ]
+        assert len(late) >= 10
         assert 30 <= len(verdicts) <= 50
 
 

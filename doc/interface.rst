@@ -143,7 +143,7 @@ Every output is driven from a register. ``verdict_tag``, ``verdict_match`` and `
 Streams
 -------
 
-A lane takes a beat at the rising edge of ``clk`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` follows the acceptance rule of the specification exactly: with ``busy`` and ``next`` as defined there, it is high at edge ``e`` when the lane is taking beats, ``busy <= e-1`` and ``next <= e+1``. A lane is taking beats when it is enabled, or when it is inside a name at the moment its enable is cleared. A core reset puts every lane into the discarding state, which is left when a discarded beat with ``TLAST`` is taken, or when the write that enables the lane sets its restart-at-boundary bit. An enabled lane that is discarding holds ``TREADY`` high, takes no T cycle and gives no verdict. ``TREADY`` is low while the core is in reset.
+A lane takes a beat at the rising edge of ``clk`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` follows the acceptance rule of the specification exactly: with ``busy`` as defined there, it is high at edge ``e`` when the lane is taking beats and ``busy <= e-1``. A lane is taking beats when it is enabled, or when it is inside a name at the moment its enable is cleared. A core reset puts every lane into the discarding state, which is left when a discarded beat with ``TLAST`` is taken, or when the write that enables the lane sets its restart-at-boundary bit. An enabled lane that is discarding holds ``TREADY`` high, takes no T cycle and gives no verdict. ``TREADY`` is low while the core is in reset.
 
 The verdict of a name is presented with ``verdict_valid`` high in the cycle that follows the twelfth rising edge after the edge that accepted the name's last beat. Each name gives exactly one verdict, in the order of the names, except a name cut by a core reset and the names discarded after one, which give none. A beat with no valid bytes is allowed, and a name of such beats has no token.
 

@@ -22,11 +22,11 @@ The dictionary hash is defined on the folded token bytes ``t[0] .. t[n-1]`` (``n
 
 1. The token is cut into 8-byte blocks ``B[k]``, ``k = 0 .. m`` with ``m = (n-1) div 8``. Byte ``t[8k+i]`` is placed at bits ``8i+7:8i`` of ``B[k]``, and the bytes past the end of the token are 0.
 2. The fold is ``F = B[0] ror (m) xor B[1] ror (m-1) xor ... xor B[m]``, where ``ror`` is a 64-bit rotation to the right by the given number of bits.
-3. The seeded finaliser uses the 32-bit dictionary seed ``S`` and the round function ``R``. With ``K = {S, S}`` (the seed in both halves), ``X = R(R(F xor K))``.
-4. ``R(x)`` first forms ``y = x xor (x rol 7) xor (x rol 23)`` and then returns ``z`` with ``z[i] = y[i] xor (not y[(i+1) mod 64] and y[(i+2) mod 64])``.
+3. The seeded finaliser uses the 32-bit dictionary seed ``S`` and two rounds. With ``K = {S, S}`` (the seed in both halves), ``X = R(R(F xor K, 3, 17), 29, 47)``.
+4. ``R(x, a, b)`` first forms ``y = x xor (x rol a) xor (x rol b)`` and then returns ``z`` with ``z[i] = y[i] xor (not y[(i+1) mod 64] and y[(i+2) mod 64])``.
 5. ``H = X[38:0] xor X[63:39]`` (the upper 25 bits zero-extended). The dictionary address is ``H[10:0]`` and the fingerprint is ``H[38:11]``.
 
-The fold is linear, so it can be built one beat at a time, and the round function is not, so the seed changes which tokens share an address. In hardware the running fold is kept relative to the token's current block. When a beat adds bytes to the next block, the running value is rotated right by one bit before the new block's bytes are added, which gives the rotation of step 2 without a barrel shifter.
+The fold is linear, so it can be built one beat at a time, and the round function is not, so the seed changes which tokens share an address. The two rounds use different rotations, because with equal ones a change of one bit in a short token left the address unchanged for a quarter of the seeds. With these rotations two tokens that differ in one character share an address for about 1/1800 of the seeds on average, close to the 1/2048 of a random function. Tokens of up to 8 bytes have distinct folds. Longer tokens can share a fold, since the fold is linear, and such tokens then share address and fingerprint under every seed (``aaaaaaaab`` and ``caaaaaaac``, for example). The compiler rejects a rule set with two such tokens, and a name can carry a crafted alias of a rule token longer than 8 bytes. In hardware the running fold is kept relative to the token's current block. When a beat adds bytes to the next block, the running value is rotated right by one bit before the new block's bytes are added, which gives the rotation of step 2 without a barrel shifter.
 
 Tables
 ~~~~~~
@@ -118,7 +118,7 @@ The input register holds one beat. A beat with ``k`` token ends uses ``max(1, k)
 
 When a beat with ``k`` token ends is accepted at edge ``a``, its first token end uses T in cycle ``f = max(a, next)``, and the others in ``f+2``, ``f+4`` and so on. Then ``busy = f + 2(k-1)`` and ``next = busy + 2``. A beat with no token end uses T in cycle ``a``, so ``busy = a``, and ``next`` is unchanged.
 
-``TREADY`` is high at edge ``e`` exactly when the lane is taking beats, ``busy <= e-1`` and ``next <= e+1``. The first condition frees the input register, and the second lets the first token end of any beat start at the accepting edge or one cycle later. The decision for edge ``e+1`` is made at edge ``e`` from the beat offered at edge ``e`` itself, through logic between the west ports and the ``TREADY`` register, so no path runs from an input port to an output port.
+``TREADY`` is high at edge ``e`` exactly when the lane is taking beats and ``busy <= e-1``, so that the input register is free. This also gives ``next <= e+1``, because ``next`` is never more than ``busy + 2``, so the first token end of any beat starts at the accepting edge or one cycle later. The decision for edge ``e+1`` is made at edge ``e`` from the beat offered at edge ``e`` itself, through logic between the west ports and the ``TREADY`` register, so no path runs from an input port to an output port.
 
 With tokens of 16 bytes or more, token ends are at least 17 bytes and so two beats apart, and the lane takes a beat every cycle wherever they end. With shorter tokens the lane takes one token end every two cycles.
 

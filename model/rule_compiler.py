@@ -220,8 +220,9 @@ def _rotl(values, amount):
     return (values << amount) | (values >> (np.uint64(64) - amount))
 
 
-def _round(values):
-    y = values ^ _rotl(values, 7) ^ _rotl(values, 23)
+def _round(values, rotations):
+    first, second = rotations
+    y = values ^ _rotl(values, first) ^ _rotl(values, second)
     return y ^ (~_rotl(y, 63) & _rotl(y, 62))
 
 
@@ -229,7 +230,9 @@ def hash_addresses(folds, seeds):
     """Dictionary addresses of every fold (rows) under every seed (columns)."""
     folds = np.asarray(folds, dtype=np.uint64)[:, None]
     seeds = np.asarray(seeds, dtype=np.uint64)[None, :]
-    mixed = _round(_round(folds ^ ((seeds << np.uint64(32)) | seeds)))
+    mixed = folds ^ ((seeds << np.uint64(32)) | seeds)
+    for rotations in model.ROUND_ROTATIONS:
+        mixed = _round(mixed, rotations)
     folded = (mixed & np.uint64(model.ENTRY_MASK)) ^ (mixed >> np.uint64(39))
     return (folded & np.uint64(model.INDEX_MASK)).astype(np.int64)
 

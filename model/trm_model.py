@@ -69,15 +69,21 @@ def block_fold(token):
     return value
 
 
-def round_function(value):
-    y = value ^ rol64(value, 7) ^ rol64(value, 23)
+ROUND_ROTATIONS = ((3, 17), (29, 47))
+
+
+def round_function(value, rotations):
+    first, second = rotations
+    y = value ^ rol64(value, first) ^ rol64(value, second)
     return y ^ (~ror64(y, 1) & ror64(y, 2) & MASK64)
 
 
 def finalise(fold, seed):
     seed &= 0xFFFFFFFF
     key = (seed << 32) | seed
-    mixed = round_function(round_function(fold ^ key))
+    mixed = fold ^ key
+    for rotations in ROUND_ROTATIONS:
+        mixed = round_function(mixed, rotations)
     folded = (mixed & ENTRY_MASK) ^ (mixed >> 39)
     return folded & INDEX_MASK, folded >> 11
 

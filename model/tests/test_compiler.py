@@ -194,9 +194,9 @@ def test_193_tokens_are_rejected():
 
 
 def test_seed_search_bound():
-    words = random_tokens(random.Random(36), 150)
+    words = random_tokens(random.Random(36), 190)
     with pytest.raises(rule_compiler.RuleError, match="no dictionary seed"):
-        rule_compiler.find_dictionary_seed(words, bound=50)
+        rule_compiler.find_dictionary_seed(words, bound=10)
 
 
 def test_equal_folds_are_rejected_at_once():

@@ -16,9 +16,9 @@ def value_of(bit_list):
     return sum(bit << i for i, bit in enumerate(bit_list))
 
 
-def reference_round(value):
+def reference_round(value, first, second):
     x = bits(value)
-    y = [x[i] ^ x[(i - 7) % 64] ^ x[(i - 23) % 64] for i in range(64)]
+    y = [x[i] ^ x[(i - first) % 64] ^ x[(i - second) % 64] for i in range(64)]
     return value_of([y[i] ^ ((1 - y[(i + 1) % 64]) & y[(i + 2) % 64]) for i in range(64)])
 
 
@@ -31,7 +31,7 @@ def reference_hash(token, seed):
         amount = last - k
         fold = [fold[i] ^ block_bits[(i + amount) % 64] for i in range(64)]
     key = (seed << 32) | seed
-    x = bits(reference_round(reference_round(value_of(fold) ^ key)))
+    x = bits(reference_round(reference_round(value_of(fold) ^ key, 3, 17), 29, 47))
     h = [x[i] ^ (x[39 + i] if i < 25 else 0) for i in range(39)]
     return value_of(h[:11]), value_of(h[11:])
 
@@ -44,12 +44,12 @@ def random_token(rng, length):
 
 @pytest.mark.parametrize("value, expected", [
     (0, 0),
-    (1, 0x4000000000A000A1),
-    (0x0123456789ABCDEF, 0x6B146B1481DC81DC),
+    (1, 0x400000000002800B),
+    (0x0123456789ABCDEF, 0xA272FC4D4F6188C5),
     ((1 << 64) - 1, (1 << 64) - 1),
 ])
 def test_round_known_answers(value, expected):
-    assert model.round_function(value) == expected
+    assert model.round_function(value, model.ROUND_ROTATIONS[0]) == expected
 
 
 @pytest.mark.parametrize("token, expected", [
@@ -66,14 +66,14 @@ def test_fold_known_answers(token, expected):
 
 
 @pytest.mark.parametrize("token, seed, address, fingerprint", [
-    (b"a", 0x00000000, 0x1D3, 0x002871C),
-    (b"a", 0x00000001, 0x5EA, 0x022031E),
-    (b"example", 0x12345678, 0x293, 0x3622810),
-    (b"abcdefgh", 0xFFFFFFFF, 0x58A, 0x753423D),
-    (b"abcdefghi", 0xDEADBEEF, 0x559, 0xABC30F7),
-    (b"0123456789abcdefg", 0x00000007, 0x54F, 0xAAAD0E7),
-    (b"thequickbrownfoxjumpsoverthelazydog0123", 0x9E3779B9, 0x348, 0xDC0D8B3),
-    (b"paypal", 0x00000002, 0x6BB, 0x7B27C0C),
+    (b"a", 0x00000000, 0x0F0, 0xDAC78AE),
+    (b"a", 0x00000001, 0x451, 0xCE810F5),
+    (b"example", 0x12345678, 0x5B5, 0x3B3AF15),
+    (b"abcdefgh", 0xFFFFFFFF, 0x0F1, 0x3347B3F),
+    (b"abcdefghi", 0xDEADBEEF, 0x4EE, 0x82EFBEA),
+    (b"0123456789abcdefg", 0x00000007, 0x1C8, 0x0FB2DFB),
+    (b"thequickbrownfoxjumpsoverthelazydog0123", 0x9E3779B9, 0x64A, 0x5E49DD6),
+    (b"paypal", 0x00000002, 0x5E2, 0xBF5DCF1),
 ])
 def test_hash_known_answers(token, seed, address, fingerprint):
     assert model.dictionary_hash(token, seed) == (address, fingerprint)

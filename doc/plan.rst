@@ -73,11 +73,13 @@ The reference model (``model/trm_model.py``) implements this section bit-exactly
 Rule compiler
 ~~~~~~~~~~~~~
 
-A rule is a number and a sequence of token patterns, each a literal token or ``*`` (any one token). A rule matches a name where its patterns match consecutive tokens of the name. The compiler builds a deterministic automaton over the identifiers of the literal tokens and identifier 0, by subset construction, and omits every transition that leads back to state 0, because the hardware returns there on a miss. An entry that leads into a state in which a rule has completed has its accept bit set and carries the lowest such rule number.
+A rule is a number and a sequence of token patterns, each a literal token or ``*`` (any one token). A rule matches a name where its patterns match consecutive tokens of the name. The compiler builds a deterministic automaton over the identifiers of the literal tokens and identifier 0, by subset construction, and omits every transition that leads back to state 0, because the hardware returns there on a miss. An entry that completes a rule has its accept bit set, carries the lowest rule number completed there and leads back to state 0, because only the first accepting transition of a name counts.
 
 The dictionary holds at most 192 distinct tokens. A random single-probe table of 2048 entries holds ``N`` keys without a collision with probability of about ``exp(-N^2 / 4096)``, which for 192 keys is 1.2e-4. The compiler tries dictionary seeds in a fixed order until every token has its own address, and it rejects a token set over 192, or one for which no seed is found within its search bound.
 
 The transition table is packed by state numbering. State 0 keeps number 0, and the other states are numbered in order of decreasing transition count, each taking the lowest free number for which all of its entries fall on free addresses. The compiler rejects a rule set whose automaton has more than 2048 states or cannot be packed. Its tests pack a transition table to at least 75% of its entries.
+
+A miss returns to state 0 without reading the token again, so every state other than 0 holds an entry for the first token of every rule. All states then share one set of identifiers, and two states can only be packed side by side when their numbers differ by more than the XOR of any two of those identifiers. The compiler therefore gives first tokens the lowest identifiers. With up to 15 distinct first tokens, 128 states fit in any case, and a rule set with many distinct first tokens holds fewer states than the fill alone would allow.
 
 Lane pipeline
 -------------

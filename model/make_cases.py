@@ -227,19 +227,20 @@ def workload_rules(rng):
     return "\n".join(lines) + "\n", long_words
 
 
-def capacity_rules(rng, heads=4, doubled=160):
-    """192 random tokens, four rule heads, each other token after one or two heads."""
+def capacity_rules(rng, heads=2, count=260):
+    """192 random tokens, two rule heads, each rule a head and two to four other tokens."""
     chosen = set()
     while len(chosen) < rule_compiler.DICTIONARY_CAPACITY:
         chosen.add(random_token(rng, 1, 1, LETTERS) + random_token(rng, 2, 9))
     words = sorted(chosen)
     rng.shuffle(words)
+    others = words[heads:]
+    unused = list(others)
     lines = []
-    number = 1
-    for index, word in enumerate(words[heads:]):
-        for head in rng.sample(words[:heads], 2 if index < doubled else 1):
-            lines.append(f"{number} {head.decode()} {word.decode()}")
-            number += 1
+    for number in range(1, count + 1):
+        tail = [unused.pop() if unused else rng.choice(others) for _ in range(rng.randint(2, 4))]
+        patterns = [rng.choice(words[:heads])] + tail
+        lines.append(f"{number} " + " ".join(word.decode() for word in patterns))
     return "\n".join(lines) + "\n", words
 
 

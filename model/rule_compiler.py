@@ -99,9 +99,10 @@ def build_automaton(rules, token_ids):
     """Subset construction over identifiers 0 to N.
 
     A state is the set of rule positions reached after the last token, the
-    start positions left implicit, so the start state is the empty set. A
-    completed position stays in the state it completes, which is what marks
-    the entries into that state as accepting.
+    start positions left implicit, so the start state is the empty set. Only
+    the first accepting transition of a name counts, so an entry that
+    completes a rule accepts and leads back to state 0, and no state holds a
+    completed position.
     """
     ids = [tuple(0 if p is None else token_ids[p] for p in rule.patterns) for rule in rules]
     wild = [tuple(p is None for p in rule.patterns) for rule in rules]
@@ -153,13 +154,16 @@ def build_automaton(rules, token_ids):
 
         row = {}
         for identifier, reached in targets.items():
+            completed = [rules[i].number for i, p in reached if p == len(ids[i])]
+            if completed:
+                row[identifier] = (0, True, min(completed))
+                continue
             if reached not in numbers:
                 if len(order) >= MAX_STATES:
                     raise RuleError(f"the automaton has more than {MAX_STATES} states")
                 numbers[reached] = len(order)
                 order.append(reached)
-            completed = [rules[i].number for i, p in reached if p == len(ids[i])]
-            row[identifier] = (numbers[reached], bool(completed), min(completed, default=0))
+            row[identifier] = (numbers[reached], False, 0)
         moves.append(row)
     return moves
 

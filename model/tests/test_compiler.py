@@ -88,11 +88,29 @@ def test_compiled_tables_match_the_rules():
 
 
 def test_transitions_to_the_start_state_are_omitted():
-    compiled = rule_compiler.compile_rules("1 a b\n", 0)
-    entries = [word for word in compiled.transition if word]
-    # start on a, then from "a" on a and b, and from "a b" on a
-    assert len(entries) == 4
-    assert compiled.state_count == 3
+    compiled = rule_compiler.compile_rules("1 a b\n", 0x155)
+    table, seed = compiled.transition, compiled.trans_seed
+    a, b = compiled.token_ids[b"a"], compiled.token_ids[b"b"]
+
+    # start on a, then from "a" on a and on b, the last accepting
+    assert sum(1 for word in table if word) == 3
+    assert compiled.state_count == 2
+    after_a = model.step(table, 0, a, seed)
+    assert after_a.hit and after_a.state != 0 and not after_a.accept
+    assert model.step(table, after_a.state, a, seed) == after_a
+    assert model.step(table, after_a.state, b, seed) == model.Step(True, 0, True, 1)
+    for state, identifier in ((0, 0), (0, b), (after_a.state, 0)):
+        assert not model.step(table, state, identifier, seed).hit
+
+
+def test_accepting_entries_lead_to_the_start_state():
+    rules = rule_compiler.parse_rules("1 a b\n2 a b c\n3 b\n4 * c a\n5 c * *\n")
+    moves = rule_compiler.build_automaton(rules, rule_compiler.assign_identifiers(rules))
+    entries = [entry for row in moves for entry in row.values()]
+    assert any(accept for _, accept, _ in entries)
+    for target, accept, rule in entries:
+        assert (target == 0) == accept
+        assert accept or rule == 0
 
 
 def test_compiler_is_deterministic():
@@ -124,6 +142,7 @@ def test_rule_set_packs_over_three_quarters():
     used = sum(1 for word in compiled.transition if word)
     assert used == compiled.entry_count
     assert used >= 0.75 * model.TABLE_WORDS
+    assert compiled.state_count >= 400
     for rule in compiled.rules[::7]:
         name = b".".join(rule.patterns)
         assert model.verdict(name, tables, seeds) == rule_compiler.match_rules(name, compiled.rules)
@@ -134,16 +153,29 @@ def test_too_many_transitions_are_rejected():
         rule_compiler.pack_states(random_dfa(random.Random(33), 400, 6, 8))
 
 
-def test_unpackable_table_is_rejected():
-    # 17 heads span five identifier bits, so one state fits each block of 32 numbers
+def unpackable_rules(chains):
     heads = [f"h{i}" for i in range(17)]
     lines = [f"{i + 1} {head} t{i}" for i, head in enumerate(heads)]
-    lines += [f"{i + 100} {heads[0]} u{i}" for i in range(60)]
+    lines += [f"{i + 100} {heads[0]} u{i} v{i}" for i in range(chains)]
+    return rule_compiler.parse_rules("\n".join(lines))
+
+
+def test_unpackable_table_is_rejected():
+    # 17 heads span five identifier bits, so one state fits each block of 32
+    # numbers and no more than 64 states can be packed
+    rules = unpackable_rules(43)
+    assert rule_compiler.compile_rules(rules).state_count == 61
+
+    rules = unpackable_rules(47)
+    moves = rule_compiler.build_automaton(rules, rule_compiler.assign_identifiers(rules))
+    assert len(moves) == 65
+    assert sum(len(row) for row in moves) < model.TABLE_WORDS
     with pytest.raises(rule_compiler.RuleError, match="cannot be packed"):
-        rule_compiler.compile_rules("\n".join(lines))
+        rule_compiler.compile_rules(rules)
 
 
 def test_too_many_states_are_rejected():
+    # go, four base-7 digits and end reach 1 + 7 + 49 + 343 + 2047 states past the start
     letters = "abcdefg"
     lines = []
     for number in range(1, 2048):
@@ -152,7 +184,7 @@ def test_too_many_states_are_rejected():
         for _ in range(4):
             digits.append(letters[value % 7])
             value //= 7
-        lines.append(f"{number} " + " ".join(digits))
+        lines.append(f"{number} go " + " ".join(digits) + " end")
     with pytest.raises(rule_compiler.RuleError, match="more than 2048 states"):
         rule_compiler.compile_rules("\n".join(lines))
 

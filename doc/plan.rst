@@ -79,7 +79,7 @@ The dictionary holds at most 192 distinct tokens. A random single-probe table of
 
 The transition table is packed by state numbering. State 0 keeps number 0, and the other states are numbered in order of decreasing transition count, each taking the lowest free number for which all of its entries fall on free addresses. The compiler rejects a rule set whose automaton has more than 2048 states or cannot be packed. Its tests pack a transition table to at least 75% of its entries.
 
-A miss returns to state 0 without reading the token again, so every state other than 0 holds an entry for the first token of every rule. All states then share one set of identifiers, and two states can only be packed side by side when their numbers differ by more than the XOR of any two of those identifiers. The compiler therefore gives first tokens the lowest identifiers. With up to 15 distinct first tokens, 128 states fit in any case, and a rule set with many distinct first tokens holds fewer states than the fill alone would allow.
+A miss returns to state 0 without reading the token again, so every state other than 0 holds an entry for the first token of every rule. All states then share one set of identifiers, and two states can only be packed side by side when their numbers differ by more than the XOR of any two of those identifiers. The compiler therefore gives first tokens the lowest identifiers. With up to 15 distinct first tokens the head entries leave room for at most 128 states, the other entries lower this further, and a rule set with many distinct first tokens holds fewer states than the fill alone would allow.
 
 Lane pipeline
 -------------

@@ -59,8 +59,9 @@ module config_hub #(
   localparam logic [1:0] COMMAND_READ  = 2'd2;
   localparam logic [1:0] COMMAND_CLEAR = 2'd3;
 
-  // the lane captures the read entry three cycles after the strobe leaves the hub
-  localparam logic [1:0] READ_WAIT = 2'd3;
+  // the macro reads at the first edge after the strobe, the lane captures the entry at the second
+  // and the hub takes it at the third
+  localparam logic [1:0] READ_WAIT = 2'd2;
 
   typedef enum logic [1:0] {
     HUB_IDLE,

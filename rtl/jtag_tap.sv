@@ -111,7 +111,8 @@ module jtag_tap #(
     end
   end
 
-  always_ff @(posedge tck or posedge tap_reset) begin
+  // update registers change on the falling edge, as the standard requires
+  always_ff @(negedge tck or posedge tap_reset) begin
     if (tap_reset) begin
       instruction <= INSTRUCTION_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -151,7 +152,7 @@ module jtag_tap #(
     end
   end
 
-  always_ff @(posedge tck or posedge tap_reset) begin
+  always_ff @(negedge tck or posedge tap_reset) begin
     if (tap_reset) begin
       test_mode_raw <= 1'b0;
       bist_start    <= 1'b0;

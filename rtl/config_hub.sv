@@ -263,15 +263,19 @@ module config_hub #(
     end
   end
 
+  logic read_done;
+  logic clear_done;
   logic counter_done;
   logic table_done;
   logic finish;
 
+  assign read_done    = reading && read_wait == READ_WAIT;
+  assign clear_done   = clearing && table_index == 11'h7FF;
   assign counter_done = state == HUB_COUNTER && !reset_early;
-  assign table_done   = state == HUB_TABLE && !reset_early
-                        && ((clearing && table_index == 11'h7FF) || (reading && read_wait == READ_WAIT));
+  assign table_done   = state == HUB_TABLE && !reset_early && (read_done || clear_done);
   assign finish       = (counter_done || table_done) && request && !armed;
 
+  // a withdrawn table command goes on alone, so a retry after a ring reset is served at once
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= HUB_IDLE;
@@ -285,7 +289,7 @@ module config_hub #(
 
       if (start && !immediate) begin
         state <= write_command ? HUB_TABLE : HUB_COUNTER;
-      end else if (counter_done || table_done) begin
+      end else if (counter_done || table_done || (state == HUB_TABLE && armed)) begin
         state <= HUB_IDLE;
       end
     end
@@ -336,20 +340,30 @@ module config_hub #(
     if (start && write_trans_seed) begin
       trans_seed <= access_write_data[10:0];
     end
-    if (start && write_table_index) begin
-      selected_entry <= access_write_data[10:0];
-      selected_table <= access_write_data[12];
-      selected_lane  <= access_write_data[18:16];
-    end
-    if (start && write_table_low) begin
-      table_data[31:0] <= access_write_data;
-    end else if (table_done && reading) begin
-      table_data[31:0] <= entry_read[31:0];
-    end
-    if (start && write_table_high) begin
-      table_data[38:32] <= access_write_data[6:0];
-    end else if (table_done && reading) begin
-      table_data[38:32] <= entry_read[38:32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      selected_entry <= 11'd0;
+      selected_table <= 1'b0;
+      selected_lane  <= 3'd0;
+      table_data     <= 39'd0;
+    end else begin
+      if (start && write_table_index) begin
+        selected_entry <= access_write_data[10:0];
+        selected_table <= access_write_data[12];
+        selected_lane  <= access_write_data[18:16];
+      end
+      if (start && write_table_low) begin
+        table_data[31:0] <= access_write_data;
+      end else if (read_done && !reset_early) begin
+        table_data[31:0] <= entry_read[31:0];
+      end
+      if (start && write_table_high) begin
+        table_data[38:32] <= access_write_data[6:0];
+      end else if (read_done && !reset_early) begin
+        table_data[38:32] <= entry_read[38:32];
+      end
     end
   end
 
@@ -382,7 +396,7 @@ module config_hub #(
       table_write             <= 1'b1;
       clearing                <= 1'b1;
     end else if (clearing) begin
-      if (table_index == 11'h7FF) begin
+      if (clear_done) begin
         table_dictionary_enable <= 1'b0;
         table_transition_enable <= 1'b0;
         table_write             <= 1'b0;
@@ -394,7 +408,7 @@ module config_hub #(
       table_write             <= 1'b0;
       if (reading) begin
         read_wait <= read_wait + 2'd1;
-        if (table_done) begin
+        if (read_done) begin
           reading <= 1'b0;
         end
       end

@@ -1,0 +1,66 @@
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+FLOW_HOME ?= /opt/orfs/flow
+
+# implementation flow (ORFS)
+NUM_CORES := 8
+LANES ?= 5
+FLOW_VARIANT ?= base
+
+# placeholder top for trying the scripts before the RTL exists: make place STUB=1
+ifeq ($(STUB),1)
+FLOW_VARIANT := stub
+STUB_SOURCES := build/flow/stub/handan_trm_stub.sv
+FLOW_EXTRA := VERILOG_FILES=$(CURDIR)/$(STUB_SOURCES)
+endif
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/handan_trm/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/handan_trm/$(FLOW_VARIANT)
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+# DFFHQx4 has no scan twin, and the platform's own list would overwrite one set in config.mk
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) LANES=$(LANES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_EXTRA)
+FLOW_STAGE = OMP_NUM_THREADS=$(NUM_CORES) $(PYTHON) scripts/flow_stage.py --stamps $(FLOW_STAMPS) \
+	--setting "lanes=$(LANES)" --setting "dont_use=$(FLOW_DONT_USE)" --setting "extra=$(FLOW_EXTRA)"
+
+RTL_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SYNTH_INPUTS = flow/config.mk $(CONSTRAINTS) $(RTL_SOURCES) $(STUB_SOURCES)
+FLOORPLAN_INPUTS := flow/config.mk flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_swap.tcl flow/pins.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl
+PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
+
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-faults ci-flow
+
+synth:
+	$(FLOW_STAGE) --stage synth --inputs $(SYNTH_INPUTS) \
+		--outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
+		-- $(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	$(FLOW_STAGE) --stage floorplan --after synth --inputs $(FLOORPLAN_INPUTS) \
+		--outputs $(FLOW_RESULTS)/2_floorplan.odb \
+		-- $(FLOW_MAKE) do-floorplan
+
+place: floorplan
+	$(FLOW_STAGE) --stage place --after floorplan --inputs $(PLACE_INPUTS) \
+		--outputs $(PLACED_ODB) \
+		-- $(FLOW_MAKE) do-place
+
+early: place
+	signoff run signoff/handan_trm.toml --early $(PLACED_ODB)
+
+check-floorplan: place
+	$(FLOW_MAKE) print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER print-MACRO_ROWS_HALO_X \
+		print-MACRO_ROWS_HALO_Y print-SCAN_CHAINS > $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
+	openroad -python -no_init -exit scripts/check_floorplan.py -- --odb $(PLACED_ODB) \
+		--settings $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt --lanes $(LANES)
+
+ci-flow: place
+	openroad -no_init -exit scripts/check_flow.tcl -- $(PLACED_ODB) $(CURDIR)/constraints/handan_trm.sdc
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early

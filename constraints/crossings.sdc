@@ -1,0 +1,28 @@
+# clock domain crossings: every one goes through a wrapper synchronizer, or is data held
+# stable while a synchronized request is up, so each is bounded by one period of the
+# capturing clock and needs no hold check
+set crossings {tck clk clk tck}
+if {$timing_mode ni {flow shift}} {
+    lappend crossings clk ring_clk ring_clk clk
+}
+foreach {launch capture} $crossings {
+    set capture_period [get_property [get_clocks $capture] period]
+    # bounded crossing, see above
+    set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $capture_period
+    # the synchronizer or the handshake tolerates any hold outcome
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# during shift the tester drives clk and ring_clk in phase, so the chains' lockup latches
+# rely on a real hold check between them; the flow keeps it too, so that hold repair sees
+# those paths, and bounds only the setup side of the functional crossings
+if {$timing_mode eq "flow"} {
+    # bounded crossing, hold kept for the shift paths
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $ring_period
+    # bounded crossing, hold kept for the shift paths
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+}
+
+# the test mode changes only while the core clocks are stopped, so its spread from the TAP
+# over the whole block is bounded by a TCK period rather than a core cycle
+set_max_delay -ignore_clock_latency -through $test_mode_pin $tck_period

@@ -1,0 +1,62 @@
+array set plan [exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/plan.py --lanes $::env(LANES) tcl]
+lassign $plan(core) core_x0 core_y0 core_x1 core_y1
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+
+# global_connect skips cells marked do-not-touch, so their mark is lifted meanwhile
+set protected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend protected $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+foreach inst $protected {
+    $inst setDoNotTouch 1
+}
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# cell rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# mesh as in the platform
+foreach layer {M5 M6} {
+    lassign $plan(mesh,$layer) width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# bump columns: a bump sits at (25 + 50i, 25 + 50j) um from the die's corner and feeds
+# VDD where i is even and VSS where i is odd, so the M9 strap through a column carries
+# one rail; M7 runs only under those straps, where it takes M8 down to M6
+set bump_pitch $plan(bump_pitch)
+set bump_offset $plan(bump_offset)
+set column_pitch [expr {2 * $bump_pitch}]
+set m9_width 1.6
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $column_pitch \
+    -spacing [expr {$bump_pitch - 0.544}] -offset [expr {$bump_offset - 0.272 - $core_x0}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch \
+    -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $m9_width / 2 - $core_x0}]
+
+# M8 joins the columns of each rail: VDD through every bump row, VSS midway between them
+set m8_width 1.6
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $m8_width}] -offset [expr {$bump_offset - $m8_width / 2 - $core_y0}]
+
+# the deck wants 45 nm between V6 cuts and wider V8 spacing than pdngen's default arrays
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros: their M4 rails take vias from the M5 mesh above them
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+    -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+"""Order the scan flip-flops of a placed design into balanced chains.
+
+Input lines: NAME X Y DOMAIN [PARTNER], positions in micrometres, PARTNER naming the
+second stage that must follow a synchronizer's first stage directly. Output lines:
+CHAIN NAME, in shift order.
+
+The order walks a minimum spanning tree of the flip-flops, emitting a node before its
+children at even depth and after them at odd depth, so that neighbours in the order
+are at most three tree edges apart. Tree edges between clock domains are priced up,
+which keeps each domain's flip-flops together and lockup latches few.
+"""
+import argparse
+import math
+import sys
+from collections import defaultdict
+
+DOMAIN_PENALTY = 10.0
+NEIGHBOURS = 8
+BIN = 10.0
+HOP_LIMIT = 50.0
+
+
+def read_cells(path):
+    cells = {}
+    partners = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) not in (4, 5):
+                sys.exit(f"scan_order: {path}:{number}: cannot read '{line.strip()}'")
+            name, x, y, domain = words[0], float(words[1]), float(words[2]), words[3]
+            cells[name] = (x, y, domain)
+            if len(words) == 5:
+                partners[name] = words[4]
+    for first, second in partners.items():
+        if second not in cells:
+            sys.exit(f"scan_order: {first} names a second stage {second} that is not a scan cell")
+    return cells, partners
+
+
+def spanning_tree(points, domains):
+    count = len(points)
+    bins = defaultdict(list)
+    for index, (x, y) in enumerate(points):
+        bins[(int(x // BIN), int(y // BIN))].append(index)
+
+    def cost(a, b):
+        distance = math.dist(points[a], points[b])
+        return distance + (DOMAIN_PENALTY if domains[a] != domains[b] else 0.0)
+
+    edges = set()
+    for index, (x, y) in enumerate(points):
+        column, row = int(x // BIN), int(y // BIN)
+        found = []
+        radius = 1
+        while len(found) < NEIGHBOURS and radius < 64:
+            found = [other for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
+                     for other in bins.get((column + dx, row + dy), ()) if other != index]
+            radius += 1
+        found.sort(key=lambda other: math.dist(points[index], points[other]))
+        for other in found[:2 * NEIGHBOURS]:
+            edges.add((min(index, other), max(index, other)))
+
+    parent = list(range(count))
+
+    def root(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    tree = defaultdict(list)
+    joined = 0
+    for a, b in sorted(edges, key=lambda edge: cost(*edge)):
+        ra, rb = root(a), root(b)
+        if ra != rb:
+            parent[ra] = rb
+            tree[a].append(b)
+            tree[b].append(a)
+            joined += 1
+
+    # join what the neighbour search left apart, nearest pair first
+    while joined < count - 1:
+        groups = defaultdict(list)
+        for node in range(count):
+            groups[root(node)].append(node)
+        smallest = min(groups.values(), key=len)
+        outside = [node for node in range(count) if root(node) != root(smallest[0])]
+        a, b = min(((a, b) for a in smallest for b in outside), key=lambda edge: cost(*edge))
+        parent[root(a)] = root(b)
+        tree[a].append(b)
+        tree[b].append(a)
+        joined += 1
+    return tree
+
+
+def walk(tree, points, start):
+    order = []
+    seen = {start}
+    stack = [(start, 0, False)]
+    while stack:
+        node, depth, done = stack.pop()
+        if done:
+            order.append(node)
+            continue
+        if depth % 2 == 0:
+            order.append(node)
+        else:
+            stack.append((node, depth, True))
+        children = [child for child in tree[node] if child not in seen]
+        seen.update(children)
+        children.sort(key=lambda child: math.dist(points[node], points[child]), reverse=True)
+        stack.extend((child, depth + 1, False) for child in children)
+    return order
+
+
+def untangle(order, points, limit):
+    """2-opt moves on the walk: a segment is reversed wherever that shortens the longer
+    of the two hops at its ends, so the walk's long hops give way to short ones."""
+    position = {unit: index for index, unit in enumerate(order)}
+    bins = defaultdict(list)
+    for unit in order:
+        x, y = points[unit]
+        bins[(int(x // BIN), int(y // BIN))].append(unit)
+
+    def hop(index):
+        return math.dist(points[order[index]], points[order[index + 1]])
+
+    def near(unit):
+        x, y = points[unit]
+        column, row = int(x // BIN), int(y // BIN)
+        return [other for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                for other in bins.get((column + dx, row + dy), ()) if other != unit]
+
+    for _ in range(20):
+        improved = False
+        long_hops = sorted((index for index in range(len(order) - 1) if hop(index) > limit),
+                           key=hop, reverse=True)
+        for index in long_hops:
+            if hop(index) <= limit:
+                continue
+            a, b = order[index], order[index + 1]
+            best = None
+            for c in near(a) + near(b):
+                other = position[c]
+                if other + 1 >= len(order) or other in (index - 1, index, index + 1):
+                    continue
+                d = order[other + 1]
+                old = max(hop(index), math.dist(points[c], points[d]))
+                new = max(math.dist(points[a], points[c]), math.dist(points[b], points[d]))
+                if new < old and (best is None or new < best[0]):
+                    best = (new, other)
+            if best is None:
+                continue
+            other = best[1]
+            low, high = (index + 1, other) if other > index else (other + 1, index)
+            order[low:high + 1] = order[low:high + 1][::-1]
+            for offset in range(low, high + 1):
+                position[order[offset]] = offset
+            improved = True
+        if not improved:
+            break
+    return order
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cells")
+    parser.add_argument("chains", type=int)
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    cells, partners = read_cells(args.cells)
+    seconds = set(partners.values())
+    units = [name for name in sorted(cells) if name not in seconds]
+    points = [cells[name][:2] for name in units]
+    domains = [cells[name][2] for name in units]
+    if len(units) < args.chains:
+        sys.exit(f"scan_order: {len(cells)} scan cells can't fill {args.chains} chains")
+
+    tree = spanning_tree(points, domains)
+    start = min(range(len(units)), key=lambda index: points[index][0] + points[index][1])
+    walked = untangle(walk(tree, points, start), points, HOP_LIMIT / 2)
+    order = []
+    for index in walked:
+        order.append(units[index])
+        if units[index] in partners:
+            order.append(partners[units[index]])
+
+    # equal chains; a cut never falls between a synchronizer's two stages
+    total = len(order)
+    chains = []
+    begin = 0
+    for chain in range(args.chains):
+        end = round(total * (chain + 1) / args.chains)
+        if 0 < end < total and order[end - 1] in partners:
+            end += 1
+        chains.append(order[begin:end])
+        begin = end
+
+    longest = 0.0
+    with open(args.output, "w") as handle:
+        for chain, members in enumerate(chains):
+            for previous, name in zip(members, members[1:]):
+                longest = max(longest, math.dist(cells[previous][:2], cells[name][:2]))
+            for name in members:
+                handle.write(f"{chain} {name}\n")
+    sizes = [len(members) for members in chains]
+    print(f"scan_order: {total} cells in {len(chains)} chains of {min(sizes)} to {max(sizes)}, "
+          f"longest hop {longest:.1f} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,163 @@
+# chains are stitched in placement order once the cells have their global places
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set work $::env(OBJECTS_DIR)/scan
+file mkdir $work
+source $::env(DESIGN_FLOW_DIR)/scan_clock.tcl
+
+# a synchronizer's first stage feeds its second stage alone, through at most an inverter
+proc second_stage {inst} {
+    set found {}
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(INV|BUF)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found [$load getName]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scan_stitch: synchronizer stage [$inst getName] feeds [llength $found] flip-flops"
+    }
+    return [lindex $found 0]
+}
+
+# the second stage of each synchronizer is drawn beside the first, which keeps the
+# synchronizer's own wire short and the chain's hop through it too; legalization follows
+set partners {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match {*.stage1*} [$inst getName]]} continue
+    set partner [second_stage $inst]
+    set box [$inst getBBox]
+    [$block findInst $partner] setLocation [$box xMax] [$box yMin]
+    dict set partners [$inst getName] $partner
+}
+
+# scan cells with their places and domains
+set cells [open $work/cells.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set domain [clock_root $inst]
+    if {$domain ni {clk ring_clk}} {
+        error "scan_stitch: $name is clocked from $domain, neither clk nor ring_clk"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set line "$name $x $y $domain"
+    if {[dict exists $partners $name]} {
+        append line " [dict get $partners $name]"
+    }
+    puts $cells $line
+    incr count
+}
+close $cells
+
+exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/scan_order.py $work/cells.txt $chains $work/chains.txt >@ stdout
+set order {}
+set handle [open $work/chains.txt]
+while {[gets $handle line] >= 0} {
+    regexp {^(\d+) (\S+)$} $line -> chain name
+    dict lappend order $chain $name
+}
+close $handle
+
+# chains take the scan ports in the order of their first cells from west to east
+set ranked {}
+dict for {chain names} $order {
+    set box [[$block findInst [lindex $names 0]] getBBox]
+    lappend ranked [list [$box xMin] $chain]
+}
+set port 0
+foreach entry [lsort -integer -index 0 $ranked] {
+    dict set port_of [lindex $entry 1] $port
+    incr port
+}
+
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set latches 0
+dict for {chain names} $order {
+    set index [dict get $port_of $chain]
+
+    # scan input, behind its port buffer if the placer added one
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $port connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            set net [[$buffer findITerm Y] getNet]
+        }
+    }
+
+    set previous ""
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$previous ne "" && [clock_root $previous] ne [clock_root $inst]} {
+            # the lockup latch opens on the low phase of the launching clock and so
+            # holds the bit for half a cycle at the change of domain
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_${index}_$latches]
+            set from [$previous getBBox]
+            set to [$inst getBBox]
+            $latch setLocation [expr {([$from xMin] + [$to xMin]) / 2}] [expr {([$from yMin] + [$to yMin]) / 2}]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $block scan_lockup_${index}_${latches}_q]
+            [$latch findITerm Q] connect $net
+            incr latches
+        }
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block ${name}_scan_q]
+            [$inst findITerm QN] connect $net
+        }
+        set previous $inst
+    }
+
+    # scan output: the RTL ties it low, so the tie cell gives way to the last QN
+    set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set tie_net $port_net
+    set driver [driver_of $tie_net]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set tie_net [[[$driver getInst] findITerm A] getNet]
+        set driver [driver_of $tie_net]
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        error "scan_stitch: scan_out\[$index\] is not tied low"
+    }
+    set tie [$driver getInst]
+    if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] != 2} {
+        error "scan_stitch: the tie cell of scan_out\[$index\] drives more than the port"
+    }
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm getInst] ne $tie} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    foreach bterm [$tie_net getBTerms] {
+        $bterm connect $net
+    }
+    odb::dbInst_destroy $tie
+    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+    }
+}
+
+global_connect
+puts "scan_stitch: $count scan cells in $chains chains, $latches lockup latches"

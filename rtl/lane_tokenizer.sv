@@ -160,14 +160,20 @@ module lane_tokenizer (
   assign fold_kept  = spill ? {fold[0], fold[63:1]} : fold;
   assign token_fold = fold_kept ^ bytes_in;
 
-  // seeded finaliser: two rounds of R on token_fold ^ {S, S}, split so that the
-  // running fold and the seed enter the linear parts early; lin(lin(x)) = x ^ rol14 ^ rol46
-  function automatic logic [63:0] lin(input logic [63:0] x);
-    return x ^ {x[56:0], x[63:57]} ^ {x[40:0], x[63:41]};
+  // seeded finaliser: R(R(token_fold ^ {S, S}, 3, 17), 29, 47), split so that the
+  // running fold and the seed enter the linear parts early; the second round's
+  // linear part of the first round's linear part is rol 3, 17, 29, 32, 46, 47, 50
+  function automatic logic [63:0] lin_first(input logic [63:0] x);
+    return x ^ {x[60:0], x[63:61]} ^ {x[46:0], x[63:47]};
   endfunction
 
-  function automatic logic [63:0] lin_twice(input logic [63:0] x);
-    return x ^ {x[49:0], x[63:50]} ^ {x[17:0], x[63:18]};
+  function automatic logic [63:0] lin_second(input logic [63:0] x);
+    return x ^ {x[34:0], x[63:35]} ^ {x[16:0], x[63:17]};
+  endfunction
+
+  function automatic logic [63:0] lin_both(input logic [63:0] x);
+    return {x[60:0], x[63:61]} ^ {x[46:0], x[63:47]} ^ {x[34:0], x[63:35]} ^ {x[31:0], x[63:32]}
+         ^ {x[17:0], x[63:18]} ^ {x[16:0], x[63:17]} ^ {x[13:0], x[63:14]};
   endfunction
 
   function automatic logic [63:0] chi(input logic [63:0] y);
@@ -186,14 +192,14 @@ module lane_tokenizer (
   logic [38:0] hash;
 
   assign key             = {dict_seed, dict_seed};
-  assign fold_lin        = lin(fold);
-  assign fold_lin_twice  = lin_twice(fold);
-  assign early_lin       = (spill ? {fold_lin[0], fold_lin[63:1]} : fold_lin) ^ lin(key);
-  assign early_lin_twice = (spill ? {fold_lin_twice[0], fold_lin_twice[63:1]} : fold_lin_twice) ^ lin_twice(key);
+  assign fold_lin        = lin_first(fold);
+  assign fold_lin_twice  = lin_both(fold);
+  assign early_lin       = (spill ? {fold_lin[0], fold_lin[63:1]} : fold_lin) ^ lin_first(key);
+  assign early_lin_twice = (spill ? {fold_lin_twice[0], fold_lin_twice[63:1]} : fold_lin_twice) ^ lin_both(key);
 
-  assign first_lin  = lin(bytes_in) ^ early_lin;
+  assign first_lin  = lin_first(bytes_in) ^ early_lin;
   assign first_chi  = chi(first_lin);
-  assign second_lin = lin_twice(bytes_in) ^ early_lin_twice ^ lin(first_chi);
+  assign second_lin = lin_both(bytes_in) ^ early_lin_twice ^ lin_second(first_chi);
   assign mixed      = second_lin ^ chi(second_lin);
   assign hash       = mixed[38:0] ^ {14'd0, mixed[63:39]};
 

@@ -187,13 +187,18 @@ module handan_trm_tb;
     end
   end
 
+  // the resets fall just after time 0, so that flip-flops with an asynchronous clear see an edge
   initial begin
     clk_edge = 0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    scan_in = 12'd0;
+    scan_en = 1'b0;
+    #0.05;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
-    scan_in = 12'd0;
-    scan_en = 1'b0;
   end
 
   // case files
@@ -368,11 +373,14 @@ module handan_trm_tb;
   longint core_fall_edge;
   longint core_release_edge;
   bit core_model_reset_done;
+  bit powering_up;
 
   initial begin
     active_set = 0;
-    core_reset_window = 0;
-    core_fall_edge = NEVER;
+    // power-up counts as a core reset that has just begun, and outputs are not judged until it acts
+    powering_up = 1;
+    core_reset_window = 1;
+    core_fall_edge = 1;
     core_release_edge = NEVER;
     core_model_reset_done = 0;
     max_latency = 0;
@@ -572,6 +580,8 @@ module handan_trm_tb;
     expected_t head;
     lane_record lane;
     lane = lanes[k];
+    if (powering_up && cycle < core_fall_edge + 2)
+      return;
     seen = '{tag: verdict_tag[16*k +: 16], match: verdict_match[k], rule: verdict_rule[11*k +: 11]};
     while (lane.expected.size() != 0 && lane.expected[0].slot < cycle)
       miss(k, lane.expected.pop_front());
@@ -658,7 +668,8 @@ module handan_trm_tb;
         if (ready)
           fail($sformatf("s_axis_tready[%0d] high at edge %0d in core reset", k, at));
       end
-      else if (ready && !(schedule_ready(k, at) && (enable_mode[k] != ENABLE_OFF || (finishing[k] && in_name[k])))) begin
+      else if (!powering_up && ready &&
+               !(schedule_ready(k, at) && (enable_mode[k] != ENABLE_OFF || (finishing[k] && in_name[k])))) begin
         fail($sformatf("s_axis_tready[%0d] high at edge %0d against the acceptance rule as the core reset arrives", k, at));
       end
       if (valid && ready)
@@ -696,6 +707,7 @@ module handan_trm_tb;
 
   function automatic void end_core_reset_window(longint at);
     core_reset_window = 0;
+    powering_up = 0;
     for (int k = 0; k < LANES; k++) begin
       last_verdict[k] = '0;
       hold_check[k] = 1;

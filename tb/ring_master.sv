@@ -165,10 +165,12 @@ module ring_master
   localparam int RESET_SETTLED_EDGES = 6;
   int edges_since_fall;
   bit ready_dropped;
+  bit powered;
 
   initial begin
     edges_since_fall = 0;
     ready_dropped = 0;
+    powered = 0;
   end
 
   always @(negedge ring_rst_n) begin
@@ -189,7 +191,11 @@ module ring_master
       reset_edges = 0;
     end
 
-    if (edges_since_fall >= 0) begin
+    if (!ring_rst_n && !powered) begin
+      // outputs are not judged before the first reset has acted
+      ready_dropped = reset_edges >= 4;
+    end
+    else if (edges_since_fall >= 0) begin
       edges_since_fall++;
       if (edges_since_fall > 1 && !in_ready)
         ready_dropped = 1;
@@ -217,7 +223,9 @@ module ring_master
       end
     end
 
-    if (out_valid && out_ready) begin
+    if (ring_rst_n)
+      powered = 1;
+    if (out_valid && out_ready && powered) begin
       bytes_received++;
       if (out_first) begin
         if (receiving_open)

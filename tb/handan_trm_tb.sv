@@ -374,6 +374,7 @@ module handan_trm_tb;
   longint core_release_edge;
   bit core_model_reset_done;
   bit powering_up;
+  bit ready_low_seen;
 
   initial begin
     active_set = 0;
@@ -635,6 +636,11 @@ module handan_trm_tb;
     at = clk_edge;
     if (core_reset_window && at == core_fall_edge)
       mark_cut_verdicts();
+    if (core_reset_window && !powering_up && !ready_low_seen && at >= core_fall_edge && s_axis_tready == '0) begin
+      ready_low_seen = 1;
+      if (at > core_fall_edge)
+        note($sformatf("core reset: every TREADY low from edge %0d after the first edge of the reset", at - core_fall_edge));
+    end
     if (core_reset_window && !core_model_reset_done && at >= core_fall_edge + 3)
       core_reset_lanes(at);
     for (int k = 0; k < LANES; k++)
@@ -755,6 +761,7 @@ module handan_trm_tb;
     if (!core_reset_window || core_model_reset_done) begin
       core_reset_window = 1;
       core_model_reset_done = 0;
+      ready_low_seen = 0;
       core_release_edge = NEVER;
       core_fall_edge = clk_edge + 1;
     end

@@ -7,7 +7,7 @@ task automatic run_test();
     "workload": test_workload();
     "dense": test_dense();
     "resets": test_resets();
-    "min_resets": test_min_resets();
+    "reset_sweep": test_reset_sweep();
     "ring": test_ring();
     "reload": test_reload();
     "bist": test_bist();
@@ -268,7 +268,7 @@ task automatic do_reset_event(input logic [2:0] which, input bit with_access);
     do_restore_after_core_reset(restart);
 endtask
 
-task automatic test_min_resets();
+task automatic test_reset_sweep();
   int status;
   logic [31:0] data;
   logic [31:0] value;
@@ -627,6 +627,8 @@ task automatic test_bist();
   int status;
   int outcome[3];
   real delay;
+  real delays[$];
+  bit coarse_done[14];
   read_case(0, "basic", 1);
   power_up();
   start_tck();
@@ -687,13 +689,16 @@ task automatic test_bist();
   if (captured != 0)
     fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
 
-  // BIST start against a ring write, swept over the cycle in which they meet
+  // BIST start against a ring write: a coarse sweep finds where the outcome turns, and a fine
+  // one steps through every clk phase there, so that some step meets in one cycle
   reg_write(DICT_SEED, 32'h5555_0000, STATUS_DONE);
   previous = 32'h5555_0000;
   outcome = '{0, 0, 0};
-  for (int j = 0; j < 14; j++) begin
+  for (int j = 0; j < 14; j++)
+    delays.push_back(-80.0 + 12.3 * j);
+  for (int j = 0; j < delays.size(); j++) begin
     value = 32'h5555_0001 + j;
-    delay = -80.0 + 12.3 * j;
+    delay = delays[j];
     tap_dr_pause(BIST_BITS, 64'd1, shifted);
     if (delay < 0.0) begin
       fork
@@ -715,19 +720,27 @@ task automatic test_bist();
     end
     bist_scan(1, captured);
     if (captured[3] || !(captured[1] || captured[2]))
-      fail($sformatf("BIST start beside a ring write: BIST_CTRL %04h", captured));
+      fail($sformatf("BIST start %0.1f ns before a ring write: BIST_CTRL %04h", delay, captured));
     if (status == STATUS_DONE)
       previous = value;
     else if (status != STATUS_REFUSED)
-      fail($sformatf("DICT_SEED write beside a BIST start: %s", status_name(status)));
+      fail($sformatf("DICT_SEED write %0.1f ns after a BIST start: %s", delay, status_name(status)));
     outcome[status == STATUS_DONE ? 0 : 1]++;
+    if (j < 14)
+      coarse_done[j] = status == STATUS_DONE;
+    if (j == 13)
+      for (int c = 0; c < 13; c++)
+        if (coarse_done[c] != coarse_done[c + 1] && delays.size() == 14)
+          for (real fine = delays[c] + 0.4; fine < delays[c + 1]; fine += 0.4)
+            delays.push_back(fine);
     bist_scan(0, captured);
     do
       reg_read(STATUS, STATUS_DONE, data);
     while (data[17]);
     reg_expect(DICT_SEED, 32'hFFFF_FFFF, previous, "DICT_SEED against its write status");
   end
-  note($sformatf("BIST start against a write: %0d writes done, %0d refused", outcome[0], outcome[1]));
+  note($sformatf("BIST start against a write over %0d steps: %0d writes done, %0d refused", delays.size(), outcome[0],
+                 outcome[1]));
   if (outcome[0] == 0 || outcome[1] == 0)
     fail("the BIST start sweep did not meet both outcomes");
 
@@ -817,7 +830,15 @@ task automatic test_tap();
   logic [31:0] data;
   read_case(0, "basic", 1);
   power_up();
+
+  // with tck idle since power-up, the lanes must match, so test mode is off
   reg_expect(STATUS, 32'h0002_0000, 32'h0000_0000, "no BIST request at power-up");
+  load_tables(0);
+  start_traffic(40, 100);
+  stop_lanes_at_boundary(lanes[0].name_start.size() / 4);
+  set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
+  wait_traffic(200000.0);
+  disable_and_wait_idle();
   tck_running = 1;
   tap_leave_reset();
   tap_dr(32, 64'd0, shifted);
@@ -847,7 +868,6 @@ task automatic test_tap();
     fail($sformatf("IDCODE %08h after Test-Logic-Reset by TMS", shifted[31:0]));
 
   // test mode set, then cleared by trst_n alone
-  load_tables(0);
   tap_ir(4'h2);
   tap_dr(1, 64'd1, shifted);
   if (shifted[0] != 1'b0)

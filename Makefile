@@ -28,39 +28,52 @@ FLOW_STAGE = OMP_NUM_THREADS=$(NUM_CORES) $(PYTHON) scripts/flow_stage.py --stam
 
 RTL_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-SYNTH_INPUTS = flow/config.mk $(CONSTRAINTS) $(RTL_SOURCES) $(STUB_SOURCES)
-FLOORPLAN_INPUTS := flow/config.mk flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_swap.tcl flow/pins.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl
-PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
+SYNTH_INPUTS = $(CONSTRAINTS) $(RTL_SOURCES) $(STUB_SOURCES)
+FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_swap.tcl flow/pins.tcl \
+	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/supplies.tcl flow/layer_rc.tcl
+PLACE_INPUTS := flow/global_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-faults ci-flow
+.PHONY: synth floorplan place early check-flow check-floorplan check-faults ci-flow
 
 synth:
-	$(FLOW_STAGE) --stage synth --inputs $(SYNTH_INPUTS) \
+	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
 		--outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 		-- $(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: synth
-	$(FLOW_STAGE) --stage floorplan --after synth --inputs $(FLOORPLAN_INPUTS) \
+	$(FLOW_STAGE) --stage floorplan --after synth --config flow/config.mk --before "# placement" --inputs $(FLOORPLAN_INPUTS) \
 		--outputs $(FLOW_RESULTS)/2_floorplan.odb \
 		-- $(FLOW_MAKE) do-floorplan
 
 place: floorplan
-	$(FLOW_STAGE) --stage place --after floorplan --inputs $(PLACE_INPUTS) \
+	$(FLOW_STAGE) --stage place --after floorplan --config flow/config.mk --inputs $(PLACE_INPUTS) \
 		--outputs $(PLACED_ODB) \
 		-- $(FLOW_MAKE) do-place
+
+FLOW_SETTINGS := $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
 
 early: place
 	signoff run signoff/handan_trm.toml --early $(PLACED_ODB)
 
-check-floorplan: place
+$(FLOW_SETTINGS): flow/config.mk
 	$(FLOW_MAKE) print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER print-MACRO_ROWS_HALO_X \
-		print-MACRO_ROWS_HALO_Y print-SCAN_CHAINS > $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
-	openroad -python -no_init -exit scripts/check_floorplan.py -- --odb $(PLACED_ODB) \
-		--settings $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt --lanes $(LANES)
+		print-MACRO_ROWS_HALO_Y print-SCAN_CHAINS print-SLOW_LIB_FILES print-FAST_LIB_FILES > $@
+
+check-floorplan: place $(FLOW_SETTINGS)
+	$(PYTHON) flow/bumps.py --lanes $(LANES) --check flow/bumps.toml
+	openroad -python -no_init -exit scripts/check_floorplan.py --odb $(PLACED_ODB) \
+		--settings $(FLOW_SETTINGS) --lanes $(LANES)
+
+check-flow: place $(FLOW_SETTINGS)
+	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=constraints/handan_trm.sdc CHECK_SETTINGS=$(FLOW_SETTINGS) \
+		openroad -no_init -exit scripts/check_flow.tcl
 
 ci-flow: place
-	openroad -no_init -exit scripts/check_flow.tcl -- $(PLACED_ODB) $(CURDIR)/constraints/handan_trm.sdc
+	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
+
+check-faults: place $(FLOW_SETTINGS)
+	$(PYTHON) scripts/check_faults.py --odb $(PLACED_ODB) --settings $(FLOW_SETTINGS) \
+		--lanes $(LANES) --work $(FLOW_WORK)/faults/$(FLOW_VARIANT)

@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     set name [$inst getName]
-    if {![regexp {^gen_lane\\?\[(\d+)\\?\]\.u_lane\.u_(dictionary|transition)_collar\.} $name -> lane table]} {
+    if {![regexp {^gen_lane\\?\[(\d+)\\?\]\.u_lane\.(?:\w+\.)*u_(dictionary|transition)_ram\.u_macro$} $name -> lane table]} {
         error "macros: [$master getName] $name belongs to no lane table"
     }
     if {![info exists plan($table,$lane)]} {

@@ -5,18 +5,7 @@ lassign $plan(core) core_x0 core_y0 core_x1 core_y1
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 
-# global_connect skips cells marked do-not-touch, so their mark is lifted meanwhile
-set protected {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend protected $inst
-        $inst setDoNotTouch 0
-    }
-}
-global_connect
-foreach inst $protected {
-    $inst setDoNotTouch 1
-}
+source $::env(DESIGN_FLOW_DIR)/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -33,20 +22,22 @@ foreach layer {M5 M6} {
 
 # bump columns: a bump sits at (25 + 50i, 25 + 50j) um from the die's corner and feeds
 # VDD where i is even and VSS where i is odd, so the M9 strap through a column carries
-# one rail; M7 runs only under those straps, where it takes M8 down to M6
+# one rail; M7 runs only under those straps, where it takes M8 down to M6. Offsets are
+# to a strap's centre line, from the core's corner.
 set bump_pitch $plan(bump_pitch)
 set bump_offset $plan(bump_offset)
 set column_pitch [expr {2 * $bump_pitch}]
+set m7_width 0.544
 set m9_width 1.6
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $column_pitch \
-    -spacing [expr {$bump_pitch - 0.544}] -offset [expr {$bump_offset - 0.272 - $core_x0}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch \
-    -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $m9_width / 2 - $core_x0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $column_pitch -starts_with POWER \
+    -spacing [expr {$bump_pitch - $m7_width}] -offset [expr {$bump_offset - $core_x0}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch -starts_with POWER \
+    -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $core_x0}]
 
 # M8 joins the columns of each rail: VDD through every bump row, VSS midway between them
 set m8_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $m8_width}] -offset [expr {$bump_offset - $m8_width / 2 - $core_y0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch -starts_with POWER \
+    -spacing [expr {$bump_pitch / 2 - $m8_width}] -offset [expr {$bump_offset - $core_y0}]
 
 # the deck wants 45 nm between V6 cuts and wider V8 spacing than pdngen's default arrays
 add_pdn_connect -grid core -layers {M1 M2}

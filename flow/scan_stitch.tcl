@@ -159,5 +159,5 @@ dict for {chain names} $order {
     }
 }
 
-global_connect
+source $::env(DESIGN_FLOW_DIR)/supplies.tcl
 puts "scan_stitch: $count scan cells in $chains chains, $latches lockup latches"

@@ -1,0 +1,96 @@
+"""Write a copy of a placed database with one deliberate fault, for showing that the
+flow's own checks catch it.
+
+Run in OpenROAD's Python:
+    openroad -python -no_init -exit scripts/flow_fault.py --fault NAME --input IN.odb --output OUT.odb
+"""
+import argparse
+import sys
+
+import odb
+
+
+def macros(block):
+    return sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+
+
+def scan_cells(block):
+    return sorted((inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")),
+                  key=lambda inst: inst.getName())
+
+
+def macro_turned(block):
+    macro = macros(block)[0]
+    macro.setPlacementStatus("PLACED")
+    macro.setOrient("R90")
+    macro.setPlacementStatus("FIRM")
+
+
+def macro_overlap(block):
+    first, second = macros(block)[:2]
+    second.setPlacementStatus("PLACED")
+    second.setLocation(*first.getLocation())
+    second.setPlacementStatus("FIRM")
+
+
+def pin_moved(block):
+    bterm = block.findBTerm("s_axis_tdata[0]")
+    pin = bterm.getBPins()[0]
+    layer = pin.getBoxes()[0].getTechLayer()
+    die = block.getDieArea()
+    box = pin.getBBox()
+    height = box.yMax() - box.yMin()
+    width = box.xMax() - box.xMin()
+    odb.dbBPin.destroy(pin)
+    moved = odb.dbBPin_create(bterm)
+    odb.dbBox_create(moved, layer, die.xMax() - width, box.yMin(), die.xMax(), box.yMin() + height)
+    moved.setPlacementStatus("FIRM")
+
+
+def chain_broken(block):
+    cell = scan_cells(block)[len(scan_cells(block)) // 2]
+    cell.findITerm("SI").disconnect()
+
+
+def keep_out(block):
+    macro = macros(block)[0]
+    box = macro.getBBox()
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("BUFx2") and not inst.isFixed():
+            inst.setLocation(box.xMax(), box.yMin() + 10000)
+            return
+    sys.exit("flow_fault: no buffer to move")
+
+
+def supply_open(block):
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("BUFx2"):
+            inst.findITerm("VDD").disconnect()
+            return
+    sys.exit("flow_fault: no buffer to cut")
+
+
+FAULTS = {
+    "macro_turned": macro_turned,
+    "macro_overlap": macro_overlap,
+    "pin_moved": pin_moved,
+    "chain_broken": chain_broken,
+    "keep_out": keep_out,
+    "supply_open": supply_open,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--fault", choices=sorted(FAULTS), required=True)
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, args.input)
+    FAULTS[args.fault](db.getChip().getBlock())
+    odb.write_db(db, args.output)
+
+
+if __name__ == "__main__":
+    main()

@@ -118,6 +118,11 @@ task automatic test_dense();
   end
   wait_traffic(500000.0);
   check_counters("counters after the dense names");
+
+  // enabled lanes refuse table writes even with no name in them
+  reg_write(DICT_SEED, ~dict_seed_value[0], STATUS_REFUSED);
+  reg_write(TABLE_COMMAND, 32'd1, STATUS_REFUSED);
+  reg_expect(DICT_SEED, 32'hFFFF_FFFF, dict_seed_value[0], "dictionary seed after a refused write");
   disable_and_wait_idle();
   reg_expect(STATUS, 32'h0007_1F1F, 32'h0000_001F, "STATUS after the dense names");
   spot_check_tables(0, 2, 0, "tables after refused table commands");
@@ -653,6 +658,13 @@ task automatic test_bist();
   if (captured[3:0] != 4'b0000)
     fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
   wait_traffic(500000.0);
+
+  // refused with the lanes enabled and idle
+  bist_scan(1, captured);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b1001)
+    fail($sformatf("BIST start with the lanes enabled: BIST_CTRL %04h, expected refused", captured));
+  bist_scan(0, captured);
   disable_and_wait_idle();
 
   // refused during a table command

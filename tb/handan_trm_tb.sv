@@ -1089,6 +1089,11 @@ module handan_trm_tb;
     u_jtag.request(u_jtag.CALL_LEAVE_RESET, 0, 64'd0, result);
   endtask
 
+  task automatic tap_sequence(input int length, input logic [31:0] modes, input logic [31:0] data,
+                              output logic [63:0] result);
+    u_jtag.request(u_jtag.CALL_SEQUENCE, length, {data, modes}, result);
+  endtask
+
   task automatic tap_reset_by_tms();
     logic [63:0] result;
     u_jtag.request(u_jtag.CALL_RESET, 0, 64'd0, result);

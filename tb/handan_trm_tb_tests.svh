@@ -21,6 +21,14 @@ function automatic logic [LANES-1:0] all_lanes();
   return {LANES{1'b1}};
 endfunction
 
+function automatic logic [31:0] walk(string steps);
+  logic [31:0] bits;
+  bits = 32'd0;
+  for (int i = 0; i < steps.len() && i < 32; i++)
+    bits[i] = steps.getc(i) == "1";
+  return bits;
+endfunction
+
 task automatic stop_lanes_at_boundary(input int names_from_now);
   for (int k = 0; k < LANES; k++)
     stop_beat[k] = lanes[k].name_start[(next_name(k) + names_from_now < lanes[k].name_start.size()) ?
@@ -878,6 +886,29 @@ task automatic test_tap();
   tap_dr(32, 64'd0, shifted);
   if (shifted[31:0] != IDCODE_VALUE)
     fail($sformatf("IDCODE %08h after Test-Logic-Reset by TMS", shifted[31:0]));
+
+  // scans paused and resumed, and scans of no bits; step i of a walk takes character i
+  tap_ir(4'h1);
+  tap_sequence(25, walk("1000000000100100000000110"), 32'd0, shifted);
+  if ({shifted[22:15], shifted[10:3]} != IDCODE_VALUE[15:0])
+    fail($sformatf("IDCODE scan paused after 8 bits gives %04h", {shifted[22:15], shifted[10:3]}));
+  tap_sequence(14, walk("11000100100110"), walk("00001100001100"), shifted);
+  if ({shifted[11], shifted[10], shifted[5], shifted[4]} != 4'b0101)
+    fail($sformatf("IR scan paused after 2 bits captures %04b", {shifted[11], shifted[10], shifted[5], shifted[4]}));
+  pattern = {next_random(test_random), next_random(test_random)};
+  tap_dr(16, pattern, shifted);
+  if (shifted[15:0] != {pattern[14:0], 1'b0})
+    fail($sformatf("BYPASS loaded by a paused IR scan gives %04h from %04h", shifted[15:0], pattern[15:0]));
+  tap_ir(4'h1);
+  tap_sequence(5, walk("10110"), 32'd0, shifted);
+  tap_dr(32, 64'd0, shifted);
+  if (shifted[31:0] != IDCODE_VALUE)
+    fail($sformatf("IDCODE %08h after a scan of no bits", shifted[31:0]));
+  tap_sequence(6, walk("110110"), 32'd0, shifted);
+  tap_dr(16, pattern, shifted);
+  if (shifted[15:0] != {pattern[14:0], 1'b0})
+    fail($sformatf("the captured IR (0101) updated without a shift gives %04h from %04h, not BYPASS", shifted[15:0],
+                   pattern[15:0]));
 
   // test mode set, then cleared by trst_n alone
   tap_ir(4'h2);

@@ -122,6 +122,16 @@ module jtag_driver
       step(1'b0, 1'b0, out);
   endtask
 
+  // any walk: tms and tdi bits in order from bit 0, tdo sampled at each rising edge
+  task automatic walk_tms(input int length, input logic [31:0] modes, input logic [31:0] data, output logic [63:0] out);
+    logic bit_out;
+    out = 64'd0;
+    for (int i = 0; i < length; i++) begin
+      step(modes[i], data[i], bit_out);
+      out[i] = bit_out;
+    end
+  endtask
+
   // TMS high while the reset release passes the synchronizer, then Run-Test/Idle
   task automatic leave_reset();
     logic out;
@@ -202,6 +212,7 @@ module jtag_driver
   localparam int CALL_IDLE = 4;
   localparam int CALL_RESET = 5;
   localparam int CALL_LEAVE_RESET = 6;
+  localparam int CALL_SEQUENCE = 7;
 
   bit call_pending;
   int call_kind;
@@ -224,6 +235,7 @@ module jtag_driver
         CALL_UPDATE: update_from_pause();
         CALL_IDLE: idle(call_length);
         CALL_LEAVE_RESET: leave_reset();
+        CALL_SEQUENCE: walk_tms(call_length, call_data[31:0], call_data[63:32], call_result);
         default: reset_by_tms();
       endcase
       call_pending = 0;

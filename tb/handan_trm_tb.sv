@@ -429,6 +429,7 @@ module handan_trm_tb;
     enable_limit[k] = NEVER;
     enable_register[k] = 0;
     current_name[k] = -1;
+    rising_stall_count[k] = 0;
     lane = lanes[k];
     for (int c = 0; c < 6; c++) begin
       history = lane.counters[c];
@@ -442,6 +443,21 @@ module handan_trm_tb;
     lane = lanes[k];
     history = lane.counters[which];
     history.add(at, amount);
+  endfunction
+
+  // a set enable is in force at most 8 cycles before TREADY rises, so only the stalls of the
+  // last cycles before the rise may have been counted
+  localparam int ENABLE_LEAD = 10;
+  longint rising_stall_edge[LANES][16];
+  int rising_stall_count[LANES];
+
+  function automatic void settle_rising_stalls(int k, longint at);
+    int first;
+    first = rising_stall_count[k] > 16 ? rising_stall_count[k] - 16 : 0;
+    for (int i = first; i < rising_stall_count[k]; i++)
+      if (rising_stall_edge[k][i % 16] >= at - ENABLE_LEAD)
+        add_count(k, STALLS_MAYBE, rising_stall_edge[k][i % 16], 1);
+    rising_stall_count[k] = 0;
   endfunction
 
   function automatic bit schedule_ready(int k, longint at);
@@ -477,6 +493,8 @@ module handan_trm_tb;
             enable_mode[k] = ENABLE_ON;
           expect_ready = ready && rule;
         end
+        if (enable_mode[k] == ENABLE_ON)
+          settle_rising_stalls(k, at);
       end
       default: begin
         if (in_name[k]) begin
@@ -687,10 +705,16 @@ module handan_trm_tb;
 
     check_ready(k, at, ready);
     if (valid && !ready) begin
-      if (enable_mode[k] == ENABLE_ON)
+      if (enable_mode[k] == ENABLE_ON) begin
         add_count(k, STALLS, at - 1, 1);
-      else if (enable_mode[k] != ENABLE_OFF || (finishing[k] && in_name[k]))
+      end
+      else if (enable_mode[k] == ENABLE_RISING) begin
+        rising_stall_edge[k][rising_stall_count[k] % 16] = at - 1;
+        rising_stall_count[k]++;
+      end
+      else if (enable_mode[k] != ENABLE_OFF || (finishing[k] && in_name[k])) begin
         add_count(k, STALLS_MAYBE, at - 1, 1);
+      end
     end
     if (valid && ready)
       accept_beat(k, at);
@@ -927,6 +951,8 @@ module handan_trm_tb;
     longint low;
     longint high;
     int status;
+    int moving;
+    moving = 0;
     for (int k = 0; k < LANES; k++) begin
       for (int c = 0; c < 4; c++) begin
         reg_access(0, 16'h0100 + 16'(32 * k) + 16'(4 * c), 32'd0, STATUS_DONE, 0, status, data);
@@ -941,8 +967,12 @@ module handan_trm_tb;
         if (status == STATUS_DONE && (longint'(data) < low || longint'(data) > high))
           fail($sformatf("%s: lane %0d %s counter %0d, the bench saw %0d to %0d", what, k,
                          c == NAMES ? "NAMES" : c == TOKENS ? "TOKENS" : c == MATCHES ? "MATCHES" : "STALLS", data, low, high));
+        if (low != high)
+          moving++;
       end
     end
+    if (moving != 0)
+      note($sformatf("%s: %0d of %0d counter reads met a counter that was counting", what, moving, 4 * LANES));
   endtask
 
   // tables over the ring

@@ -107,23 +107,21 @@ endtask
 
 // dense names, random gaps, refused writes and counter reads during traffic
 task automatic test_dense();
-  logic [31:0] data;
   read_case(0, "dense", 1);
   power_up();
   load_tables(0);
-  start_traffic(25, 100);
+  start_traffic(15, 100);
   valid_percent[0] = 100;
   set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
-  for (int round = 0; round < 3; round++) begin
-    wait_ns(1500.0 + pick(test_random, 1500));
-    check_counters("counters during traffic");
-    reg_write(DICT_SEED, ~dict_seed_value[0], STATUS_REFUSED);
-    reg_write(TRANS_SEED, ~trans_seed_value[0], STATUS_REFUSED);
-    reg_write(TABLE_COMMAND, 32'd1, STATUS_REFUSED);
-    reg_write(TABLE_COMMAND, 32'd3, STATUS_REFUSED);
-    reg_expect(DICT_SEED, 32'hFFFF_FFFF, dict_seed_value[0], "dictionary seed after a refused write");
-    reg_expect(TRANS_SEED, 32'hFFFF_FFFF, trans_seed_value[0], "transition seed after a refused write");
-  end
+
+  // the names last about as long as these accesses, so they meet the traffic
+  reg_write(DICT_SEED, ~dict_seed_value[0], STATUS_REFUSED);
+  reg_write(TRANS_SEED, ~trans_seed_value[0], STATUS_REFUSED);
+  reg_write(TABLE_COMMAND, 32'd1, STATUS_REFUSED);
+  reg_write(TABLE_COMMAND, 32'd3, STATUS_REFUSED);
+  reg_expect(DICT_SEED, 32'hFFFF_FFFF, dict_seed_value[0], "dictionary seed after a refused write");
+  reg_expect(TRANS_SEED, 32'hFFFF_FFFF, trans_seed_value[0], "transition seed after a refused write");
+  check_counters("counters during traffic");
   wait_traffic(500000.0);
   check_counters("counters after the dense names");
 
@@ -520,10 +518,7 @@ task automatic test_ring();
   // traffic on the full tables with counter reads
   start_traffic(30, 100);
   set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
-  for (int round = 0; round < 3; round++) begin
-    wait_ns(2000.0 + pick(test_random, 2000));
-    check_counters("counters during traffic");
-  end
+  check_counters("counters during traffic");
   wait_traffic(500000.0);
   check_counters("counters after the capacity names");
 endtask

@@ -264,7 +264,7 @@ A node takes a request whose hop count is 0, performs it and sends a response on
    * - 0
      - done
    * - 1
-     - core in reset, nothing done
+     - core in reset; nothing was done, except that a clear command cut by the reset may have cleared part of the tables (TABLES_INVALID is then set by the reset)
    * - 2
      - refused, nothing done
    * - 3

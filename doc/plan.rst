@@ -152,7 +152,9 @@ The first-byte marker lets a node find the next packet after its own reset. A no
 
 Register accesses cross to the core through a four-phase request and acknowledge handshake with two-flop synchronizers on both signals. The address and write data are held stable while the request is high, and the read data and status while the acknowledge is high. These holding registers have no reset. They are loaded only for a new transfer, after the previous request and acknowledge have both returned low, so a reset of either side can never change data that the other side is still using.
 
-The ring node sees the core reset through a synchronizer. While the core is in reset, the node answers this matcher's requests with the status core-in-reset and withdraws a pending request. The core acts only on a request that it has seen low after its reset ended, so a request is never done twice.
+The ring node sees the core reset through a synchronizer. While the core is in reset, the node answers this matcher's requests with the status core-in-reset and withdraws a pending request. The core acts only on a request that it has seen low after its reset ended, so a request is never done twice. The core's acknowledge register has no reset, and the node waits one more ``ring_clk`` cycle after it sees the core reset before it withdraws a pending request. An acknowledge raised just before the reset therefore still reaches the node, and an access that was done is never reported as core-in-reset. This relies on the two crossings (acknowledge and core reset) having delays well under one ``ring_clk`` period, which their maximum-delay constraints hold.
+
+A lane is idle when it is disabled, holds no beat, has no step in its pipeline and has no verdict waiting for its slot. An enabled lane that waits for traffic is not idle.
 
 Tables are written through an indirect port and broadcast to every lane. A table command uses the macros only while every lane is disabled and idle, so it never meets a lookup. A clear command writes zeros to every entry of both tables in 2048 cycles.
 
@@ -185,7 +187,7 @@ Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens 
 Resets
 ~~~~~~
 
-Each reset is taken through a two-flop synchronizer of its domain. ``rst_n`` and ``ring_rst_n`` are sampled on both edges, and the functional flip-flops take a synchronous reset from one register stage after the synchronizer, so every one of them can be a scan flip-flop and the reset tree is an ordinary timed path. The port handshakes (``s_axis_tready``, ``verdict_valid``, ``ring_in_ready``, ``ring_out_valid``) are cleared from the synchronizer output itself, one cycle before the logic behind them enters reset, and rise only after it has left, so no port takes or gives a transfer while the logic behind it is in reset.
+Each reset is taken through a two-flop synchronizer of its domain. For ``rst_n`` and ``ring_rst_n`` both the assertion and the release pass through the synchronizer, which samples the reset input on the rising edge of its clock, and the functional flip-flops take a synchronous reset from one register stage after the synchronizer, so every one of them can be a scan flip-flop and the reset tree is an ordinary timed path. The port handshakes (``s_axis_tready``, ``verdict_valid``, ``ring_in_ready``, ``ring_out_valid``) are cleared from the synchronizer output itself, one cycle before the logic behind them enters reset, and rise only after it has left, so no port takes or gives a transfer while the logic behind it is in reset. Counting the first rising edge after the reset input falls as edge 1, the synchronizer output rises after edge 2, the port handshakes are low from edge 3 (a transfer can still complete at edges 1 to 3), and the logic is cleared at edge 4. The release follows the same count.
 
 ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires. Its synchronizer clears at once, and its release is synchronized to ``tck``, so the TAP state, the instruction register and the TEST_CTRL and BIST_CTRL registers reach their reset values without any ``tck`` edge. At power-up with ``tck`` idle and ``trst_n`` low, the block therefore starts in functional mode with no BIST request.
 

@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_
 PLACE_INPUTS := flow/global_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 
 
-.PHONY: synth floorplan place early check-flow check-floorplan check-faults ci-flow
+.PHONY: synth floorplan place early check-flow check-floorplan check-faults ci-flow place-report picture
 
 synth:
 	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
@@ -77,3 +77,14 @@ ci-flow: place
 check-faults: place $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_faults.py --odb $(PLACED_ODB) --settings $(FLOW_SETTINGS) \
 		--lanes $(LANES) --work $(FLOW_WORK)/faults/$(FLOW_VARIANT)
+
+place-report: place $(FLOW_SETTINGS)
+	REPORT_ODB=$(PLACED_ODB) REPORT_SETTINGS=$(FLOW_SETTINGS) REPORT_OUT=$(FLOW_WORK)/reports/$(FLOW_VARIANT)/place \
+		DESIGN_FLOW_DIR=$(CURDIR)/flow LANES=$(LANES) openroad -no_init -exit scripts/place_report.tcl \
+		> $(FLOW_WORK)/reports/$(FLOW_VARIANT)/place.log
+	cat $(FLOW_WORK)/reports/$(FLOW_VARIANT)/place/summary.txt
+
+PICTURE ?= $(FLOW_WORK)/reports/$(FLOW_VARIANT)/placement.png
+picture: place
+	openroad -python -no_init -exit scripts/place_picture.py --dump $(PLACED_ODB) $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt
+	$(PYTHON) scripts/place_picture.py --draw $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt $(PICTURE)

@@ -25,3 +25,25 @@ proc clock_root {inst} {
     }
     return none
 }
+
+# a synchronizer's first stage feeds its second stage alone, through at most an inverter
+proc second_stage {inst} {
+    set found {}
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(INV|BUF)} $master] && $pin eq "A"} {
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
+                lappend found $load
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "synchronizer stage [$inst getName] feeds [llength $found] flip-flops"
+    }
+    return [lindex $found 0]
+}

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Order the scan flip-flops of a placed design into balanced chains.
 
-Input lines: NAME X Y DOMAIN [PARTNER], positions in micrometres, PARTNER naming the
-second stage that must follow a synchronizer's first stage directly. Output lines:
-CHAIN NAME, in shift order.
+Input lines: NAME X Y DOMAIN, positions in micrometres. Output lines: CHAIN NAME, in
+shift order.
 
 The order walks a minimum spanning tree of the flip-flops, emitting a node before its
 children at even depth and after them at odd depth, so that neighbours in the order
@@ -23,22 +22,15 @@ HOP_LIMIT = 50.0
 
 def read_cells(path):
     cells = {}
-    partners = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words:
                 continue
-            if len(words) not in (4, 5):
+            if len(words) != 4:
                 sys.exit(f"scan_order: {path}:{number}: cannot read '{line.strip()}'")
-            name, x, y, domain = words[0], float(words[1]), float(words[2]), words[3]
-            cells[name] = (x, y, domain)
-            if len(words) == 5:
-                partners[name] = words[4]
-    for first, second in partners.items():
-        if second not in cells:
-            sys.exit(f"scan_order: {first} names a second stage {second} that is not a scan cell")
-    return cells, partners
+            cells[words[0]] = (float(words[1]), float(words[2]), words[3])
+    return cells
 
 
 def spanning_tree(points, domains):
@@ -173,9 +165,8 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    cells, partners = read_cells(args.cells)
-    seconds = set(partners.values())
-    units = [name for name in sorted(cells) if name not in seconds]
+    cells = read_cells(args.cells)
+    units = sorted(cells)
     points = [cells[name][:2] for name in units]
     domains = [cells[name][2] for name in units]
     if len(units) < args.chains:
@@ -183,21 +174,14 @@ def main():
 
     tree = spanning_tree(points, domains)
     start = min(range(len(units)), key=lambda index: points[index][0] + points[index][1])
-    walked = untangle(walk(tree, points, start), points, HOP_LIMIT / 2)
-    order = []
-    for index in walked:
-        order.append(units[index])
-        if units[index] in partners:
-            order.append(partners[units[index]])
+    order = [units[index] for index in untangle(walk(tree, points, start), points, HOP_LIMIT / 2)]
 
-    # equal chains; a cut never falls between a synchronizer's two stages
+    # equal chains
     total = len(order)
     chains = []
     begin = 0
     for chain in range(args.chains):
         end = round(total * (chain + 1) / args.chains)
-        if 0 < end < total and order[end - 1] in partners:
-            end += 1
         chains.append(order[begin:end])
         begin = end
 

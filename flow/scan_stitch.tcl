@@ -7,39 +7,6 @@ set work $::env(OBJECTS_DIR)/scan
 file mkdir $work
 source $::env(DESIGN_FLOW_DIR)/scan_clock.tcl
 
-# a synchronizer's first stage feeds its second stage alone, through at most an inverter
-proc second_stage {inst} {
-    set found {}
-    set nets [list [[$inst findITerm QN] getNet]]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            set load [$iterm getInst]
-            set master [[$load getMaster] getName]
-            if {[regexp {^(INV|BUF)} $master] && [[$iterm getMTerm] getName] eq "A"} {
-                lappend nets [[$load findITerm Y] getNet]
-            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-                lappend found [$load getName]
-            }
-        }
-    }
-    if {[llength $found] != 1} {
-        error "scan_stitch: synchronizer stage [$inst getName] feeds [llength $found] flip-flops"
-    }
-    return [lindex $found 0]
-}
-
-# the second stage of each synchronizer is drawn beside the first, which keeps the
-# synchronizer's own wire short and the chain's hop through it too; legalization follows
-set partners {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {![string match {*.stage1*} [$inst getName]]} continue
-    set partner [second_stage $inst]
-    set box [$inst getBBox]
-    [$block findInst $partner] setLocation [$box xMax] [$box yMin]
-    dict set partners [$inst getName] $partner
-}
-
 # scan cells with their places and domains
 set cells [open $work/cells.txt w]
 set count 0
@@ -53,11 +20,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set line "$name $x $y $domain"
-    if {[dict exists $partners $name]} {
-        append line " [dict get $partners $name]"
-    }
-    puts $cells $line
+    puts $cells "$name $x $y $domain"
     incr count
 }
 close $cells

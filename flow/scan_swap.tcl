@@ -1,6 +1,7 @@
-# every flip-flop on clk or ring_clk becomes its scan twin, except the reset synchronizers;
-# the TAP's flops run on tck, and most have an asynchronous reset. SDFH has only QN, like
-# DFFHQN, so the function is kept and the chains invert at each stage
+# every flip-flop on clk or ring_clk becomes its scan twin, except the reset synchronizers
+# and the sync_2ff stages, whose first stage must feed its second alone; the TAP's flops
+# run on tck, and most have an asynchronous reset. SDFH has only QN, like DFFHQN, so the
+# function is kept and the chains invert at each stage
 source $::env(DESIGN_FLOW_DIR)/scan_clock.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,6 +10,20 @@ if {$scan_enable eq "NULL"} {
     error "scan_swap: no scan_en net"
 }
 set outside {u_tap.* u_core_reset.* u_ring_reset.*}
+proc kept_out {name} {
+    upvar 1 outside outside
+    foreach pattern $outside {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set synchronizers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match {*.stage1*} $name] && [string match DFF* [[$inst getMaster] getName]] && ![kept_out $name]} {
+        lappend synchronizers $inst [second_stage $inst]
+    }
+}
 
 set swapped 0
 set kept 0
@@ -16,11 +31,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
     set name [$inst getName]
-    set skip 0
-    foreach pattern $outside {
-        if {[string match $pattern $name]} { set skip 1 }
-    }
-    if {$skip || [clock_root $inst] ni {clk ring_clk}} {
+    if {[kept_out $name] || $inst in $synchronizers || [clock_root $inst] ni {clk ring_clk}} {
         incr kept
         continue
     }
@@ -51,7 +62,7 @@ foreach inst [$block getInsts] {
         incr others
     }
 }
-puts "scan_swap: $swapped flip-flops became scan flip-flops, $kept kept out, $others others left as they are"
+puts "scan_swap: $swapped flip-flops became scan flip-flops, $kept kept out ([expr {[llength $synchronizers] / 2}] synchronizers), $others others left as they are"
 if {$swapped == 0} {
     error "scan_swap: found no flip-flop to swap"
 }

@@ -20,6 +20,7 @@ HOP_LIMIT = 50.0
 TOP_SIGNAL_LAYER = 7
 CHAINS = 12
 TOLERANCE = 0.05
+SLVT_SHARE = 25.0
 
 failures = []
 
@@ -95,6 +96,13 @@ def check_outline(block, geometry):
             continue
         used += microns(master.getWidth()) * microns(master.getHeight())
     utilization = 100.0 * used / core_area
+
+    # threshold voltages, over the cells that the design uses (taps and fill aside)
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not re.match(r"^(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
+    slvt = sum(1 for name in cells if name.endswith("_ASAP7_75t_SL"))
+    if cells and 100.0 * slvt / len(cells) > SLVT_SHARE:
+        fail(f"cells: {100.0 * slvt / len(cells):.1f}% of {len(cells)} cells are SLVT, over {SLVT_SHARE:g}%")
     low, high = UTILIZATION
     if not low <= utilization <= high:
         fail(f"utilization: {utilization:.1f}% of the core, outside {low:g} to {high:g}%")
@@ -239,7 +247,7 @@ def driver(net):
     return None
 
 
-def through_buffers(net):
+def through_buffers(net, cells=r"^BUF"):
     """Loads of a net, looking through the buffers that repair adds."""
     loads = []
     nets = [net]
@@ -249,7 +257,7 @@ def through_buffers(net):
             if iterm.isOutputSignal():
                 continue
             master = iterm.getInst().getMaster().getName()
-            if re.match(r"^BUF", master) and iterm.getMTerm().getName() == "A":
+            if re.match(cells, master) and iterm.getMTerm().getName() == "A":
                 following = iterm.getInst().findITerm("Y").getNet()
                 if following:
                     nets.append(following)
@@ -296,12 +304,23 @@ def check_chains(block):
     if not scan_cells:
         fail("chains: the design has no scan flip-flop")
         return None
+    # the reset synchronizers, the sync_2ff stages and the TAP stay out of the chains
+    synchronizers = set()
+    for inst in block.getInsts():
+        if ".stage1" in inst.getName() and inst.getMaster().getName().startswith(("DFF", "SDF")):
+            synchronizers.add(inst.getName())
+            for load in through_buffers(inst.findITerm("QN").getNet(), r"^(BUF|INV)"):
+                if isinstance(load, odb.dbITerm) and load.getMTerm().getName() == "D" \
+                        and load.getInst().getMaster().getName().startswith(("DFF", "SDF")):
+                    synchronizers.add(load.getInst().getName())
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         name = inst.getName()
-        if master.startswith("DFF") and not re.match(r"^(u_tap\.|u_core_reset\.|u_ring_reset\.)", name):
-            if clock_root(inst) in ("clk", "ring_clk"):
-                fail(f"chains: {name} ({master}) on {clock_root(inst)} was never made a scan flip-flop")
+        outside = name in synchronizers or re.match(r"^(u_tap\.|u_core_reset\.|u_ring_reset\.)", name)
+        if master.startswith("SDFH") and outside:
+            fail(f"chains: {name} is a scan flip-flop, but synchronizers and the TAP stay out of the chains")
+        if master.startswith("DFF") and not outside and clock_root(inst) in ("clk", "ring_clk"):
+            fail(f"chains: {name} ({master}) on {clock_root(inst)} was never made a scan flip-flop")
 
     visited = set()
     lengths = []

@@ -54,7 +54,7 @@ place: floorplan
 FLOW_SETTINGS := $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
 
 early: place
-	signoff run signoff/handan_trm.toml --early $(PLACED_ODB)
+	signoff run signoff/handan_trm.toml -j $(NUM_CORES) --out build/signoff-early/$(FLOW_VARIANT) --early $(PLACED_ODB)
 
 $(FLOW_SETTINGS): flow/config.mk
 	$(FLOW_MAKE) print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER print-MACRO_ROWS_HALO_X \

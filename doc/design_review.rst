@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Six lanes need 394 um of width against 364 um at 54% and 1.5:1, and four lanes need more height than the outline gives.
      - medium
      - The floorplan is drawn for five lanes and redrawn before any further run if the first synthesis picks another count.
-     - synthesis run record, cell counts at each lane count and the choice
+     - run record *Lane count*: 29,323, 36,469 and 43,214 synthesized cells at four, five and six lanes, so six lanes are chosen and the floorplan is redrawn for six slices at 54% (about 403 x 223 um, 1.8:1)
    * - DR-11
      - The macro Liberty already charges 2.42 mW at 850 MHz, so a sign-off macro power of 2.5 mW counts each macro twice.
      - low

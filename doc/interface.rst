@@ -1,7 +1,7 @@
 Handan-TRM interface
 ====================
 
-This manual gives what is seen at the ports and registers of ``handan_trm``, fully enough to verify the block from. The function, the hashes and the pipeline are given in the specification (*Handan-TRM specification*). ``LANES`` is 5, and lane ``k`` owns the slices ``[64k+63:64k]``, ``[8k+7:8k]``, ``[16k+15:16k]``, ``[11k+10:11k]`` and bit ``k`` of its buses.
+This manual gives what is seen at the ports and registers of ``handan_trm``, fully enough to verify the block from. The function, the hashes and the pipeline are given in the specification (*Handan-TRM specification*). ``LANES`` is 6, and lane ``k`` owns the slices ``[64k+63:64k]``, ``[8k+7:8k]``, ``[16k+15:16k]``, ``[11k+10:11k]`` and bit ``k`` of its buses.
 
 Ports
 -----

@@ -1,7 +1,7 @@
 Handan-TRM specification
 ========================
 
-Handan-TRM is the token regex matcher of the DNS and URL filtering chip. It takes host names and URL paths from the packet parsers on ``LANES`` AXI4-Stream lanes, splits each name into tokens, turns each token into an identifier through a hashed dictionary, steps a table-driven automaton on the identifiers, and emits one verdict for each name to the policy engine at a fixed number of cycles after the name's last beat. It is one flat level, ``handan_trm``, implemented in ASAP7 at 850 MHz. ``LANES`` is 5. The ports, registers, ring packets and TAP registers are given in the interface manual (*Handan-TRM interface*).
+Handan-TRM is the token regex matcher of the DNS and URL filtering chip. It takes host names and URL paths from the packet parsers on ``LANES`` AXI4-Stream lanes, splits each name into tokens, turns each token into an identifier through a hashed dictionary, steps a table-driven automaton on the identifiers, and emits one verdict for each name to the policy engine at a fixed number of cycles after the name's last beat. It is one flat level, ``handan_trm``, implemented in ASAP7 at 850 MHz. ``LANES`` is 6, chosen at the first synthesis as the count nearest to 50,000 placed cells (see `Sizes and margins`_). The ports, registers, ring packets and TAP registers are given in the interface manual (*Handan-TRM interface*).
 
 Function
 --------
@@ -134,7 +134,7 @@ No stage can be added on the lane path without breaking this bound, so the long 
 Throughput
 ~~~~~~~~~~
 
-A lane takes 8 bytes a cycle with tokens of 16 bytes or more, so the block takes ``8 * LANES`` bytes a cycle, 40 at five lanes, or 34 GB/s at 850 MHz. The sustained workload of the testbench measures it with names whose tokens end at every byte offset of a beat.
+A lane takes 8 bytes a cycle with tokens of 16 bytes or more, so the block takes ``8 * LANES`` bytes a cycle, 48 at six lanes, or 41 GB/s at 850 MHz. The requirement of 40 bytes a cycle is met with one lane to spare. The sustained workload of the testbench measures it with names whose tokens end at every byte offset of a beat.
 
 Lane enable and idle
 ~~~~~~~~~~~~~~~~~~~~
@@ -279,9 +279,9 @@ TAP
 Floorplan
 ---------
 
-The outline is about 1.5 times as wide as it is tall, with standard cells and macros filling 54% of the core. The first estimate is 335 x 223 um, and the outline is fixed at RTL freeze.
+Standard cells and macros fill 54% of the core, and the outline is fixed at RTL freeze. The plan's estimate for five lanes was 335 x 223 um, about 1.5 times as wide as tall. Six lanes need six slices in the macro row, so the outline is about 403 x 223 um, 1.8 times as wide as tall. A height for 1.5:1 (about 268 um) would bring the utilization down to about 44%, and two macro rows would break the lane slices, so the utilization and the single row are kept and the aspect ratio follows from them.
 
-The ten macros (20.33 x 166.6 um) stand upright in one row across the middle of the block, in orientations R0, MY, MX and R180 only, because their pins lie on one long edge on M4. Each lane is a vertical slice of one fifth of the width, from lane 0 in the west to lane 4 in the east. In a slice the dictionary macro (MY) and the transition macro (MX) face each other with their pins, and the lane's logic sits in the channel of about 21 um between them. Adjacent lanes meet back to back. The dictionary's read data and the transition table's address lie at the same end of the row, which keeps the A stage short.
+The twelve macros (20.33 x 166.6 um) stand upright in one row across the middle of the block, in orientations R0, MY, MX and R180 only, because their pins lie on one long edge on M4. Each lane is a vertical slice of one sixth of the macro row, from lane 0 in the west to lane 5 in the east. In a slice the dictionary macro (MY) and the transition macro (MX) face each other with their pins, and the lane's logic sits in the channel of about 21 um between them. Adjacent lanes meet back to back. The dictionary's read data and the transition table's address lie at the same end of the row, which keeps the A stage short.
 
 A band of about 27 um between the west edge and the macro row holds every lane's ``lane_front`` beside its pins, and only the input register's path crosses the block. A band of about 40 um along the north edge holds the ring node, the config hub, the TAP, the BIST controller and the reset synchronizers under their pins. A narrow band along the south edge holds the scan port buffers and the clock entry.
 
@@ -303,6 +303,12 @@ Sizes and margins
    * - item
      - value
      - derivation
+   * - synthesized cells
+     - 43,214 at six lanes
+     - 29,323, 36,469 and 43,214 at four, five and six lanes, about 6,900 a lane and 1,700 shared (run record *Lane count*)
+   * - placed cells
+     - about 50,000
+     - synthesis plus port, repair and hold buffers and the clock tree, 12% to 20%; six lanes come nearest 50,000 at any growth in that range
    * - clock period
      - 1176 ps
      - 850 MHz
@@ -331,8 +337,8 @@ Sizes and margins
      - 12 cycles
      - five token ends at two cycles each, plus a late start and the B stage
    * - throughput
-     - 40 bytes a cycle
-     - 8 bytes a lane at five lanes
+     - 48 bytes a cycle
+     - 8 bytes a lane at six lanes
    * - flip-flops
-     - about 470 a chain
-     - about 1,000 a lane and 600 shared, in twelve chains
+     - about 465 a chain
+     - about 790 a lane and 420 shared at synthesis, 5,137 in all at six lanes, with scan and lockup latches in twelve chains

@@ -1,5 +1,5 @@
 module config_hub #(
-  parameter int LANES = 5
+  parameter int LANES = 6
 ) (
   input  logic                 clk,
   input  logic                 reset_early,

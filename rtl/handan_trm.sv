@@ -1,5 +1,5 @@
 module handan_trm #(
-  parameter int LANES = 5
+  parameter int LANES = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,5 +1,5 @@
 module jtag_tap #(
-  parameter int LANES = 5
+  parameter int LANES = 6
 ) (
   input  logic               tck,
   input  logic               trst_n,

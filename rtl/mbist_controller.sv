@@ -1,5 +1,5 @@
 module mbist_controller #(
-  parameter int LANES = 5
+  parameter int LANES = 6
 ) (
   input  logic               clk,
   input  logic               reset_early,

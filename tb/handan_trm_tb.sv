@@ -2,7 +2,7 @@
 module handan_trm_tb;
   import handan_trm_tb_pkg::*;
 
-  localparam int LANES = 5;
+  localparam int LANES = 6;
   localparam int LATENCY = 12;
   localparam int BIST_BITS = 4 + 2 * LANES;
   localparam longint NEVER = 64'sd1 << 60;
@@ -20,6 +20,12 @@ module handan_trm_tb;
   localparam logic [15:0] TABLE_COMMAND = 16'h0024;
   localparam logic [31:0] ID_VALUE = 32'h4854_0100 + LANES;
   localparam logic [31:0] IDCODE_VALUE = 32'h1485_406F;
+
+  // STATUS and LANE_ENABLE fields that follow LANES
+  localparam logic [31:0] LANE_BITS = 32'((64'd1 << LANES) - 1);
+  localparam logic [31:0] IDLE_BITS = LANE_BITS;
+  localparam logic [31:0] DISCARDING_BITS = LANE_BITS << 8;
+  localparam logic [31:0] STATUS_BITS = 32'h0007_0000 | DISCARDING_BITS | IDLE_BITS;
 
   localparam int NAMES = 0;
   localparam int TOKENS = 1;
@@ -920,7 +926,7 @@ module handan_trm_tb;
     int status;
     logic [31:0] data;
     logic [31:0] value;
-    value = {11'd0, restart, 11'd0, enable};
+    value = (32'(restart) << 16) | 32'(enable);
     if (expect_status == STATUS_DONE) begin
       for (int k = 0; k < LANES; k++) begin
         if (enable[k] && !enable_register[k]) begin
@@ -1192,7 +1198,7 @@ module handan_trm_tb;
     do_reg_access_until_done(0, ID, 32'd0, data);
     if (data != ID_VALUE)
       fail($sformatf("ID reads %08h, expected %08h", data, ID_VALUE));
-    reg_expect(STATUS, 32'h0007_1F1F, 32'h0001_1F1F, "STATUS after power-up");
+    reg_expect(STATUS, STATUS_BITS, 32'h0001_0000 | DISCARDING_BITS | IDLE_BITS, "STATUS after power-up");
     reg_expect(LANE_ENABLE, 32'hFFFF_FFFF, 32'd0, "LANE_ENABLE after power-up");
   endtask
 
@@ -1202,13 +1208,16 @@ module handan_trm_tb;
   endtask
 
   task automatic finish_bench();
+    string counts;
     wait_clk(20);
     for (int k = 0; k < LANES; k++)
       if (lanes[k].expected.size() != 0)
         fail($sformatf("lane %0d: %0d verdicts never seen", k, lanes[k].expected.size()));
-    $display("summary: test %s seed %0d, %0d ring accesses, %0d retries, verdicts %0d %0d %0d %0d %0d, latency %0d to %0d",
-             test, seed, u_ring.accesses, u_ring.retries, verdicts_seen[0], verdicts_seen[1], verdicts_seen[2],
-             verdicts_seen[3], verdicts_seen[4], min_latency, max_latency);
+    counts = "";
+    for (int k = 0; k < LANES; k++)
+      counts = {counts, $sformatf(" %0d", verdicts_seen[k])};
+    $display("summary: test %s seed %0d, %0d ring accesses, %0d retries, verdicts%s, latency %0d to %0d",
+             test, seed, u_ring.accesses, u_ring.retries, counts, min_latency, max_latency);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -35,17 +35,96 @@ task automatic stop_lanes_at_boundary(input int names_from_now);
                    next_name(k) + names_from_now : lanes[k].name_start.size() - 1];
 endtask
 
+// a reset that is meant to meet traffic fails the test when every lane is quiet
+function automatic int lanes_in_traffic();
+  int count;
+  count = 0;
+  for (int k = 0; k < LANES; k++)
+    if (in_name[k] || lanes[k].expected.size() != 0)
+      count++;
+  return count;
+endfunction
+
+task automatic require_traffic(input string what);
+  if (lanes_in_traffic() == 0)
+    fail($sformatf("%s met no traffic", what));
+endtask
+
+task automatic wait_inside_names(input real limit_ns);
+  real deadline;
+  bit all_inside;
+  deadline = $realtime + limit_ns;
+  do begin
+    @(posedge clk);
+    all_inside = 1;
+    for (int k = 0; k < LANES; k++)
+      if (!in_name[k])
+        all_inside = 0;
+  end while (!all_inside && $realtime < deadline);
+  if (!all_inside)
+    fail($sformatf("the lanes were never all inside a name within %0.1f ns", limit_ns));
+
+  // leave the clock edge, so that a reset that follows does not fall on it
+  wait_ns(clk_period / 4.0);
+endtask
+
+// a name's verdict does not depend on the names before it, so copies of one keep its verdict
+function automatic void repeat_matching_name(int copies);
+  lane_record lane;
+  beat_t beat;
+  int best;
+  int best_cost;
+  int cost;
+  int ends;
+  bit carry_in;
+  bit carry_out;
+  for (int k = 0; k < LANES; k++) begin
+    lane = lanes[k];
+    best = -1;
+    best_cost = 0;
+    for (int n = 0; n < lane.name_start.size(); n++) begin
+      if (!lane.verdict(0, n).match)
+        continue;
+      cost = 0;
+      carry_in = 0;
+      for (int b = lane.name_start[n]; b < lane.name_end(n); b++) begin
+        beat = lane.beats[b];
+        ends = token_ends(beat.data, beat.keep, beat.last, carry_in, carry_out);
+        carry_in = carry_out;
+        cost += ends > 1 ? 2 * ends : 1;
+      end
+      if (best < 0 || cost < best_cost) begin
+        best = n;
+        best_cost = cost;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("lane %0d has no matching name to repeat", k));
+      continue;
+    end
+    for (int c = 0; c < copies; c++) begin
+      lane.name_start.push_back(lane.beats.size());
+      for (int b = lane.name_start[best]; b < lane.name_end(best); b++) begin
+        lane.beat_name.push_back(lane.name_start.size() - 1);
+        lane.beats.push_back(lane.beats[b]);
+      end
+      lane.add_verdict(0, lane.verdict(0, best));
+    end
+    note($sformatf("lane %0d repeats name %0d (about %0d cycles) %0d times", k, best, best_cost, copies));
+  end
+endfunction
+
 task automatic do_disable_and_wait_idle();
   do_set_lane_enable('0, '0, STATUS_DONE);
   do_wait_traffic(200000.0);
   wait_clk(20);
-  reg_expect(STATUS, 32'h0000_001F, 32'h0000_001F, "lanes idle after the enable was cleared");
+  reg_expect(STATUS, IDLE_BITS, IDLE_BITS, "lanes idle after the enable was cleared");
 endtask
 
 task automatic do_restore_after_core_reset(input logic [LANES-1:0] restart);
   logic [31:0] data;
   do_reg_access_until_done(0, STATUS, 32'd0, data);
-  if (data[16] !== 1'b1 || data[12:8] !== 5'h1F || data[4:0] !== 5'h1F)
+  if (data[16] !== 1'b1 || (data & DISCARDING_BITS) !== DISCARDING_BITS || (data & IDLE_BITS) !== IDLE_BITS)
     fail($sformatf("STATUS %08h after a core reset, expected TABLES_INVALID, every lane discarding and idle", data));
   reg_expect(LANE_ENABLE, 32'hFFFF_FFFF, 32'd0, "LANE_ENABLE after a core reset");
   do_check_counters("counters after a core reset");
@@ -125,12 +204,23 @@ task automatic test_dense();
   wait_traffic(500000.0);
   check_counters("counters after the dense names");
 
+  // the cheapest matching name again and again, so that every counter carries past bit 13
+  repeat_matching_name(8192);
+  for (int k = 0; k < LANES; k++) begin
+    stop_beat[k] = lanes[k].beats.size();
+    valid_percent[k] = 100;
+  end
+  wait_ns(20000.0);
+  check_counters("counters during the repeated names");
+  wait_traffic(500000.0);
+  check_counters("counters after the repeated names");
+
   // enabled lanes refuse table writes even with no name in them
   reg_write(DICT_SEED, ~dict_seed_value[0], STATUS_REFUSED);
   reg_write(TABLE_COMMAND, 32'd1, STATUS_REFUSED);
   reg_expect(DICT_SEED, 32'hFFFF_FFFF, dict_seed_value[0], "dictionary seed after a refused write");
   disable_and_wait_idle();
-  reg_expect(STATUS, 32'h0007_1F1F, 32'h0000_001F, "STATUS after the dense names");
+  reg_expect(STATUS, STATUS_BITS, IDLE_BITS, "STATUS after the dense names");
   spot_check_tables(0, 2, 0, "tables after refused table commands");
 endtask
 
@@ -153,17 +243,17 @@ task automatic test_resets();
     while (position[k] < name_end(k, 0))
       @(posedge clk);
   wait_ns(20.0);
-  reg_expect(STATUS, 32'h0000_1F00, 32'h0000_0000, "lanes leave discarding after their first name");
+  reg_expect(STATUS, DISCARDING_BITS, 32'h0000_0000, "lanes leave discarding after their first name");
   wait_traffic(200000.0);
-  for (int k = 0; k < LANES; k++)
-    stop_beat[k] = lanes[k].beats.size();
 
-  // core reset, long enough to meet a request in reset
-  wait_ns(400.0 + pick(test_random, 400));
+  // core reset with every lane inside a name, long enough to meet a request in reset
   for (int k = 0; k < LANES; k++) begin
     restart[k] = (k % 2 == 0) ^ (seed % 2 == 1);
     restart_after_reset[k] = restart[k];
   end
+  stop_lanes_at_boundary(12);
+  wait_ns(10.0 + pick(test_random, 50));
+  wait_inside_names(2000.0);
   note("core reset in mid-traffic");
   fork
     pulse_core_reset(300.0);
@@ -179,15 +269,17 @@ task automatic test_resets();
   restore_after_core_reset(restart);
   wait_ns(500.0);
   reg_expect(DICT_SEED, 32'hFFFF_FFFF, dict_seed_value[0], "a write answered core-in-reset is never done");
+  wait_traffic(200000.0);
 
   // ring reset during a counter read
-  wait_ns(300.0 + pick(test_random, 300));
   note("ring reset in mid-traffic");
   u_ring.loose_framing = 1;
+  stop_lanes_at_boundary(8);
   fork
     reg_access(0, 16'h0100, 32'd0, STATUS_ANY, 3, status, data);
     begin
-      wait_ns(10.0 + pick(test_random, 60));
+      wait_ns(10.0 + pick(test_random, 40));
+      require_traffic("ring reset");
       pulse_ring_reset(40.0);
     end
   join
@@ -203,15 +295,18 @@ task automatic test_resets();
   reg_access(0, ID, 32'd0, STATUS_DONE, 2, status, data);
   if (data != ID_VALUE)
     fail($sformatf("ID read in the first cycle after a ring reset gives %08h", data));
+  wait_traffic(200000.0);
 
   // TAP reset during a scan
-  wait_ns(300.0);
   note("TAP reset in mid-traffic");
   tap_ir(4'hF);
   fork
     tap_dr(64, {next_random(test_random), next_random(test_random)}, captured);
     begin
       wait_ns(200.0 + pick(test_random, 400));
+      stop_lanes_at_boundary(8);
+      wait_ns(10.0 + pick(test_random, 30));
+      require_traffic("TAP reset");
       u_jtag.abort = 1;
       pulse_tap_reset(15.0);
     end
@@ -222,11 +317,15 @@ task automatic test_resets();
   if (captured[31:0] != IDCODE_VALUE)
     fail($sformatf("IDCODE %08h in the first scan after a TAP reset", captured[31:0]));
 
+  for (int k = 0; k < LANES; k++)
+    stop_beat[k] = lanes[k].beats.size();
   wait_traffic(500000.0);
   check_counters("counters after the resets");
 endtask
 
 // one random state and a random set of resets at their minimum lengths
+int names_cut;
+
 task automatic do_reset_event(input logic [2:0] which, input bit with_access);
   int status;
   logic [31:0] data;
@@ -248,6 +347,9 @@ task automatic do_reset_event(input logic [2:0] which, input bit with_access);
   fork
     if (which[0]) begin
       wait_ns(core_at);
+      for (int k = 0; k < LANES; k++)
+        if (in_name[k])
+          names_cut++;
       pulse_core_reset(12.0);
     end
     if (which[1]) begin
@@ -295,16 +397,24 @@ task automatic test_reset_sweep();
   start_tck();
   load_tables(0);
   start_traffic(30, 100);
+  stop_lanes_at_boundary(2);
   set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
   tap_ir(4'h1);
 
-  // random sets from random traffic states
-  for (int round = 0; round < 7; round++) begin
-    wait_ns(600.0 + pick(test_random, 1500));
-    reset_event(round == 6 ? 3'b111 : 3'(1 + pick(test_random, 7)), pick(test_random, 2));
+  // random sets from random traffic states: a few names are released and met at a random cycle
+  names_cut = 0;
+  for (int round = 0; round < 8; round++) begin
+    wait_traffic(200000.0);
+    stop_lanes_at_boundary(3 + pick(test_random, 4));
+    wait_ns(pick(test_random, 40));
+    require_traffic("minimum resets");
+    reset_event(round >= 6 ? 3'b111 : 3'(1 + pick(test_random, 7)), round == 7 ? 1 : pick(test_random, 2));
   end
-  wait_ns(600.0);
-  reset_event(3'b111, 1);
+  note($sformatf("minimum core resets cut %0d names", names_cut));
+  if (names_cut == 0)
+    fail("the minimum core resets cut no name");
+  for (int k = 0; k < LANES; k++)
+    stop_beat[k] = lanes[k].beats.size();
   wait_traffic(500000.0);
   check_counters("counters after the minimum resets");
   disable_and_wait_idle();
@@ -565,7 +675,7 @@ task automatic test_reload();
   end while (!all_inside);
   set_lane_enable('0, '0, STATUS_DONE);
   wait_ns(100.0);
-  reg_expect(STATUS, 32'h0000_001F, 32'h0000_0000, "lanes inside a name are not idle");
+  reg_expect(STATUS, IDLE_BITS, 32'h0000_0000, "lanes inside a name are not idle");
   reg_write(DICT_SEED, dict_seed_value[1], STATUS_REFUSED);
   reg_write(TRANS_SEED, trans_seed_value[1], STATUS_REFUSED);
   reg_write(TABLE_COMMAND, 32'd3, STATUS_REFUSED);
@@ -581,7 +691,7 @@ task automatic test_reload();
     if (position[k] != name_end(k, target[k]))
       fail($sformatf("lane %0d took %0d beats past its name after the enable was cleared", k,
                      position[k] - name_end(k, target[k])));
-  reg_expect(STATUS, 32'h0000_001F, 32'h0000_001F, "lanes idle after their last name");
+  reg_expect(STATUS, IDLE_BITS, IDLE_BITS, "lanes idle after their last name");
   check_counters("counters with the lanes stopped");
 
   // other rule set
@@ -641,17 +751,19 @@ task automatic test_bist();
   power_up();
   start_tck();
   load_tables(0);
-  start_traffic(40, 100);
-  stop_lanes_at_boundary(lanes[0].name_start.size() / 2);
-  set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
   tap_ir(4'h3);
   bist_scan(0, captured);
   if (captured != 0)
-    fail($sformatf("BIST_CTRL %04h sent_before any run", captured));
+    fail($sformatf("BIST_CTRL %04h before any run", captured));
 
-  // refused during traffic
-  wait_ns(1000.0);
-  bist_scan(1, captured);
+  // refused during traffic, with the update placed while the names run
+  start_traffic(40, 100);
+  stop_lanes_at_boundary(lanes[0].name_start.size() / 2);
+  tap_dr_pause(BIST_BITS, 64'd1, shifted);
+  set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
+  wait_ns(100.0 + pick(test_random, 200));
+  require_traffic("BIST start");
+  tap_update();
   bist_scan(1, captured);
   if (captured[3:0] != 4'b1001)
     fail($sformatf("BIST start during traffic: BIST_CTRL %04h, expected refused", captured));
@@ -833,7 +945,7 @@ task automatic test_bist_fault();
     fail($sformatf("BIST_CTRL %04h after the start bit was cleared, expected the fail flags %04h kept", captured, wanted));
   reg_write(CONTROL, 32'd1, STATUS_DONE);
   set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
-  reg_expect(LANE_ENABLE, 32'hFFFF_FFFF, 32'h0000_001F, "LANE_ENABLE once TABLES_INVALID is cleared");
+  reg_expect(LANE_ENABLE, 32'hFFFF_FFFF, LANE_BITS, "LANE_ENABLE once TABLES_INVALID is cleared");
   set_lane_enable('0, '0, STATUS_DONE);
 endtask
 
@@ -909,7 +1021,7 @@ task automatic test_tap();
   tap_ir(4'h2);
   tap_dr(1, 64'd1, shifted);
   if (shifted[0] != 1'b0)
-    fail("TEST_CTRL captures 1 sent_before it was set");
+    fail("TEST_CTRL captures 1 before it was set");
   tap_dr(1, 64'd1, shifted);
   if (shifted[0] != 1'b1)
     fail("TEST_CTRL captures 0 after it was set");

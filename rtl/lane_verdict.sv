@@ -96,7 +96,7 @@ module lane_verdict (
       verdict_tag   <= 16'd0;
       verdict_match <= 1'b0;
       verdict_rule  <= 11'd0;
-    end else if (name_valid[STAGES-1]) begin
+    end else if (name_valid[STAGES-1] && !reset_early) begin
       verdict_tag <= name_tags[STAGES-1];
       if (target[STAGES-1]) begin
         verdict_match <= result_match;

@@ -651,6 +651,12 @@ module handan_trm_tb;
       if (hold_check[k] && seen != last_verdict[k])
         fail($sformatf("lane %0d: verdict outputs changed to tag %04h match %0b rule %0d with verdict_valid low", k,
                        seen.tag, seen.match, seen.rule));
+      // entering a core reset the outputs may only hold or clear
+      else if (!hold_check[k] && !powering_up && seen != last_verdict[k] && seen != '0)
+        fail($sformatf("lane %0d: verdict outputs changed to tag %04h match %0b rule %0d with verdict_valid low in a core reset", k,
+                       seen.tag, seen.match, seen.rule));
+      if (!hold_check[k] && !powering_up)
+        last_verdict[k] = seen;
     end
   endfunction
 

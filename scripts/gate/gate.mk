@@ -1,0 +1,35 @@
+# gate-level runs on a netlist: scan shift, X after reset, BIST from the TAP
+GATE_NETLIST ?= build/flow/results/asap7/handan_trm/base/6_final.v
+GATE_PYTHON ?= $(if $(PYTHON),$(PYTHON),python3)
+GATE_WORK := build/gate
+GATE_THREADS := 3
+GATE_PLACED_ODB ?= build/flow/results/asap7/handan_trm/base/3_place.odb
+
+.PHONY: gate gate-scan gate-xprop gate-bist gate-faults gate-placed-netlist
+
+gate: gate-scan gate-xprop gate-bist
+
+gate-scan:
+	$(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/scan
+
+gate-xprop:
+	$(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/xprop
+
+gate-bist:
+	$(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/bist --threads $(GATE_THREADS)
+
+# each run must fail on its planted fault, and for that reason
+gate-faults:
+	! $(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/scan --plant-fault
+	grep -q "FAIL at .* chain 5 (length" $(GATE_WORK)/faults/scan/report.txt
+	! $(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/xprop --plant-fault
+	grep -q "FAIL at .* s_axis_tready" $(GATE_WORK)/faults/xprop/report.txt
+	! $(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/bist \
+		--threads $(GATE_THREADS) --plant-fault
+	grep -q "clean: gate-bist: FAIL at .* fail flags" $(GATE_WORK)/faults/bist/report.txt
+
+# before the final netlist exists: make gate GATE_NETLIST=build/gate/placed.v
+gate-placed-netlist:
+	test -f $(GATE_PLACED_ODB)
+	mkdir -p $(GATE_WORK)
+	GATE_ODB=$(GATE_PLACED_ODB) GATE_VERILOG=$(GATE_WORK)/placed.v openroad -no_init -exit scripts/gate/write_netlist.tcl

@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # implementation flow (ORFS)
 NUM_CORES := 8
-LANES ?= 5
+LANES ?= 6
 FLOW_VARIANT ?= base
 
 # placeholder top for trying the scripts before the RTL exists: make place STUB=1
@@ -31,7 +31,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(CONSTRAINTS) $(RTL_SOURCES) $(STUB_SOURCES)
 FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/supplies.tcl flow/layer_rc.tcl
-PLACE_INPUTS := flow/global_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
+PLACE_INPUTS := flow/global_place.tcl flow/detail_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 
 
 .PHONY: synth floorplan place early check-flow check-floorplan check-faults ci-flow place-report picture
@@ -88,3 +88,20 @@ PICTURE ?= $(FLOW_WORK)/reports/$(FLOW_VARIANT)/placement.png
 picture: place
 	openroad -python -no_init -exit scripts/place_picture.py --dump $(PLACED_ODB) $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt
 	$(PYTHON) scripts/place_picture.py --draw $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt $(PICTURE)
+
+# verification and sign-off
+include model/model.mk
+include scripts/gate/gate.mk
+
+SIGNOFF := signoff run signoff/handan_trm.toml
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: bench mutants ci
+
+bench:
+	$(SIGNOFF) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) --only coverage,mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+
+ci: model-test bench mutants ci-flow

@@ -62,9 +62,11 @@ module trm_lane (
                    | table_dictionary_enable | table_transition_enable;
   end
 
+  // reset_early opens the gate directly, so the port handshakes clear at the
+  // same edge from any power-up state of gate_enable
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (gate_enable),
+    .enable    (gate_enable | reset_early),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );

@@ -51,10 +51,9 @@ module gate_xprop_tb;
   `include "gate_access.svh"
 
   // outputs are judged from the edge after which their reset has acted, counting the first
-  // rising edge after the reset input falls as edge 1. The lane handshakes clear at edge 4,
-  // not 3, because their registers sit behind the lane clock gate, whose enable register sees
-  // the reset at edge 3. The verdict data are judged once the shortest core reset (11 clk
-  // periods) has passed.
+  // rising edge after the reset input falls as edge 1. The lane handshakes clear at edge 3,
+  // since the synchronizer output opens the lane clock gate directly. The verdict data are
+  // judged once the shortest core reset (11 clk periods) has passed.
   int core_edges = 0;
   int ring_edges = 0;
   bit core_armed = 0;
@@ -70,7 +69,7 @@ module gate_xprop_tb;
     if (!rst_n && core_edges < 11) begin
       core_edges++;
       #0.05;
-      core_armed = core_edges >= 4;
+      core_armed = core_edges >= 3;
       core_data_armed = core_edges >= 11;
     end
 

@@ -1,4 +1,4 @@
-include = "signoff/handan_trm.limits.toml"
+include = ["signoff/handan_trm.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -29,6 +29,11 @@ sdc = ["constraints/handan_trm.sdc"]
 [[mode]]
 name = "tap"
 sdc = ["constraints/handan_trm.sdc"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and ring_clk domains"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,6 +16,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/handan_trm/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/handan_trm/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
 # DFFHQx4 has no scan twin, and the platform's own list would overwrite one set in config.mk
@@ -34,7 +35,7 @@ FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_
 PLACE_INPUTS := flow/global_place.tcl flow/detail_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 
 
-.PHONY: synth floorplan place early check-flow check-floorplan check-faults ci-flow place-report picture
+.PHONY: synth floorplan global-place place early check-flow check-floorplan check-faults ci-flow place-report picture
 
 synth:
 	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
@@ -46,33 +47,42 @@ floorplan: synth
 		--outputs $(FLOW_RESULTS)/2_floorplan.odb \
 		-- $(FLOW_MAKE) do-floorplan
 
-place: floorplan
-	$(FLOW_STAGE) --stage place --after floorplan --config flow/config.mk --inputs $(PLACE_INPUTS) \
+global-place: floorplan
+	$(FLOW_STAGE) --stage global-place --after floorplan --config flow/config.mk --before "# clock tree" --inputs $(PLACE_INPUTS) \
+		--outputs $(GLOBAL_PLACED_ODB) \
+		-- $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: global-place
+	$(FLOW_STAGE) --stage place --after global-place --config flow/config.mk --before "# clock tree" --inputs $(PLACE_INPUTS) \
 		--outputs $(PLACED_ODB) \
-		-- $(FLOW_MAKE) do-place
+		-- $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 FLOW_SETTINGS := $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
 
-early: place
-	signoff run signoff/handan_trm.toml -j $(NUM_CORES) --out build/signoff-early/$(FLOW_VARIANT) --early $(PLACED_ODB)
+# the checks and the early sign-off run read the placed database, or with
+# CHECK_AT=global-place the one from global placement, where the chains are already stitched
+CHECK_AT ?= place
+CHECKED_ODB = $(if $(filter global-place,$(CHECK_AT)),$(GLOBAL_PLACED_ODB),$(PLACED_ODB))
+
+early: $(CHECK_AT)
+	signoff run signoff/handan_trm.toml -j $(NUM_CORES) --out build/signoff-early/$(FLOW_VARIANT) --early $(CHECKED_ODB)
 
 $(FLOW_SETTINGS): flow/config.mk
 	$(FLOW_MAKE) print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER print-MACRO_ROWS_HALO_X \
 		print-MACRO_ROWS_HALO_Y print-SCAN_CHAINS print-SLOW_LIB_FILES print-FAST_LIB_FILES > $@
 
-check-floorplan: place $(FLOW_SETTINGS)
+check-floorplan: $(CHECK_AT) $(FLOW_SETTINGS)
 	$(PYTHON) flow/bumps.py --lanes $(LANES) --check flow/bumps.toml
-	openroad -python -no_init -exit scripts/check_floorplan.py --odb $(PLACED_ODB) \
-		--settings $(FLOW_SETTINGS) --lanes $(LANES)
+	openroad -python -no_init -exit scripts/check_floorplan.py --odb $(CHECKED_ODB) \
+		--settings $(FLOW_SETTINGS) --lanes $(LANES) --stage $(CHECK_AT)
 
-check-flow: place $(FLOW_SETTINGS)
-	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=constraints/handan_trm.sdc CHECK_SETTINGS=$(FLOW_SETTINGS) \
-		openroad -no_init -exit scripts/check_flow.tcl
+check-flow: $(CHECK_AT) $(FLOW_SETTINGS)
+	CHECK_ODB=$(CHECKED_ODB) CHECK_SDC=constraints/handan_trm.sdc CHECK_SETTINGS=$(FLOW_SETTINGS) \
+		CHECK_STAGE=$(CHECK_AT) openroad -no_init -exit scripts/check_flow.tcl
 
-ci-flow: place
-	$(MAKE) --no-print-directory check-flow
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
+# CI stops after global placement: resizing and legalization would take it past 15 minutes
+ci-flow:
+	$(MAKE) --no-print-directory check-flow check-floorplan early CHECK_AT=global-place
 
 check-faults: place $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_faults.py --odb $(PLACED_ODB) --settings $(FLOW_SETTINGS) \

@@ -1,5 +1,6 @@
-# scan ports; a chain can start or end in either edge clock domain, so each port is
-# timed against clk and ring_clk
+# scan ports, against clk alone: during shift clk and ring_clk run in phase, so a chain
+# that starts or ends on ring_clk registers is timed against either, and in the other
+# modes the shifted data is never used
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
 
@@ -10,9 +11,8 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-set outside [at_mean_arrival ring_clk]
-set scan_budget [expr {0.4 * $ring_period}]
-set_input_delay {*}$outside -max $scan_budget -add_delay $scan_inputs
-set_input_delay {*}$outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$outside -max $scan_budget -add_delay $scan_outputs
-set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
+if {$timing_mode eq "flow"} {
+    # scan_en changes only during shift, at 10 ns; the flow runs the functional clocks,
+    # so its tree to every scan flip-flop gets the shift cycle instead of a core cycle
+    set_max_delay -from [get_ports scan_en] 10000
+}

@@ -22,7 +22,7 @@ def text(lanes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", "5")))
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", "6")))
     parser.add_argument("--check", action="store_true", help="fail if the file differs from a fresh one")
     parser.add_argument("output")
     args = parser.parse_args()

@@ -3,7 +3,7 @@ export PLATFORM = asap7
 
 export DESIGN_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 export PROJECT_DIR := $(abspath $(DESIGN_FLOW_DIR)/..)
-export LANES ?= 5
+export LANES ?= 6
 
 # sources
 RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null)
@@ -49,7 +49,7 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/detail_place.tcl
 export SCAN_CHAINS = 12
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
@@ -57,3 +57,4 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+

@@ -115,7 +115,7 @@ def tcl(geometry):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", "5")))
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", "6")))
     parser.add_argument("what", choices=["die", "core", "tcl", "summary"])
     args = parser.parse_args()
     geometry = plan(args.lanes)

@@ -26,3 +26,12 @@ respectively, in the functional mode.
      - no route
      - 29,323 / 36,469 / 43,214
      - `Lane count <lane_count.rst>`_
+   * - six lanes, placed
+     - placement
+     - -5.1 ps
+     - -25.0 ps
+     - not repaired
+     - 0
+     - no route
+     - 45,943
+     - `Placement <placement.rst>`_

@@ -109,7 +109,7 @@ def check_outline(block, geometry):
     return utilization
 
 
-def check_macros(block, geometry):
+def check_macros(block, geometry, keep_outs_judged):
     halo_x, halo_y = geometry["halo"]
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(macros) != 2 * geometry["lanes"]:
@@ -138,7 +138,10 @@ def check_macros(block, geometry):
             fail(f"macros: lane {lane} reads its dictionary at the {ends['dictionary', lane]} end "
                  f"and addresses its transition table at the other")
 
-    # keep-outs: no standard cell within the halo of a macro
+    # keep-outs: no standard cell within the halo of a macro, once the cells are legal
+    if not keep_outs_judged:
+        print("check_floorplan: keep-outs not judged after global placement")
+        return
     keep_outs = []
     for inst in macros:
         box = inst.getBBox()
@@ -401,6 +404,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lanes", type=int, default=5)
+    parser.add_argument("--stage", choices=["place", "global-place"], default="place")
     args = parser.parse_args()
 
     global DBU
@@ -414,7 +418,7 @@ def main():
     DBU = block.getDbUnitsPerMicron()
 
     utilization = check_outline(block, geometry)
-    check_macros(block, geometry)
+    check_macros(block, geometry, args.stage == "place")
     check_pins(block, geometry)
     check_lane_fronts(block, geometry)
     chains = check_chains(block)

@@ -98,9 +98,18 @@ foreach inst [$block getInsts] {
 if {[llength $macros] == 0} {
     lappend failures "no macro in the design"
 }
-set violations [check_placement]
-if {$violations ne "" && $violations != 0} {
-    lappend failures "check_placement: $violations placement violations"
+# cells are legal only after detailed placement
+set stage place
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+if {$stage eq "place"} {
+    set violations [check_placement]
+    if {$violations ne "" && $violations != 0} {
+        lappend failures "check_placement: $violations placement violations"
+    }
+} elseif {$stage eq "global-place"} {
+    puts "check_flow: legality not judged after global placement"
+} else {
+    lappend failures "stage: CHECK_STAGE $stage is neither place nor global-place"
 }
 
 # supplies: every power and ground pin on its net, and each net a connected grid
@@ -122,8 +131,10 @@ foreach inst [$block getInsts] {
 if {$unconnected >= 10} {
     lappend failures "supply: $unconnected supply pins off their nets in all"
 }
+# before legalization the cells' rails are off the grid, so only the grid itself is traced
+set grid_only [expr {$stage eq "global-place" ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_only} message]} {
         lappend failures "supply: check_power_grid $net: $message"
     }
 }

@@ -33,9 +33,11 @@ SYNTH_INPUTS = $(CONSTRAINTS) $(RTL_SOURCES) $(STUB_SOURCES)
 FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/supplies.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/global_place.tcl flow/detail_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
+CTS_INPUTS := flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_clock.tcl flow/supplies.tcl flow/layer_rc.tcl
+ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
 
 
-.PHONY: synth floorplan global-place place early check-flow check-floorplan check-faults ci-flow place-report picture
+.PHONY: synth floorplan global-place place cts grt route gds early check-flow check-floorplan check-faults ci-flow place-report picture
 
 synth:
 	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
@@ -56,6 +58,28 @@ place: global-place
 	$(FLOW_STAGE) --stage place --after global-place --config flow/config.mk --before "# clock tree" --inputs $(PLACE_INPUTS) \
 		--outputs $(PLACED_ODB) \
 		-- $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place
+	$(FLOW_STAGE) --stage cts --after place --config flow/config.mk --before "# global and detailed routing" --inputs $(CTS_INPUTS) \
+		--outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+		-- $(FLOW_MAKE) do-cts
+
+grt: cts
+	$(FLOW_STAGE) --stage grt --after cts --config flow/config.mk --inputs $(ROUTE_INPUTS) \
+		--outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+		-- $(FLOW_MAKE) do-5_1_grt
+
+# detailed routing starts only from a global route without overflow and with timing nearly met
+route: grt
+	$(PYTHON) scripts/route_gate.py --logs $(FLOW_LOGS)
+	$(FLOW_STAGE) --stage route --after grt --config flow/config.mk --inputs $(ROUTE_INPUTS) \
+		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+		-- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+gds: route
+	$(FLOW_STAGE) --stage gds --after route --config flow/config.mk --inputs $(ROUTE_INPUTS) \
+		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+		-- $(FLOW_MAKE) do-finish do-gds
 
 FLOW_SETTINGS := $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
 
@@ -115,3 +139,13 @@ mutants:
 	$(SIGNOFF) --only coverage,mutants -j 8 --out $(SIGNOFF_OUT)/mutants
 
 ci: model-test bench mutants ci-flow
+
+# the whole flow to GDS, the sign-off run and the project's own scripts; a miss
+# of one still runs the others, and any miss fails the target
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/handan_trm.toml -j 12 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory gate gate-faults || status=1; \
+	exit $$status

@@ -58,3 +58,11 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# clock tree
+export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/macro_clocks.tcl
+export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DESIGN_SDC = $(SDC_FILE)
+
+# global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/supplies.tcl

@@ -1,0 +1,82 @@
+source $::env(DESIGN_FLOW_DIR)/scan_clock.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# leaves of each root's tree: nets driven by a tree buffer that clock flip-flops
+proc tree_leaves {root} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {![regexp {^(BUF|CKINV|INV)} [[$source getMaster] getName]]} continue
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set flops 1
+                break
+            }
+        }
+        if {!$flops} continue
+        set upstream [[$source findITerm A] getNet]
+        for {set depth 0} {$depth < 32 && $upstream ne "NULL"} {incr depth} {
+            if {[llength [$upstream getBTerms]]} break
+            set up_driver [driver_of $upstream]
+            if {$up_driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$up_driver getInst] getMaster] getName]]} {
+                set upstream NULL
+                break
+            }
+            set upstream [[[$up_driver getInst] findITerm A] getNet]
+        }
+        if {$upstream ne "NULL" && [llength [$upstream getBTerms]] && [[lindex [$upstream getBTerms] 0] getName] eq $root} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# macro clock pins join the nearest leaf of the register tree of their clock
+set leaves [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry name root
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [tree_leaves $root]
+        if {![llength [dict get $leaves $root]]} {
+            error "post_cts: the tree of $root has no leaf that clocks flip-flops"
+        }
+    }
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach net [dict get $leaves $root] {
+        lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "post_cts: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# the tree is built, so the port budgets take their reference pins
+set ::clock_tree_built 1
+source $::env(DESIGN_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+foreach entry $::macro_clock_pins {
+    set pin [get_pins "[lindex $entry 0]/clk"]
+    puts "post_cts: [lindex $entry 0] clock arrives at [get_property $pin arrival_max_rise] ps"
+}
+report_clock_skew -digits 1
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+source $::env(DESIGN_FLOW_DIR)/supplies.tcl

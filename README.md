@@ -65,7 +65,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 14 minutes from a clean clone (commit `9eef32a`) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make signoff` | the whole flow to GDS, the sign-off run and the project's own scripts |
 | `make cases` | regenerates `tests/cases` from the model |

@@ -1,30 +1,19 @@
 #!/usr/bin/env python3
-import argparse
 import os
 import re
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import ROOT, Netlist, NetlistError, lanes_of  # noqa: E402
 from cell_models import MACRO, write_verilator  # noqa: E402
-from gate_run import finish, run  # noqa: E402
+from gate_run import finish, run, start  # noqa: E402
 
 FAULT_LANE = 3
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "gate", "bist"))
-    parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--plant-fault", action="store_true",
-                        help="give the clean run a faulty macro, so it must fail")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.work, exist_ok=True)
-    report = os.path.join(arguments.work, "report.txt")
-    started = time.time()
-    lines = [f"netlist {arguments.netlist}"]
+    arguments, report, started, lines = start(
+        "bist", "give the clean run a faulty macro, so it must fail", threads=True)
     try:
         netlist = Netlist(arguments.netlist)
         lanes = lanes_of(netlist)

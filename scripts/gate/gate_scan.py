@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-import argparse
 import os
 import re
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import ROOT, Netlist, NetlistError, drivers, lanes_of, read_liberty  # noqa: E402
+from netlist import Netlist, NetlistError, drivers, lanes_of, read_liberty  # noqa: E402
 from cell_models import rename_cells, verilog_of, write_icarus  # noqa: E402
-from gate_run import finish, run  # noqa: E402
+from gate_run import finish, icarus, set_pin, start  # noqa: E402
 
 CHAINS = 12
 BALANCE = 0.01
@@ -88,24 +86,12 @@ def trace(netlist):
 def tie_scan_enable(chain, text):
     """The middle flop of a chain gets its SE pin tied low in the run-time copy."""
     instance = chain["flops"][len(chain["flops"]) // 2]
-    pattern = re.compile(r"(\\?" + re.escape(instance) + r"\s*\((?:[^;]*?))\.SE\(([^()]*)\)", re.S)
-    edited, count = pattern.subn(lambda m: m.group(1) + ".SE(1'b0)", text, count=1)
-    if count != 1:
-        raise NetlistError(f"cannot tie the SE pin of {instance}")
-    return edited, instance
+    return set_pin(text, instance, "SE", "1'b0", "tie"), instance
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "gate", "scan"))
-    parser.add_argument("--plant-fault", action="store_true",
-                        help=f"tie SE low on the middle flop of chain {FAULT_CHAIN} in the run-time copy")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.work, exist_ok=True)
-    report = os.path.join(arguments.work, "report.txt")
-    started = time.time()
-    lines = [f"netlist {arguments.netlist}"]
+    arguments, report, started, lines = start(
+        "scan", f"tie SE low on the middle flop of chain {FAULT_CHAIN} in the run-time copy")
     try:
         netlist = Netlist(arguments.netlist)
         lanes = lanes_of(netlist)
@@ -152,11 +138,7 @@ def main():
         for chain in chains:
             plusargs += [f"+length{chain['index']}={len(chain['flops'])}", f"+invert{chain['index']}={chain['inversion']}",
                          f"+input{chain['index']}={chain['input']}"]
-        binary = os.path.join(arguments.work, "scan.vvp")
-        run(["iverilog", "-g2012", "-o", binary, "-s", "gate_scan_tb", f"-Pgate_scan_tb.LANES={lanes}",
-             "-I", os.path.join(ROOT, "tests", "gate"), os.path.join(ROOT, "tests", "gate", "gate_scan_tb.sv"),
-             copy] + models, os.path.join(arguments.work, "compile.log"), timeout=600)
-        output = run(["vvp", "-n", binary] + plusargs, os.path.join(arguments.work, "run.log"), timeout=1800)
+        output = icarus("scan", lanes, copy, models, arguments.work, 1800, plusargs)
     except (NetlistError, RuntimeError, OSError) as error:
         return finish("gate-scan", report, lines, started, str(error))
     results = [line for line in output.splitlines() if line.startswith("gate-scan")]

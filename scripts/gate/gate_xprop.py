@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-import argparse
 import os
-import re
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import ROOT, Netlist, NetlistError, drivers, lanes_of, read_liberty  # noqa: E402
+from netlist import Netlist, NetlistError, drivers, lanes_of, read_liberty  # noqa: E402
 from cell_models import rename_cells, write_icarus  # noqa: E402
-from gate_run import finish, run  # noqa: E402
+from gate_run import finish, icarus, set_pin, start  # noqa: E402
 
 
 def cut_ready_register(netlist, text):
@@ -22,25 +19,12 @@ def cut_ready_register(netlist, text):
         if len(inputs) != 1:
             raise NetlistError(f"s_axis_tready[0] is not driven from a register through buffers ({instance})")
         instance, _ = driven[netlist.pin_nets(instance)[inputs[0]]]
-    escaped = re.escape(instance)
-    pattern = re.compile(r"(\\?" + escaped + r"\s*\((?:[^;]*?))\.D\(([^()]*)\)", re.S)
-    edited, count = pattern.subn(lambda m: m.group(1) + ".D()", text, count=1)
-    if count != 1:
-        raise NetlistError(f"cannot cut the D pin of {instance}")
-    return edited, instance
+    return set_pin(text, instance, "D", "", "cut"), instance
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "gate", "xprop"))
-    parser.add_argument("--plant-fault", action="store_true",
-                        help="cut the D pin of the s_axis_tready[0] register in the run-time copy")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.work, exist_ok=True)
-    report = os.path.join(arguments.work, "report.txt")
-    started = time.time()
-    lines = [f"netlist {arguments.netlist}"]
+    arguments, report, started, lines = start(
+        "xprop", "cut the D pin of the s_axis_tready[0] register in the run-time copy")
     try:
         netlist = Netlist(arguments.netlist)
         lanes = lanes_of(netlist)
@@ -53,11 +37,7 @@ def main():
                 lines.append(f"planted fault: D pin of {instance} left open")
                 return edited
         copy = rename_cells(arguments.netlist, os.path.join(arguments.work, "netlist.v"), delayed, edit)
-        binary = os.path.join(arguments.work, "xprop.vvp")
-        run(["iverilog", "-g2012", "-o", binary, "-s", "gate_xprop_tb", f"-Pgate_xprop_tb.LANES={lanes}",
-             "-I", os.path.join(ROOT, "tests", "gate"), os.path.join(ROOT, "tests", "gate", "gate_xprop_tb.sv"),
-             copy] + models, os.path.join(arguments.work, "compile.log"), timeout=600)
-        output = run(["vvp", "-n", binary], os.path.join(arguments.work, "run.log"), timeout=1200)
+        output = icarus("xprop", lanes, copy, models, arguments.work, 1200)
     except (NetlistError, RuntimeError, OSError) as error:
         return finish("gate-xprop", report, lines, started, str(error))
     failures = [line for line in output.splitlines() if line.startswith("gate-xprop: FAIL")]

@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The input-stage budget left out uncertainty and setup (578 ps, not 646), and lane 4's path across the block to the TREADY register misses it.
      - high
      - Each lane's acceptance logic sits in the west band beside its pins, and only the input register's path crosses the block.
-     - placement run record, port-to-TREADY and port-to-input-register paths of every lane
+     - run record *Placement*: at the slow corner every lane's port-to-TREADY slack is +0.5 to +27.2 ps and port-to-input-register slack +0.7 to +220.1 ps, the far lanes' crossing of about 340 um being the tightest
    * - DR-4
      - A ring access to a core held in reset is never answered, and a short reset during a write can make the core repeat it at address 0.
      - high
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The T stage needs an alignment shift besides the fold and the finaliser, about 900 ps rather than 600, and an early macro clock would take the rest.
      - medium
      - The budget is restated, the macros' clock pins join the register tree, and the port crossing stays out of T.
-     - placement run record, T-stage paths with the macro clock arrival
+     - run record *Placement*: T-stage slack -2.3 to +4.9 ps with ideal clocks; the macro clock arrival is measured after the clock tree
    * - DR-10
      - Six lanes need 394 um of width against 364 um at 54% and 1.5:1, and four lanes need more height than the outline gives.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Only M6 runs horizontally above the macros, and about 393 nets cross at the lane 0 and 1 boundary.
      - low
      - The plan names M6 for the crossings.
-     - placement run record, global-route congestion over the macro row
+     - run record *Placement*: 586 nets cross on M6 at the lane 0 and 1 boundary, of about 2,603 tracks, with no overflowing gcell
    * - R2-1
      - At power-up with TCK idle and ``trst_n`` low, a TAP reset through a sampled synchronizer never acts, so the block can start in test mode or BIST.
      - high

@@ -1,8 +1,10 @@
 # clock domain crossings: every one goes through a wrapper synchronizer, or is data held
 # stable while a synchronized request is up, so each is bounded by one period of the
-# capturing clock and needs no hold check
+# capturing clock and needs no hold check. During shift clk and ring_clk run in phase and
+# are timed as one clock, where the chains' lockup latches hand each bit across half a
+# shift cycle later
 set crossings {tck clk clk tck}
-if {$timing_mode ni {flow shift}} {
+if {$timing_mode ne "shift"} {
     lappend crossings clk ring_clk ring_clk clk
 }
 foreach {launch capture} $crossings {
@@ -11,16 +13,6 @@ foreach {launch capture} $crossings {
     set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $capture_period
     # the synchronizer or the handshake tolerates any hold outcome
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
-
-# during shift the tester drives clk and ring_clk in phase, so the chains' lockup latches
-# rely on a real hold check between them; the flow keeps it too, so that hold repair sees
-# those paths, and bounds only the setup side of the functional crossings
-if {$timing_mode eq "flow"} {
-    # bounded crossing, hold kept for the shift paths
-    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $ring_period
-    # bounded crossing, hold kept for the shift paths
-    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
 }
 
 # the test mode changes only while the core clocks are stopped, so its spread from the TAP

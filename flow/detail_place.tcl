@@ -1,6 +1,7 @@
 # setup repair ahead of the tree: the T stage and the front's acceptance paths come out of
-# the placer a few tens of ps short; hold waits for the built tree
-repair_timing_helper -setup
+# the placer a few tens of ps short; hold waits for the built tree, and the margin stands
+# for the tree's skew
+repair_timing_helper -setup -setup_margin 20
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

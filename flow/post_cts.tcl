@@ -35,8 +35,12 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# macro clock pins join the nearest leaf of the register tree of their clock
+# macro clock pins join the register tree of their clock: a pin beside a leaf takes that
+# leaf, and a pin far from every leaf gets a buffer of its own beside it, driven from that
+# leaf's input, so that its clock neither comes early nor crawls over a long wire
+set near_leaf 30.0
 set leaves [dict create]
+set added 0
 foreach entry $::macro_clock_pins {
     lassign $entry name root
     if {![dict exists $leaves $root]} {
@@ -56,8 +60,23 @@ foreach entry $::macro_clock_pins {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "post_cts: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+    set distance [expr {$best_distance / double($dbu)}]
+    if {$distance <= $near_leaf} {
+        $pin connect $best
+        puts [format "post_cts: %s on %s, %.1f um from its buffer" $name [$best getName] $distance]
+        continue
+    }
+    set leaf_buffer [[driver_of $best] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$added]
+    set net [odb::dbNet_create $block clknet_macro_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s on %s, beside %s of %.1f um away" $name [$buffer getName] [$leaf_buffer getName] $distance]
+    incr added
 }
 
 # the tree is built, so the port budgets take their reference pins

@@ -22,7 +22,7 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"route_gate: {path} is missing")
     text = open(log).read()
-    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*\d+\s*/\s*\d+", text, re.M)
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", text, re.M)
     if not totals:
         sys.exit(f"route_gate: {log} has no congestion table")
     overflow = int(totals[-1])

@@ -30,7 +30,7 @@ Figures are from the runs named in the last column, on the RTL of commit `c512ae
 Status
 ------
 
-The specification, reference model and rule compiler, the RTL at full size, the testbench, the constraints for the five modes and the flow through placement are done. `signoff run --only lock,design,bench`, coverage and mutants pass, and the placed design meets the placement target. The design is **not signed off**: the clock tree, routing, GDS and the full sign-off run in every mode are the next work, and every figure above that rests on placement is an estimate of the final one.
+The specification, reference model and rule compiler, the RTL at full size, the testbench, the constraints for the five modes and the flow through placement are done. `signoff run --only lock,design,bench`, coverage and mutants pass, and the placed design meets the placement target. The design is **not signed off**: routing, GDS and the full sign-off run in every mode are the next work, and every figure above that rests on placement is an estimate of the final one. The clock tree has been built on this RTL with the flow of commit `4487936`, with the macros' clock pins on the register tree: after repair, setup WNS is -1.4 ps and TNS -1.6 ps at the slow corner, and a hold miss of -52.8 ps is left (flow log of the clock-tree stage, not yet a run record).
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The macros have a typical timing view only, and the timing that rests on them carries the 10% derate of the specification.
 

@@ -71,7 +71,7 @@ grt: cts
 
 # detailed routing starts only from a global route without overflow and with timing nearly met
 route: grt
-	$(PYTHON) scripts/route_gate.py --logs $(FLOW_LOGS)
+	$(PYTHON) scripts/route_gate.py --logs $(FLOW_LOGS) --reports $(FLOW_WORK)/reports/asap7/handan_trm/$(FLOW_VARIANT)
 	$(FLOW_STAGE) --stage route --after grt --config flow/config.mk --inputs $(ROUTE_INPUTS) \
 		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 		-- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

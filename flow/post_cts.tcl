@@ -91,6 +91,36 @@ foreach entry $::macro_clock_pins {
 report_clock_skew -digits 1
 
 repair_timing_helper
+
+# repair leaves hold misses where the source also starts a tight functional path, since a
+# buffer at the source would slow that path too: the buffers go on the missing pin instead,
+# for every scan input and for other pins with setup slack to spare
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+    # the paths are read out before any other query, which would free them
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint] [get_property $path slack]
+    }
+    set pins {}
+    foreach {pin slack} $ends {
+        if {[get_property $pin name] eq "SI"} {
+            lappend pins $pin
+        } elseif {$slack < 0 && [get_property $pin slack_max] > 60} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
+            -buffer_name hold_pin_$added -net_name hold_pin_net_$added
+        incr added
+    }
+    estimate_parasitics -placement
+}
+puts "post_cts: $added hold buffers on missing pins"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

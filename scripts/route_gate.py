@@ -14,6 +14,7 @@ HOLD_FLOOR = -5.0
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--reports", required=True)
     args = parser.parse_args()
 
     log = os.path.join(args.logs, "5_1_grt.log")
@@ -27,6 +28,13 @@ def main():
         sys.exit(f"route_gate: {log} has no congestion table")
     overflow = int(totals[-1])
 
+    # the router writes a congestion report for each of its incremental passes only where
+    # resources overflow
+    if not os.path.isdir(args.reports):
+        sys.exit(f"route_gate: {args.reports} is missing")
+    congested = [name for name in sorted(os.listdir(args.reports))
+                 if name.startswith("congestion") and os.path.getsize(os.path.join(args.reports, name))]
+
     figures = json.load(open(metrics))
     needed = {"setup": "globalroute__timing__setup__ws", "hold": "globalroute__timing__hold__ws"}
     missing = [key for key in needed.values() if key not in figures]
@@ -38,6 +46,8 @@ def main():
     failures = []
     if overflow:
         failures.append(f"{overflow} overflowing routing resources")
+    if congested:
+        failures.append(f"congestion reported in {', '.join(congested)}")
     if setup < SETUP_FLOOR:
         failures.append(f"setup WNS {setup:.1f} ps, below {SETUP_FLOOR:g}")
     if hold < HOLD_FLOOR:

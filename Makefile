@@ -34,6 +34,7 @@ FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_
 	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/supplies.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/global_place.tcl flow/detail_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 CTS_INPUTS := flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_clock.tcl flow/supplies.tcl flow/layer_rc.tcl
+GRT_INPUTS := flow/supplies.tcl
 ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
 
 
@@ -65,7 +66,7 @@ cts: place
 		-- $(FLOW_MAKE) do-cts
 
 grt: cts
-	$(FLOW_STAGE) --stage grt --after cts --config flow/config.mk --inputs $(ROUTE_INPUTS) \
+	$(FLOW_STAGE) --stage grt --after cts --config flow/config.mk --inputs $(GRT_INPUTS) \
 		--outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
 		-- $(FLOW_MAKE) do-5_1_grt
 
@@ -77,7 +78,7 @@ route: grt
 		-- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: route
-	$(FLOW_STAGE) --stage gds --after route --config flow/config.mk --inputs $(ROUTE_INPUTS) \
+	$(FLOW_STAGE) --stage gds --after route --config flow/config.mk --inputs $(GRT_INPUTS) \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
 		-- $(FLOW_MAKE) do-finish do-gds
 

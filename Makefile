@@ -35,10 +35,11 @@ FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_
 PLACE_INPUTS := flow/global_place.tcl flow/detail_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 CTS_INPUTS := flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_clock.tcl flow/supplies.tcl flow/layer_rc.tcl
 GRT_INPUTS := flow/supplies.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/supplies.tcl
 ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
 
 
-.PHONY: synth floorplan global-place place cts grt route gds early check-flow check-floorplan check-faults ci-flow place-report picture
+.PHONY: synth floorplan global-place place cts grt route eco eco-steps gds early check-flow check-floorplan check-faults ci-flow place-report picture
 
 synth:
 	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
@@ -77,8 +78,21 @@ route: grt
 		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 		-- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-gds: route
-	$(FLOW_STAGE) --stage gds --after route --config flow/config.mk --inputs $(GRT_INPUTS) \
+# repair on the extracted parasitics of the routed design, rerouting only the nets it touches
+ECO_SPEF := $(FLOW_WORK)/objects/asap7/handan_trm/$(FLOW_VARIANT)/5_4_eco.spef
+eco: route
+	$(FLOW_STAGE) --stage eco --after route --config flow/config.mk --inputs $(ECO_INPUTS) \
+		--outputs $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb \
+		-- $(MAKE) --no-print-directory eco-steps
+
+eco-steps:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(ECO_SPEF)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(ECO_SPEF)
+
+gds: eco
+	$(FLOW_STAGE) --stage gds --after eco --config flow/config.mk --inputs $(GRT_INPUTS) \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
 		-- $(FLOW_MAKE) do-finish do-gds
 
@@ -87,7 +101,11 @@ FLOW_SETTINGS := $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
 # the checks and the early sign-off run read the placed database, or with
 # CHECK_AT=global-place the one from global placement, where the chains are already stitched
 CHECK_AT ?= place
-CHECKED_ODB = $(if $(filter global-place,$(CHECK_AT)),$(GLOBAL_PLACED_ODB),$(PLACED_ODB))
+CHECKED_ODB = $(if $(filter global-place,$(CHECK_AT)),$(GLOBAL_PLACED_ODB),$(if $(filter final,$(CHECK_AT)),$(FINAL_ODB),$(PLACED_ODB)))
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: final
+final: gds
 
 early: $(CHECK_AT)
 	signoff run signoff/handan_trm.toml -j $(NUM_CORES) --out build/signoff-early/$(FLOW_VARIANT) --early $(CHECKED_ODB)
@@ -142,11 +160,32 @@ mutants:
 ci: model-test bench mutants ci-flow
 
 # the whole flow to GDS, the sign-off run and the project's own scripts; a miss
-# of one still runs the others, and any miss fails the target
+# of one still runs the others, and any miss fails the target. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/handan_trm.toml -j 12 || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory gate gate-faults || status=1; \
+	$(SIGNOFF) -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory peak-ir || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_AT=final || status=1; \
+	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults || status=1; \
 	exit $$status
+
+# power and IR under the march on every macro, the other half of peak draw; the traffic
+# load's figures come from the full run
+.PHONY: bist-power peak-ir peak-ir-faults
+bist-power:
+	$(SIGNOFF) -D load=bist --only power,ir -j 8 --out $(SIGNOFF_OUT)/bist-power
+
+peak-ir: bist-power
+	$(PYTHON) scripts/peak_ir.py --load traffic build/signoff/handan_trm/report.json \
+		--load bist $(SIGNOFF_OUT)/bist-power/report.json --out $(SIGNOFF_OUT)/peak-ir.txt
+
+# the peak IR script must fail on a drop over the limit and on a report without IR
+peak-ir-faults:
+	! $(PYTHON) scripts/peak_ir.py --load traffic tests/cases/peak_ir/within_limit.json \
+		--load bist tests/cases/peak_ir/over_limit.json
+	! $(PYTHON) scripts/peak_ir.py --load traffic tests/cases/peak_ir/within_limit.json \
+		--load bist tests/cases/peak_ir/ir_not_run.json
+	$(PYTHON) scripts/peak_ir.py --load traffic tests/cases/peak_ir/within_limit.json \
+		--load bist tests/cases/peak_ir/within_limit.json

@@ -11,8 +11,19 @@ foreach {launch capture} $crossings {
     set capture_period [get_property [get_clocks $capture] period]
     # bounded crossing, see above
     set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $capture_period
-    # the synchronizer or the handshake tolerates any hold outcome
-    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    # the synchronizer or the handshake tolerates any hold outcome; ports keep their hold
+    # check, because scan_out is timed against clk whichever domain ends the chain
+    set_false_path -hold -from [get_clocks $launch] -to [all_registers -clock $capture]
+}
+
+# during shift every scan flip-flop takes SI, and no synchronizer stage is a chain member, so
+# functional data crossing between clk and ring_clk carries nothing that the chains shift.
+# The SI pins, with the lockup latches ahead of them, keep their hold check.
+if {$timing_mode eq "shift"} {
+    foreach {launch capture} {clk ring_clk ring_clk clk} {
+        set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock $capture] -filter "lib_pin_name == D"]
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+    }
 }
 
 # the test mode changes only while the core clocks are stopped, so its spread from the TAP

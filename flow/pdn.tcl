@@ -22,22 +22,26 @@ foreach layer {M5 M6} {
 
 # bump columns: a bump sits at (25 + 50i, 25 + 50j) um from the die's corner and feeds
 # VDD where i is even and VSS where i is odd, so the M9 strap through a column carries
-# one rail; M7 runs only under those straps, where it takes M8 down to M6. Offsets are
-# to a strap's centre line, from the core's corner.
+# one rail. Offsets are to a strap's centre line, from the core's corner.
 set bump_pitch $plan(bump_pitch)
 set bump_offset $plan(bump_offset)
 set column_pitch [expr {2 * $bump_pitch}]
-set m7_width 0.544
 set m9_width 1.6
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $column_pitch -starts_with POWER \
-    -spacing [expr {$bump_pitch - $m7_width}] -offset [expr {$bump_offset - $core_x0}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch -starts_with POWER \
     -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $core_x0}]
 
-# M8 joins the columns of each rail: VDD through every bump row, VSS midway between them
+# M8 rows of both rails pass beside every bump row and midway between them, so that a
+# bump's current leaves its M9 strap within a few microns. M9 is thin, and with one rail's
+# rows 25 um from the other rail's bumps that rail dropped twice as far.
 set m8_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch -starts_with POWER \
-    -spacing [expr {$bump_pitch / 2 - $m8_width}] -offset [expr {$bump_offset - $core_y0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {$bump_pitch / 2}] -starts_with POWER \
+    -spacing 0.8 -offset [expr {$bump_offset - $core_y0}]
+
+# M7 pairs take both rails down to M6 every 25 um across the block. With each rail only
+# under its own columns, the M5 and M6 mesh carried current up to 50 um sideways.
+set m7_width 0.544
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch [expr {$bump_pitch / 2}] -starts_with POWER \
+    -spacing 0.8 -offset [expr {$bump_offset - $core_x0}]
 
 # the deck wants 45 nm between V6 cuts and wider V8 spacing than pdngen's default arrays
 add_pdn_connect -grid core -layers {M1 M2}

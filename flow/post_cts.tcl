@@ -79,11 +79,51 @@ foreach entry $::macro_clock_pins {
     incr added
 }
 
+# a clock pin gets a buffer of its own beside it, fed from the net it is on
+proc buffer_clock_pin {pin name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# the T stage ends at the dictionary macros, whose leaves on the register tree arrived up
+# to 40 ps before the lane registers behind the lane clock gates, while the A stage after
+# them kept over 150 ps; a buffer moves each dictionary clock about 55 ps later
+set delayed 0
+foreach entry $::macro_clock_pins {
+    set name [lindex $entry 0]
+    if {![string match *u_dictionary_ram* $name]} continue
+    buffer_clock_pin [[$block findInst $name] findITerm clk] clkdelay_dictionary_$delayed
+    incr delayed
+}
+puts "post_cts: $delayed dictionary macro clocks delayed"
+
 # the tree is built, so the port budgets take their reference pins
 set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
+
+# a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
+# pin gets a buffer of its own beside it
+set sharpened 0
+foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == CLK"] {
+    if {[get_property $pin slew_max_rise] <= 50.0} continue
+    buffer_clock_pin [sta::sta_to_db_pin $pin] clkslew_$sharpened
+    incr sharpened
+}
+puts "post_cts: $sharpened register clock pins over 50 ps of slew get a buffer"
+if {$sharpened} {
+    estimate_parasitics -placement
+}
 foreach entry $::macro_clock_pins {
     set pin [get_pins "[lindex $entry 0]/clk"]
     puts "post_cts: [lindex $entry 0] clock arrives at [get_property $pin arrival_max_rise] ps"

@@ -106,7 +106,9 @@ def check_outline(block, geometry):
     low, high = UTILIZATION
     if not low <= utilization <= high:
         fail(f"utilization: {utilization:.1f}% of the core, outside {low:g} to {high:g}%")
-    return utilization
+    if not cells:
+        fail("cells: the database holds no standard cell")
+    return utilization, 100.0 * slvt / max(len(cells), 1), len(cells)
 
 
 def check_macros(block, geometry, keep_outs_judged):
@@ -404,7 +406,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lanes", type=int, default=5)
-    parser.add_argument("--stage", choices=["place", "global-place"], default="place")
+    parser.add_argument("--stage", choices=["place", "global-place", "final"], default="place")
     args = parser.parse_args()
 
     global DBU
@@ -417,8 +419,8 @@ def main():
     block = db.getChip().getBlock()
     DBU = block.getDbUnitsPerMicron()
 
-    utilization = check_outline(block, geometry)
-    check_macros(block, geometry, args.stage == "place")
+    utilization, slvt_share, cell_count = check_outline(block, geometry)
+    check_macros(block, geometry, args.stage != "global-place")
     check_pins(block, geometry)
     check_lane_fronts(block, geometry)
     chains = check_chains(block)
@@ -427,7 +429,8 @@ def main():
         print(f"check_floorplan: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"check_floorplan: PASS, utilization {utilization:.1f}%, {chains['cells']} scan cells in "
+    print(f"check_floorplan: PASS, utilization {utilization:.1f}%, {cell_count} cells of which {slvt_share:.1f}% SLVT, "
+          f"{chains['cells']} scan cells in "
           f"{len(chains['lengths'])} chains of {min(chains['lengths'])} to {max(chains['lengths'])}, "
           f"longest hop {chains['longest']:.1f} um, {chains['latches']} lockup latches")
 

@@ -1,0 +1,108 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(DESIGN_SDC)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, extracted in a session of their own, the same for both corners;
+# the estimate from placement comes first, so that every net that the repair touches is
+# estimated again from its places rather than from a wire load model
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_before_drv.rpt
+
+# each net's pins and each cell's master and place, to find what the repair touched
+proc snapshot {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [list $nets $cells]
+}
+
+remove_fillers
+global_route -start_incremental
+lassign [snapshot] nets_before cells_before
+
+# repair on the extracted parasitics: slew and capacitance first, then setup, then hold; the
+# margins cover the wires that the router will lay anew
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing_helper -setup -setup_margin 15
+repair_timing_helper -hold
+
+# only new and resized cells move in legalization: the others are locked around it, so that
+# the router lays anew only the nets that the repair changed
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place during legalization"
+check_placement -verbose
+
+# every net whose pins changed, moved or were resized loses its wires and is routed again
+lassign [snapshot] nets_after cells_after
+set touched {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend touched $name
+    }
+}
+dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+}
+set touched [lsort -unique $touched]
+set destroyed 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [llength $touched] nets touched, $destroyed of them lose their wires"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(DESIGN_FLOW_DIR)/supplies.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -799,9 +799,11 @@ task automatic test_bist();
   bist_scan(0, captured);
   wait_table_idle();
 
-  // passing run
+  // passing run, with the window of the march for the BIST power run
   bist_scan(1, captured);
   started = clk_edge;
+  $display("FIGURE bist_from_ns %0.1f", $realtime + 50.0 * clk_period);
+  $display("FIGURE bist_to_ns %0.1f", $realtime + 20000.0 * clk_period);
   bist_check_run_refusals();
   bist_wait_done(started, captured);
   if (captured[BIST_BITS-1:4] != 0)

@@ -25,7 +25,7 @@ def load(case, lane):
 
 def test_committed_cases_are_current(tmp_path):
     make_cases.generate(str(tmp_path))
-    comparison = filecmp.dircmp(CASES, str(tmp_path))
+    comparison = filecmp.dircmp(CASES, str(tmp_path), ignore=make_cases.HAND_WRITTEN)
     assert sorted(comparison.left_list) == sorted(comparison.right_list)
     for case in make_cases.CASES:
         files = sorted(os.listdir(tmp_path / case))

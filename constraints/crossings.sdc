@@ -22,6 +22,7 @@ foreach {launch capture} $crossings {
 if {$timing_mode eq "shift"} {
     foreach {launch capture} {clk ring_clk ring_clk clk} {
         set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock $capture] -filter "lib_pin_name == D"]
+        # functional data into the other domain during shift, see above
         set_false_path -hold -from [get_clocks $launch] -to $data_pins
     }
 }

@@ -138,8 +138,8 @@ place-report: place $(FLOW_SETTINGS)
 	cat $(FLOW_WORK)/reports/$(FLOW_VARIANT)/place/summary.txt
 
 PICTURE ?= $(FLOW_WORK)/reports/$(FLOW_VARIANT)/placement.png
-picture: place
-	openroad -python -no_init -exit scripts/place_picture.py --dump $(PLACED_ODB) $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt
+picture: $(CHECK_AT)
+	openroad -python -no_init -exit scripts/place_picture.py --dump $(CHECKED_ODB) $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt
 	$(PYTHON) scripts/place_picture.py --draw $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt $(PICTURE)
 
 # verification and sign-off
@@ -189,3 +189,24 @@ peak-ir-faults:
 		--load bist tests/cases/peak_ir/ir_not_run.json
 	$(PYTHON) scripts/peak_ir.py --load traffic tests/cases/peak_ir/within_limit.json \
 		--load bist tests/cases/peak_ir/within_limit.json
+
+# hand-off views for chip integration: GDS, netlist, extracted parasitics, an abstract LEF,
+# and for every mode its SDC and a timing model at the slow and fast corners
+HANDOFF_DIR := $(CURDIR)/build/handoff
+HANDOFF_MODES := func shift capture bist tap
+
+.PHONY: handoff
+handoff: gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for mode in $(HANDOFF_MODES); do \
+		for corner in slow fast; do \
+			$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${corner} \
+				CORNERS=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) > $(HANDOFF_DIR)/$${mode}_$${corner}.log || exit 1; \
+			test -s $(HANDOFF_DIR)/handan_trm_$${mode}_$${corner}.lib || exit 1; \
+		done; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/handan_trm.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/handan_trm.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/handan_trm.spef
+	ls $(HANDOFF_DIR)

@@ -287,12 +287,12 @@ A band of about 27 um between the west edge and the macro row holds every lane's
 
 Stream pins are on the west edge and verdict pins on the east edge, grouped by lane in lane order. The ring and TAP pins are on the north edge, and the scan ports, ``clk`` and ``rst_n`` on the south, with ``clk`` and ``rst_n`` at its middle. Each lane's input register path and verdict path cross the other slices over the macros on M6, the only horizontal signal layer above the macros' M1 to M4 obstructions, with repeaters in the channels.
 
-Signals use M1 to M7. The standard-cell rails are on M1 and M2, the mesh on M5 and M6, and M7 straps join M6 to M8 only. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap through a column of bump centres carries one rail, and M8 straps join the columns of each rail. Each bump feeds its rail at one point, its centre, on that M9 strap.
+Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap (1.6 um) through a column of bump centres carries one rail. Each bump feeds its rail at one point, its centre, on that M9 strap. M8 rows (1.6 um) of both rails run every 25 um, a VDD row through every bump row with a VSS row 2.4 um above it, so that a bump's current leaves the thin M9 within a few microns. M7 straps (0.544 um) of both rails, in pairs every 25 um, take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 4% of the M7 tracks.
 
 Power
 -----
 
-Peak draw is the worse of full-rate traffic and BIST on every macro at speed. The macro's Liberty already charges about 2.42 mW at 850 MHz on its clock pin, whether it is accessed or not, so the sign-off power run adds 0.1 mW a macro to reach 2.5 mW. The static drop limit of 3% at 1.25 times peak draw becomes 2.4% of the supply on each rail at the measured peak.
+Peak draw is the worse of full-rate traffic and BIST on every macro at speed. The macro's Liberty already charges about 2.42 mW at 850 MHz on its clock pin, whether it is accessed or not, so the sign-off power run adds 0.1 mW a macro to reach 2.5 mW. The static drop limit of 3% at 1.25 times peak draw becomes 2.4% of the supply on each rail at the measured peak. Power and drop are read for both loads: the traffic load over the steady state of the testbench's workload run, and the BIST load over the march of its BIST run. Because the static drop is linear in the load currents, the drop at 1.25 times a load is 1.25 times the drop read at that load, and the worse of the two must stay under 3%.
 
 Sizes and margins
 -----------------

@@ -79,7 +79,40 @@ dict for {name cell} $cells_after {
         }
     }
 }
+# the router can find no access to an unchanged pin beside a new or moved cell (DRT-1231),
+# so the nets of every cell that borders one are routed again too
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / 2000}] [expr {[$box yMin] / 2000}]] $inst
+}
+set neighbours 0
+dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - 1000}]
+    set x1 [expr {[$box xMax] + 1000}]
+    set y0 [expr {[$box yMin] - 300}]
+    set y1 [expr {[$box yMax] + 300}]
+    for {set column [expr {$x0 / 2000 - 1}]} {$column <= $x1 / 2000} {incr column} {
+        for {set row [expr {$y0 / 2000 - 1}]} {$row <= $y1 / 2000} {incr row} {
+            if {![dict exists $bins [list $column $row]]} continue
+            foreach other [dict get $bins [list $column $row]] {
+                set near [$other getBBox]
+                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend touched [$net getName]
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
 set touched [lsort -unique $touched]
+puts "eco: $neighbours pins of bordering cells join the touched nets"
 set destroyed 0
 foreach name $touched {
     set net [$block findNet $name]
@@ -93,8 +126,20 @@ foreach name $touched {
 puts "eco: [llength $touched] nets touched, $destroyed of them lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -verbose 1
+# should a pin still find no access, every signal wire is laid again along the kept guides
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    puts "eco: detailed routing stopped on a pin without access ($message), every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+        -droute_end_iter 64 -verbose 1
+}
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }

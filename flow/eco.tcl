@@ -42,6 +42,12 @@ lassign [snapshot] nets_before cells_before
 # repair on the extracted parasitics: slew and capacitance first, then setup, then hold; the
 # margins cover the wires that the router will lay anew
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The rotate selects of the tokenizers drive over 120 gates spread across a lane's channel,
+# whose wires an estimate from places prices at half their extracted delay; once repair has
+# touched such a net it reads it from that estimate, and the routed result missed by 40 ps
+# again. Split into trees, the parts are short and read nearly as routed.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 15
 repair_timing_helper -hold

@@ -62,6 +62,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+# a new cell that abuts an old one can leave the old one's pin with no access point for the
+# router (DRT-1231, twice on one flip-flop's D pin), so new cells keep a site free on each side
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend moving [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -91,8 +91,11 @@ eco-steps:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(ECO_SPEF)
 
-gds: eco
-	$(FLOW_STAGE) --stage gds --after eco --config flow/config.mk --inputs $(GRT_INPUTS) \
+# ECO=0 streams the routed database without the ECO stage
+ECO ?= 1
+GDS_AFTER := $(if $(filter 1,$(ECO)),eco,route)
+gds: $(GDS_AFTER)
+	$(FLOW_STAGE) --stage gds --after $(GDS_AFTER) --config flow/config.mk --inputs $(GRT_INPUTS) \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
 		-- $(FLOW_MAKE) do-finish do-gds
 

@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work, by working co
      - With checkerboard bumps a continuous M9 strap meets both rails, so half the feed points are on the wrong net.
      - medium
      - Rails alternate by bump column, each M9 strap carries one rail, and M8 joins the columns of a rail.
-     - IR analysis of the first full pass, with exactly the bump feed points
+     - run record *First sign-off pass*: static drop with exactly the 32 bump feed points, VDD 2.24% and VSS 2.05% at the traffic load (limit 2.4%); the first routed pass had shown VSS at 5.78%, and the M8 rows and M7 pairs were reworked (run record *First routed pass*)
    * - DR-9
      - The T stage needs an alignment shift besides the fold and the finaliser, about 900 ps rather than 600, and an early macro clock would take the rest.
      - medium
      - The budget is restated, the macros' clock pins join the register tree, and the port crossing stays out of T.
-     - run record *Placement*: T-stage slack -2.3 to +4.9 ps with ideal clocks; the macro clock arrival is measured after the clock tree
+     - run record *Placement*: T-stage slack -2.3 to +4.9 ps with ideal clocks; run record *First routed pass*: the dictionary clocks arrived 37 ps before the launching lane register, so each now has a buffer of its own (548.5 against 549.6 ps in the first sign-off pass); the routed T stage still misses by 69.9 ps through a wide rotate select (run record *First sign-off pass*)
    * - DR-10
      - Six lanes need 394 um of width against 364 um at 54% and 1.5:1, and four lanes need more height than the outline gives.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The macro Liberty already charges 2.42 mW at 850 MHz, so a sign-off macro power of 2.5 mW counts each macro twice.
      - low
      - The sign-off run adds 0.1 mW a macro, and the project's own script compares traffic and BIST.
-     - power and IR runs of the first full pass
+     - run record *First sign-off pass*: 30.90 mW of macro power in the traffic load, and the peak IR script over the traffic and BIST loads
    * - DR-12
      - Only M6 runs horizontally above the macros, and about 393 nets cross at the lane 0 and 1 boundary.
      - low

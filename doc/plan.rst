@@ -309,6 +309,9 @@ Sizes and margins
    * - placed cells
      - about 50,000
      - synthesis plus port, repair and hold buffers and the clock tree, 12% to 20%; six lanes come nearest 50,000 at any growth in that range
+   * - area and outline
+     - 6,790 um2 of standard cells, 40,644 um2 of macros, 53.9% of the core
+     - first sign-off pass: 49,709 placed cells on a die of 402.732 x 223.29 um (core 400.572 x 221.13 um); the outline is fixed at this size when RTL freeze is declared
    * - clock period
      - 1176 ps
      - 850 MHz

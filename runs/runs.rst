@@ -35,3 +35,30 @@ respectively, in the functional mode.
      - no route
      - 45,943
      - `Placement <placement.rst>`_
+   * - first routed pass, ECO round 1
+     - GDS, full sign-off
+     - -50.0 ps
+     - -309.2 ps
+     - -250.7 ps in shift, +18.1 ps in func
+     - 0
+     - 0 (router and deck)
+     - 49,875
+     - `First routed pass <first_route.rst>`_
+   * - ECO round 2 on the same database
+     - GDS, ORFS report
+     - -42.8 ps
+     - -249.2 ps
+     - +14.9 ps
+     - 0
+     - 0 (router)
+     - not counted
+     - `First routed pass <first_route.rst>`_
+   * - clean ``make signoff``, reworked grid, no ECO
+     - GDS, full sign-off
+     - -69.9 ps
+     - -636.6 ps
+     - +2.8 ps (registers), -28.4 ps (``scan_out[10]``)
+     - 0
+     - 0 (router and deck)
+     - 49,709
+     - `First sign-off pass <signoff_pass.rst>`_

@@ -3,44 +3,49 @@ Handan-TRM
 
 Handan-TRM is the token regex matcher of a DNS and URL filtering chip. Six AXI4-Stream lanes take host names and URL paths, fold and split them into tokens, hash each token into a dictionary of 2048 entries, step a table-driven automaton on the token identifiers and emit one verdict (flow tag, match, rule number) for each name exactly 12 cycles after its last beat. Each lane owns a dictionary macro and a transition macro (`fakeram7_2048x39`), so the block holds twelve macros. An 8-bit register ring loads the tables and reads the counters, and the block has full scan in twelve chains, a March C- memory BIST and an IEEE 1149.1 TAP. It is one flat level, `handan_trm`, in ASAP7 at 850 MHz, implemented with OpenROAD-flow-scripts and signed off with the installed `signoff` command.
 
-![placed design](runs/placement.png)
+![layout of the routed design: macros in grey, cells in blue, scan flip-flops in green, lane fronts in orange, the M9 supply columns in red (VDD) and black (VSS)](runs/final.png)
 
 Targets
 -------
 
-Figures are from the runs named in the last column, on the RTL of commit `c512ae6` and the flow of commit `b5abdce`. Timing is at placement, with ideal clocks, because no routed database exists yet, so none of these figures is signed off.
+Figures are from the first sign-off pass (`runs/signoff_pass.rst`): `make signoff ECO=0` from a clean checkout of commit `8880401`, on the RTL of commit `c512ae6`, and `make peak-ir` at commit `61d8ca4`. The ECO stage did not run (see Status), and the design is **not signed off**: `signoff run` gives SIGNOFF FAIL on slack, clocks and electrical, and every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slow-corner setup WNS -5.1 ps, TNS -25.0 ps at placement (limit for placement -59 ps) | `runs/placement.rst` |
-| uncertainty | 35 ps setup, 8 ps hold, every mode | in the SDC; `signoff --early` sdc check 49 of 49 in all five modes | `make ci-flow` |
-| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, same check | `make ci-flow` |
-| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | `make bench` |
-| throughput | 40 bytes a cycle | 48 bytes a cycle (six lanes, tokens of 16 bytes or more at every offset) | `make bench`, workload run |
-| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 43,567 synthesized and 45,943 placed cells (before the clock tree and hold repair) | `runs/lane_count.rst`, `runs/placement.rst` |
-| utilization | 54% | 53.4% | `runs/placement.rst` |
-| SLVT share | at most 25% of cells | 17.8% at placement | `runs/placement.rst` |
-| scan chains | 12, within 1% of the mean, no hop over 50 um | 419 to 420 flops (0.2%), longest hop 48.5 um | `runs/placement.rst` |
-| scan and BIST on the netlist | chains flush, every macro passes BIST | on the placed netlist: 12 chains flushed from the TAP's test mode, 12 macros pass, a stuck bit in each macro raises its own flag alone | `make gate GATE_NETLIST=build/gate/placed.v` |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make mutants` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | `make mutants` |
-| static IR drop | under 3% per rail at 1.25 times peak draw | not run yet | |
-| DRC, LVS, timing in every mode | sign-off | not run yet | |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup -69.9 ps at SS (TNS -636.6 ps, 30 endpoints, T stage of lanes 4 and 5) in func, capture, bist and tap; +152.2 ps at TT, +207.0 ps at FF; shift +4,477 ps | sign-off, slack |
+| hold | every mode, SS to FF | registers +2.8 ps (FF) and up in every mode; output hold -28.4 ps (TT) at `scan_out[10]` in every mode | sign-off, slack |
+| uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | sign-off, sdc |
+| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, sign-off sdc check 49 of 49; port skew 73.4 ps at SS, limit 58.8 ps | sign-off, sdc and clocks |
+| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | sign-off, bench |
+| throughput | 40 bytes a cycle | 48 bytes a cycle (six lanes, tokens of 16 bytes or more at every offset) | sign-off, bench |
+| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 43,555 synthesized and 49,709 placed cells (taps and fill aside) | sign-off, size |
+| utilization and outline | 54%, about 1.5:1 | 53.9%; die 402.732 x 223.29 um (1.8:1), standard cells 6,790 um2, macros 40,644 um2 | sign-off, placement |
+| SLVT share | at most 25% of cells | 17.6% | `check_floorplan` |
+| scan chains | 12, within 1% of the mean, no hop over 50 um | 419 to 420 flip-flops (0.2%), longest hop 48.5 um | `check_floorplan` |
+| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains flushed from the TAP's test mode; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
+| four-state run | no control output unknown after reset | none unknown, six lanes | `make gate` |
+| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 54.61 mW: VDD 2.24%, VSS 2.05% (limit 2.4% at the load); BIST load 39.57 mW: 1.60%; at 1.25 times the worse load (traffic) 2.80% | sign-off, ir; `make peak-ir` |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 (258 rules, 189 of 943 windows), LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
+| clock-domain crossings | every crossing synchronized or qualified | 14 of 14 items | sign-off, crossings |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off, coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off, mutants |
 
 Status
 ------
 
-The specification, reference model and rule compiler, the RTL at full size, the testbench, the constraints for the five modes and the flow through placement are done. `signoff run --only lock,design,bench`, coverage and mutants pass, and the placed design meets the placement target. The design is **not signed off**: routing, GDS and the full sign-off run in every mode are the next work, and every figure above that rests on placement is an estimate of the final one. The clock tree has been built on this RTL with the flow of commit `4487936`, with the macros' clock pins on the register tree: after repair, setup WNS is -1.4 ps and TNS -1.6 ps at the slow corner, and a hold miss of -52.8 ps is left (flow log of the clock-tree stage, not yet a run record).
+The specification, model, RTL, testbench, constraints and the flow to GDS are done, and the first full sign-off pass has run in every mode. The block is **not signed off**. The routed database misses setup by 69.9 ps in the T stage of lanes 4 and 5, where a tokenizer's rotate select drives 121 gates as one net and detailed routing doubled its wire delay over the estimate. The ECO stage, which splits such nets and repairs setup, hold and slew on the extracted design, reached +15.3 ps on paper, but its detailed routing stops on DRT-1231 at one input register's D pin in every form tried, so `make signoff ECO=0` streams the routed database without it. Until the ECO runs, the setup miss, a hold miss at `scan_out[10]` and 425 slew misses stand in `signoff/pending`, with a port skew miss of the west band's ungated front registers. RTL freeze is not declared: these results call for the ECO to run, and if it cannot close the T stage, for a registered rotate select in `lane_tokenizer`.
 
-The block is one flat level, so flat timing across a hierarchy does not apply. The macros have a typical timing view only, and the timing that rests on them carries the 10% derate of the specification.
+Power and IR drop rest on the macros' typical-only Liberty and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check passed at 48.6 ps.
 
 Known weaknesses and listed misses:
 
 - Two mutants survive. A transition macro's chip enable stuck at 1 only adds reads that nothing uses, so no port shows it. Bit 19 of a TOKENS counter needs 524,288 token ends on one lane, beyond the bench's time budget. Both are listed in `tb/README.rst`.
-- One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle), which the crossing delays may make unreachable from the ports.
+- One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle). With a core reset of at least its minimum length it cannot be reached in a simulation without delays; `tb/README.rst` gives the cycle count, and only a simulation with delays could cover it.
 - Tokens longer than 8 bytes can share a fold and so alias under every seed, as the specification states. The dictionary's capacity of 192 tokens holds for random tokens; some structured token sets need far more seeds, or none within the search bound.
 - One macro row of six slices fixes the outline at about 1.8:1 rather than the 1.5:1 of the requirements, to keep the 54% utilization (specification, Floorplan).
 - The locked limit `cells = 100000` states twice the estimate of 50,000 placed cells, so it is listed in `signoff/pending`.
+- The sign-off DRC deck ran on a draw of 189 of the die's 943 windows; other draws (`--seed`) were not run.
+- `make handoff` was tried for two of its ten timing models (func at the slow corner, shift at the fast corner) on an earlier routed database; the full set has not been built for this pass.
 
 Layout of the repository
 ------------------------
@@ -53,8 +58,8 @@ Layout of the repository
 | `tests/cases/` | generated testbench cases (`make cases`) |
 | `tb/` | self-checking testbench and the macro model |
 | `constraints/` | SDC by clock and interface for the modes `func`, `shift`, `capture`, `bist` and `tap` |
-| `flow/` | ORFS configuration and the floorplan, power grid, scan and placement hooks |
-| `scripts/` | the flow's own checks and reports |
+| `flow/` | ORFS configuration and the floorplan, power grid, scan, placement, clock-tree, ECO and hand-off scripts |
+| `scripts/` | the flow's own checks and reports, the gate-level runs and the peak IR script |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -67,5 +72,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 14 minutes from a clean clone (commit `9eef32a`) |
 | `make place` | synthesis, floorplan, scan and placement |
-| `make signoff` | the whole flow to GDS, the sign-off run and the project's own scripts |
+| `make signoff` | the whole flow to GDS (ECO stage included), the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
+| `make handoff` | GDS, netlist, SPEF, abstract LEF, and for each mode its SDC and timing models at the slow and fast corners, in `build/handoff/` |
+| `make picture CHECK_AT=final PICTURE=...` | the small layout picture of the final database |
 | `make cases` | regenerates `tests/cases` from the model |

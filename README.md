@@ -70,7 +70,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 14 minutes from a clean clone (commit `9eef32a`) |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 13 minutes from a clean clone with an empty HOME (commit `fdb8cae`) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make signoff` | the whole flow to GDS (ECO stage included), the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, and for each mode its SDC and timing models at the slow and fast corners, in `build/handoff/` |

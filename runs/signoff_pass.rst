@@ -36,15 +36,18 @@ arrived with the launching register (548.5 against 549.6 ps) where it had been 3
    * - 3
      - nets over 64 loads split into trees before repair (``77afcf1``)
      - repair from -148.5 to +15.3 ps estimated; DRT-1231 on the same pin, and the full
-       reroute that followed would have met it again, so it was stopped
+       reroute that followed was stopped for try 4 before it ended
    * - 4
      - a free site on each side of every added or resized cell in legalization (``44fc0c0``)
-     - DRT-1231 on the same pin again, in the router's second iteration, so the cause is not
-       the neighbouring cells; the full reroute was stopped
+     - DRT-1231 on the same pin again, in the router's second iteration, so the neighbouring
+       cells are not the cause; the full reroute was stopped to leave time for the sign-off run
 
-The pin belongs to one of lane 3's input registers in the west band. The routed database before
-the ECO reached it, so something that the ECO changes takes its access away; what it is was not
-read yet. Until the ECO stage runs, the misses that it repairs stand in ``signoff/pending``.
+The pin belongs to one of lane 3's input registers (``SDFHx1_ASAP7_75t_R`` at 236.25, 148.77 um,
+no M5 strap over it). The routed database before the ECO reached it, and the error comes in the
+router's optimization iterations rather than in its pin access step, so a wire of another net may
+be what takes the access away. The full reroute along the kept guides, which the ECO falls back
+to, was never let run to its end, and is the first thing to try. Until the ECO stage runs, the
+misses that it repairs stand in ``signoff/pending``.
 
 Sign-off
 --------

@@ -33,7 +33,7 @@ Figures are from the first sign-off pass (`runs/signoff_pass.rst`): `make signof
 Status
 ------
 
-The specification, model, RTL, testbench, constraints and the flow to GDS are done, and the first full sign-off pass has run in every mode. The block is **not signed off**. The routed database misses setup by 69.9 ps in the T stage of lanes 4 and 5, where a tokenizer's rotate select drives 121 gates as one net and detailed routing doubled its wire delay over the estimate. The ECO stage, which splits such nets and repairs setup, hold and slew on the extracted design, reached +15.3 ps on paper, but its detailed routing stops on DRT-1231 at one input register's D pin in every form tried, so `make signoff ECO=0` streams the routed database without it. Until the ECO runs, the setup miss, a hold miss at `scan_out[10]` and 425 slew misses stand in `signoff/pending`, with a port skew miss of the west band's ungated front registers. RTL freeze is not declared: these results call for the ECO to run, and if it cannot close the T stage, for a registered rotate select in `lane_tokenizer`.
+The specification, model, RTL, testbench, constraints and the flow to GDS are done, and the first full sign-off pass has run in every mode. The block is **not signed off**. The routed database misses setup by 69.9 ps in the T stage of lanes 4 and 5, where a tokenizer's rotate select drives 121 gates as one net and detailed routing doubled its wire delay over the estimate. The ECO stage, which splits such nets and repairs setup, hold and slew on the extracted design, reached +15.3 ps on paper, but its detailed routing stops on DRT-1231 at one input register's D pin in every form tried, and its fallback (a full reroute along the kept guides) was never let finish, so `make signoff ECO=0` streams the routed database without it. Until the ECO runs, the setup miss, a hold miss at `scan_out[10]` and 425 slew misses stand in `signoff/pending`, with a port skew miss of the west band's ungated front registers. RTL freeze is not declared: these results call for the ECO to run, and if it cannot close the T stage, for a registered rotate select in `lane_tokenizer`.
 
 Power and IR drop rest on the macros' typical-only Liberty and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check passed at 48.6 ps.
 

@@ -55,21 +55,21 @@ repair_timing_helper -hold
 # only new and resized cells move in legalization: the others are locked around it, so that
 # the router lays anew only the nets that the repair changed
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend moving $name
+        continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-# a new cell that abuts an old one can leave the old one's pin with no access point for the
-# router (DRT-1231, twice on one flip-flop's D pin), so new cells keep a site free on each side
-set moving {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend moving [$inst getName]
-    }
-}
+
+# A new cell that abuts an old one can leave the old one's pin with no access point for the
+# router (DRT-1231), so new and resized cells keep a site free on each side. This did not
+# clear the one D pin on which the ECO has stopped so far.
 set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
@@ -86,16 +86,10 @@ dict for {name pins} $nets_after {
         lappend touched $name
     }
 }
-dict for {name cell} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            lappend touched [[$iterm getNet] getName]
-        }
-    }
-}
-# the router can find no access to an unchanged pin beside a new or moved cell (DRT-1231),
-# so the nets of every cell that borders one are routed again too
+
+# the nets of every new, moved or resized cell are routed again, and those of every cell that
+# borders one too, since the router can find no access to an unchanged pin beside it (DRT-1231);
+# the search box of a changed cell holds the cell itself
 set bins [dict create]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -127,7 +121,7 @@ dict for {name cell} $cells_after {
     }
 }
 set touched [lsort -unique $touched]
-puts "eco: $neighbours pins of bordering cells join the touched nets"
+puts "eco: $neighbours pins of changed and bordering cells join the touched nets"
 set destroyed 0
 foreach name $touched {
     set net [$block findNet $name]

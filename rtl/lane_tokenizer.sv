@@ -111,16 +111,20 @@ module lane_tokenizer (
   logic [7:0]  spill_mask;
   logic        spill;
 
-  // The offset of the next step is registered from the values that chars_left, carried and
-  // fold_offset load, in one copy for the lane masks and one for each quarter of the data,
-  // because a single select drove about 120 gates across the lane and missed the T stage.
-  logic [7:0]  chars_loaded;
-  logic        carried_loaded;
-  logic [2:0]  offset_loaded;
-  logic [2:0]  offset_lanes;
-  logic [3:0][2:0] offset_data;
+  assign offset       = carried ? fold_offset : lowest(chars_left[6:0]);
 
-  assign offset       = offset_lanes;
+  // The state that sets the rotate amount is kept again in one copy for each quarter of the
+  // data, because a single select drove about 120 gates across the lane and missed the T stage.
+  logic [3:0][6:0] chars_copy;
+  logic [3:0]      carried_copy;
+  logic [3:0][2:0] fold_offset_copy;
+  logic [3:0][2:0] offset_copy;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      offset_copy[q] = carried_copy[q] ? fold_offset_copy[q] : lowest(chars_copy[q]);
+    end
+  end
   assign current_mask = mask & fold_room;
   assign spill_mask   = mask & ~fold_room;
 
@@ -138,16 +142,15 @@ module lane_tokenizer (
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      data_by4[b] = offset_data[b/16][2] ? beat_data[(b+32)%64] : beat_data[b];
+      data_by4[b] = offset_copy[b/16][2] ? beat_data[(b+32)%64] : beat_data[b];
     end
     for (int b = 0; b < 64; b++) begin
-      data_by2[b] = offset_data[b/16][1] ? data_by4[(b+16)%64] : data_by4[b];
+      data_by2[b] = offset_copy[b/16][1] ? data_by4[(b+16)%64] : data_by4[b];
     end
     for (int b = 0; b < 64; b++) begin
-      aligned[b] = offset_data[b/16][0] ? data_by2[(b+8)%64] : data_by2[b];
+      aligned[b] = offset_copy[b/16][0] ? data_by2[(b+8)%64] : data_by2[b];
     end
   end
-
   assign lanes_by4 = offset[2] ? {current_mask[3:0], current_mask[7:4], spill_mask[3:0], spill_mask[7:4]}
                                : {current_mask, spill_mask};
   assign lanes_by2 = offset[1] ? {lanes_by4[9:8], lanes_by4[15:10], lanes_by4[1:0], lanes_by4[7:2]} : lanes_by4;
@@ -263,27 +266,6 @@ module lane_tokenizer (
 
   assign carry_on = final_step & (token ? |chars_after : carried | |chars_left);
 
-  // offset of the next step
-  always_comb begin
-    chars_loaded = chars_left;
-    if (s_tready) begin
-      chars_loaded = offer_char;
-    end else if (step) begin
-      chars_loaded = chars_after;
-    end
-  end
-
-  assign carried_loaded = reset ? 1'b0 : (step ? carry_on : carried);
-  assign offset_loaded  = carried_loaded ? (step ? next_offset : fold_offset) : lowest(chars_loaded[6:0]);
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    offset_lanes <= offset_loaded;
-    for (int q = 0; q < 4; q++) begin
-      offset_data[q] <= offset_loaded;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       fold      <= 64'd0;
@@ -310,6 +292,26 @@ module lane_tokenizer (
       fold_offset <= next_offset;
       for (int i = 0; i < 8; i++) begin
         fold_start[i] <= next_offset == 3'(i);
+      end
+    end
+  end
+
+  // copies for the rotate amount, loaded as chars_left, carried and fold_offset are
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (s_tready) begin
+        chars_copy[q] <= offer_char[6:0];
+      end else if (step) begin
+        chars_copy[q] <= chars_after[6:0];
+      end
+      if (reset) begin
+        carried_copy[q] <= 1'b0;
+      end else if (step) begin
+        carried_copy[q] <= carry_on;
+      end
+      if (step) begin
+        fold_offset_copy[q] <= next_offset;
       end
     end
   end

@@ -39,6 +39,9 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] nets_before cells_before
 
+# clock arrival at the port registers
+source $::env(DESIGN_FLOW_DIR)/port_skew.tcl
+
 # repair on the extracted parasitics: slew and capacitance first, then setup, then hold; the
 # margins cover the wires that the router will lay anew
 set_dont_use $::env(DONT_USE_CELLS)
@@ -95,59 +98,94 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend bins [list [expr {[$box xMin] / 2000}] [expr {[$box yMin] / 2000}]] $inst
 }
-set neighbours 0
-dict for {name cell} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - 1000}]
-    set x1 [expr {[$box xMax] + 1000}]
-    set y0 [expr {[$box yMin] - 300}]
-    set y1 [expr {[$box yMax] + 300}]
-    for {set column [expr {$x0 / 2000 - 1}]} {$column <= $x1 / 2000} {incr column} {
-        for {set row [expr {$y0 / 2000 - 1}]} {$row <= $y1 / 2000} {incr row} {
-            if {![dict exists $bins [list $column $row]]} continue
-            foreach other [dict get $bins [list $column $row]] {
-                set near [$other getBBox]
-                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        lappend touched [$net getName]
-                        incr neighbours
+proc bordering_nets {block bins insts} {
+    set nets {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - 1000}]
+        set x1 [expr {[$box xMax] + 1000}]
+        set y0 [expr {[$box yMin] - 300}]
+        set y1 [expr {[$box yMax] + 300}]
+        for {set column [expr {$x0 / 2000 - 1}]} {$column <= $x1 / 2000} {incr column} {
+            for {set row [expr {$y0 / 2000 - 1}]} {$row <= $y1 / 2000} {incr row} {
+                if {![dict exists $bins [list $column $row]]} continue
+                foreach other [dict get $bins [list $column $row]] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            lappend nets [$net getName]
+                        }
                     }
                 }
             }
         }
     }
+    return [lsort -unique $nets]
 }
-set touched [lsort -unique $touched]
-puts "eco: $neighbours pins of changed and bordering cells join the touched nets"
-set destroyed 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+proc destroy_wires {block names} {
+    set destroyed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
+    return $destroyed
 }
+
+set changed {}
+dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    lappend changed [$block findInst $name]
+}
+set bordering [bordering_nets $block $bins $changed]
+puts "eco: [llength $bordering] nets of changed and bordering cells join the touched nets"
+set touched [lsort -unique [concat $touched $bordering]]
+set destroyed [destroy_wires $block $touched]
 puts "eco: [llength $touched] nets touched, $destroyed of them lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# should a pin still find no access, every signal wire is laid again along the kept guides
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error "eco: detailed routing stopped: $message"
+# A pin that the router finds without access point (DRT-1231) can belong to a net that was not
+# touched: the nets of its cell and of the cells beside it lose their wires too and routing
+# starts again. After three such rounds every signal wire is laid again along the kept guides.
+set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1]
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
+for {set round 1} {[catch {tee -file $route_log $route_command} message]} {incr round} {
+    if {![string match *DRT-1231* $message] || $round > 4} {
+        error "eco: detailed routing stopped in round $round: $message"
     }
-    puts "eco: detailed routing stopped on a pin without access ($message), every signal net is routed again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
+    set log [open $route_log]
+    set text [read $log]
+    close $log
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> pin_owner]} {
+        error "eco: DRT-1231 without a pin name in $route_log"
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-        -droute_end_iter 64 -verbose 1
+    set owner [$block findInst $pin_owner]
+    if {$owner eq "NULL"} {
+        set owner [$block findInst [string map {\\ {}} $pin_owner]]
+    }
+    if {$owner eq "NULL"} {
+        error "eco: no cell $pin_owner for the pin without access"
+    }
+    if {$round < 4} {
+        set nets [bordering_nets $block $bins [list $owner]]
+        set destroyed [destroy_wires $block $nets]
+        puts "eco: round $round stopped on a pin of [$owner getName] without access, $destroyed nets around it lose their wires"
+    } else {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "eco: round $round stopped on a pin of [$owner getName] without access, all $destroyed signal nets lose their wires"
+    }
 }
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"

@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_
 PLACE_INPUTS := flow/global_place.tcl flow/detail_place.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 CTS_INPUTS := flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_clock.tcl flow/supplies.tcl flow/layer_rc.tcl
 GRT_INPUTS := flow/supplies.tcl
-ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/port_skew.tcl flow/scan_clock.tcl flow/supplies.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/supplies.tcl
 ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
 
 

@@ -39,9 +39,6 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] nets_before cells_before
 
-# clock arrival at the port registers
-source $::env(DESIGN_FLOW_DIR)/port_skew.tcl
-
 # repair on the extracted parasitics: slew and capacitance first, then setup, then hold; the
 # margins cover the wires that the router will lay anew
 set_dont_use $::env(DONT_USE_CELLS)

@@ -281,7 +281,7 @@ TAP
 Floorplan
 ---------
 
-Standard cells and macros fill 54% of the core, and the outline is fixed at RTL freeze. The plan's estimate for five lanes was 335 x 223 um, about 1.5 times as wide as tall. Six lanes need six slices in the macro row, so the outline is about 403 x 223 um, 1.8 times as wide as tall. A height for 1.5:1 (about 268 um) would bring the utilization down to about 44%, and two macro rows would break the lane slices, so the utilization and the single row are kept and the aspect ratio follows from them.
+Standard cells and macros fill 54% of the core, and the outline is fixed at RTL freeze. The plan's estimate for five lanes was 335 x 223 um, about 1.5 times as wide as tall. Six lanes need six slices in the macro row, so the outline is about 403 x 223 um, 1.8 times as wide as tall. A height for 1.5:1 (about 268 um) would bring the utilization down to about 44%, and two macro rows would break the lane slices, so the utilization and the single row are kept and the aspect ratio follows from them. RTL freeze is declared at commit ``907660a``, so the die is 402.732 x 223.29 um and the core 400.572 x 221.13 um, and from there an RTL change needs a reason from a report, a review or a failing test.
 
 The twelve macros (20.33 x 166.6 um) stand upright in one row across the middle of the block, in orientations R0, MY, MX and R180 only, because their pins lie on one long edge on M4. Each lane is a vertical slice of one sixth of the macro row, from lane 0 in the west to lane 5 in the east. In a slice the dictionary macro (MY) and the transition macro (MX) face each other with their pins, and the lane's logic sits in the channel of about 21 um between them. Adjacent lanes meet back to back. The dictionary's read data and the transition table's address lie at the same end of the row, which keeps the A stage short.
 
@@ -312,8 +312,8 @@ Sizes and margins
      - about 50,000
      - synthesis plus port, repair and hold buffers and the clock tree, 12% to 20%; six lanes come nearest 50,000 at any growth in that range
    * - area and outline
-     - 6,790 um2 of standard cells, 40,644 um2 of macros, 53.9% of the core
-     - first sign-off pass: 49,709 placed cells on a die of 402.732 x 223.29 um (core 400.572 x 221.13 um); the outline is fixed at this size when RTL freeze is declared
+     - 6,938.5 um2 of standard cells, 40,643.7 um2 of macros, 54.1% of the core
+     - second sign-off pass, on the frozen RTL: 50,322 placed cells on a die of 402.732 x 223.29 um (core 400.572 x 221.13 um), the fixed outline
    * - clock period
      - 1176 ps
      - 850 MHz

@@ -62,3 +62,21 @@ respectively, in the functional mode.
      - 0 (router and deck)
      - 49,709
      - `First sign-off pass <signoff_pass.rst>`_
+   * - rotate amount registered a cycle ahead (not kept)
+     - placement
+     - -38.1 ps
+     - not read
+     - not repaired
+     - no route
+     - no route
+     - not counted
+     - `Second sign-off pass <second_pass.rst>`_
+   * - rotate state in four more register sets, with the ECO stage
+     - GDS, full sign-off
+     - -36.3 ps
+     - -199.0 ps
+     - +16.4 ps (registers), +58.9 ps (outputs)
+     - 0
+     - 0 (router and deck)
+     - 50,322
+     - `Second sign-off pass <second_pass.rst>`_

@@ -77,9 +77,3 @@ scheme = "static"
 from = ["u_tap.test_mode_raw"]
 modes = ["tap"]
 reason = "the test mode bit changes only while clk and ring_clk are stopped"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.response_data*"]
-to = ["scan_out*"]
-reason = "a chain that ends in the ring_clk domain drives scan_out, which carries data only in shift mode, where clk and ring_clk are one clock in phase"

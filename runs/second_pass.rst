@@ -200,6 +200,9 @@ Not run or not judged
 - Power and drop rest on the macros' typical-only Liberty and are estimates.
 - The clock-tree slew script of the specification applies only where the SDC limits clock-path
   slew, and it does not.
+- ``make handoff`` then built all ten timing models, one session for each mode and corner, with
+  the abstract LEF, the mode SDCs, GDS, netlist and SPEF. Only the clock to ``verdict_tag[0]`` arc
+  of func was compared between the corners (857 ps slow, 517 ps fast), and no top has read the models.
 
 The picture in ``runs/final.png`` is drawn from this pass's final database by the picture script
 (``make picture CHECK_AT=final PICTURE=runs/final.png`` runs the same two commands).

@@ -49,7 +49,7 @@ Known weaknesses and listed misses:
 - The sign-off DRC deck ran on one draw of windows; other draws (`--seed`) were not run.
 - Which logic synthesis gathers onto the 101-load net that still feeds the rotate (run record *Second sign-off pass*) was not traced.
 - The ECO's restart on DRT-1231 has run only as far as its second round, on the first pass's database; in the second pass no pin lost its access.
-- `make handoff` was tried for two of its ten timing models on an earlier routed database; the full set has not been built for this pass.
+- `make handoff` built the ten timing models (five modes at the slow and fast corners, one session each), the abstract LEF, the mode SDCs, GDS, netlist and SPEF from the second pass's final database in 8 minutes. Only one arc was compared between the corners (clock to `verdict_tag[0]` in func, 857 ps slow against 517 ps fast); the models have not been read by a top.
 
 Layout of the repository
 ------------------------

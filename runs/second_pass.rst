@@ -97,8 +97,8 @@ Sign-off
    * - crossings
      - fail in the full run, 13 of 14: the entry for a scan chain ending in the ring domain
        matched nothing, because every chain of this placement ends in the clk domain. The entry
-       was dropped, and ``signoff run --only crossings`` then gave the result listed under
-       Not run or not judged
+       was dropped, and ``signoff run --only crossings`` with its own output folder then
+       passed 13 of 13
    * - placement, macros, grid, routing, DRC, LVS
      - pass; 0 router markers, 0 opens, DRC 0 with 258 rules, LVS by tracing
    * - power, IR

@@ -50,7 +50,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 15
-repair_timing_helper -hold
+# hold buffers keep 30 ps of estimated setup slack: on the west port inputs the routed
+# wires took up to 36 ps more than the estimate that let them in
+repair_timing_helper -hold -setup_margin 30
 
 # only new and resized cells move in legalization: the others are locked around it, so that
 # the router lays anew only the nets that the repair changed

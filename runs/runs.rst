@@ -80,3 +80,12 @@ respectively, in the functional mode.
      - 0 (router and deck)
      - 50,322
      - `Second sign-off pass <second_pass.rst>`_
+   * - the same database, hold repair with 30 ps of setup margin in the ECO
+     - GDS, full sign-off
+     - -22.9 ps
+     - -56.1 ps
+     - +16.5 ps (registers), +58.9 ps (outputs)
+     - 0
+     - 0 (router and deck)
+     - 50,321
+     - `Second sign-off pass <second_pass.rst>`_

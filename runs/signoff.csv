@@ -5,16 +5,16 @@ handan_trm,bench_bytes_per_cycle,48
 handan_trm,bench_verdict_latency,12
 handan_trm,bench_workload_from_ns,67316.3
 handan_trm,bench_workload_to_ns,69042.7
-handan_trm,cell_area_um2,6938.55
+handan_trm,cell_area_um2,6938.48
 handan_trm,core_area_um2,88578.5
 handan_trm,die_area_um2,89926
 handan_trm,excepted_endpoints,2499
 handan_trm,exceptions,21
-handan_trm,hold_slack_ns,0.016361
+handan_trm,hold_slack_ns,0.016453
 handan_trm,max_delays_ns,35.176
 handan_trm,period_ns,1.176
-handan_trm,power_mw,54.9244
-handan_trm,setup_slack_ns,-0.036295
+handan_trm,power_mw,54.9227
+handan_trm,setup_slack_ns,-0.02288
 handan_trm,synth_cells,44322
 handan_trm,timed_endpoints,56979
-handan_trm,wire_length_um,637308
+handan_trm,wire_length_um,637295

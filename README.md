@@ -8,23 +8,23 @@ Handan-TRM is the token regex matcher of a DNS and URL filtering chip. Six AXI4-
 Targets
 -------
 
-Figures are from the second sign-off pass (`runs/second_pass.rst`): `make signoff SIGNOFF_FLAGS=--record` with an empty `build/`, on the RTL of commit `907660a` and the flow of commit `aace95f`, with the crossings check run again alone after a stale entry was dropped. The design is **not signed off**: `signoff run` gives SIGNOFF FAIL on slack, with clocks and electrical open, and every miss stands in `signoff/pending`.
+Figures are from the second sign-off pass (`runs/second_pass.rst`): `make signoff SIGNOFF_FLAGS=--record` on the RTL of commit `907660a`, with stages up to detailed routing built from an empty `build/` and the ECO stage, GDS, sign-off run and own scripts at commit `5fe4c2e`. The design is **not signed off**: `signoff run` gives SIGNOFF OPEN, with slack, clocks and electrical open, and every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup -36.3 ps at SS (TNS -199.0 ps, 14 endpoints: 11 west port paths, 3 T-stage paths of at most 4.5 ps) in func, capture, bist and tap; +95.9 ps at TT, +160.5 ps at FF; shift +4,462 ps | sign-off, slack |
-| hold | every mode, SS to FF | registers +16.4 ps (FF) and up in every mode; output hold +58.9 ps (FF) and up | sign-off, slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup -22.9 ps at SS (TNS -56.1 ps, 8 endpoints: 5 west port paths, 3 T-stage paths of at most 7.8 ps) in func, capture, bist and tap; +96.6 ps at TT, +160.4 ps at FF; shift +4,461 ps | sign-off, slack |
+| hold | every mode, SS to FF | registers +16.5 ps (FF) and up in every mode; output hold +58.9 ps (FF) and up | sign-off, slack |
 | uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | sign-off, sdc |
-| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, sign-off sdc check 49 of 49; port skew 133.2 ps at SS, limit 58.8 ps | sign-off, sdc and clocks |
+| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, sign-off sdc check 49 of 49; port skew 133.0 ps at SS, limit 58.8 ps | sign-off, sdc and clocks |
 | verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | sign-off, bench |
 | throughput | 40 bytes a cycle | 48 bytes a cycle (six lanes, tokens of 16 bytes or more at every offset) | sign-off, bench |
-| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,322 synthesized and 50,322 placed cells (taps and fill aside) | sign-off, size |
+| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,322 synthesized and 50,321 placed cells (taps and fill aside) | sign-off, size |
 | utilization and outline | 54%, about 1.5:1 | 54.1%; die 402.732 x 223.29 um (1.8:1), standard cells 6,938.5 um2, macros 40,643.7 um2 | sign-off, placement |
 | SLVT share | at most 25% of cells | 17.2% | `check_floorplan` |
 | scan chains | 12, within 1% of the mean, no hop over 50 um | 434 to 435 scan cells (0.2%), longest hop 47.2 um | `check_floorplan` |
 | scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,213 flip-flops) flushed from the TAP's test mode; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
 | four-state run | no control output unknown after reset | none unknown, six lanes | `make gate` |
-| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 54.92 mW: VDD 2.13%, VSS 2.17% (limit 2.4% at the load); BIST load 39.68 mW: 1.76%; at 1.25 times the worse load (traffic) 2.71% | sign-off, ir; `make peak-ir` |
+| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 54.92 mW: VDD 2.14%, VSS 2.17% (limit 2.4% at the load); BIST load 39.67 mW: 1.76%; at 1.25 times the worse load (traffic) 2.71% | sign-off, ir; `make peak-ir` |
 | DRC, LVS | no class of error beyond a stock block's | DRC 0 (258 rules), LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
 | clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | sign-off, crossings |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off, coverage |
@@ -35,7 +35,7 @@ Status
 
 The specification, model, RTL, testbench, constraints and the flow to GDS are done, and two full sign-off passes have run in every mode. **RTL freeze is declared at commit `907660a`**, and the outline is fixed at 402.732 x 223.29 um. From here an RTL change needs a reason from a report, a review or a failing test.
 
-The block is **not signed off**. Setup misses by 36.3 ps at SS on eleven west port paths, where the ECO's hold repair put buffers on the port inputs that its estimate allowed and the routed wires did not, and by at most 4.5 ps on three T-stage paths. The rotate select that missed by 69.9 ps in the first pass is off the worst paths since the rotate's state has a register set for each quarter of the data. Port skew misses by 74 ps at the ungated `u_front.discarding` registers of the west band, which hang far from their leaf of the register tree, and 95 pins miss the 320 ps slew limit. The ECO stage now runs to the end and restarts its detailed routing when a pin loses its access point (DRT-1231).
+The block is **not signed off**. Setup misses by 22.9 ps at SS on five west port paths, which cross the block or carry hold buffers of the ECO, and by at most 7.8 ps on three T-stage paths. A first ECO had missed by 36.3 ps, where its hold repair put buffers on port inputs that its estimate allowed and the routed wires did not, and the hold repair now keeps 30 ps of estimated setup slack. The rotate select that missed by 69.9 ps in the first pass is off the worst paths since the rotate's state has a register set for each quarter of the data. Port skew misses by 74 ps at the ungated `u_front.discarding` registers of the west band, which hang far from their leaf of the register tree, and 85 pins miss the 320 ps slew limit. The ECO stage now runs to the end and restarts its detailed routing when a pin loses its access point (DRT-1231).
 
 Power and IR drop rest on the macros' typical-only Liberty and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check passed at 59.5 ps (limit 60).
 
@@ -49,7 +49,7 @@ Known weaknesses and listed misses:
 - The sign-off DRC deck ran on one draw of windows; other draws (`--seed`) were not run.
 - Which logic synthesis gathers onto the 101-load net that still feeds the rotate (run record *Second sign-off pass*) was not traced.
 - The ECO's restart on DRT-1231 has run only as far as its second round, on the first pass's database; in the second pass no pin lost its access.
-- `make handoff` built the ten timing models (five modes at the slow and fast corners, one session each), the abstract LEF, the mode SDCs, GDS, netlist and SPEF from the second pass's final database in 8 minutes. Only one arc was compared between the corners (clock to `verdict_tag[0]` in func, 857 ps slow against 517 ps fast); the models have not been read by a top.
+- `make handoff` built the ten timing models (five modes at the slow and fast corners, one session each), the abstract LEF, the mode SDCs, GDS, netlist and SPEF from the second pass's final database in about 10 minutes. Only one arc was compared between the corners (clock to `verdict_tag[0]` in func, 857 ps slow against 517 ps fast); the models have not been read by a top.
 
 Layout of the repository
 ------------------------

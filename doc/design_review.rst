@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The T stage needs an alignment shift besides the fold and the finaliser, about 900 ps rather than 600, and an early macro clock would take the rest.
      - medium
      - The budget is restated, the macros' clock pins join the register tree, and the port crossing stays out of T.
-     - run record *Placement*: T-stage slack -2.3 to +4.9 ps with ideal clocks; run record *First routed pass*: the dictionary clocks arrived 37 ps before the launching lane register, so each now has a buffer of its own (548.5 against 549.6 ps in the first sign-off pass); the routed T stage still misses by 69.9 ps through a wide rotate select (run record *First sign-off pass*); with the rotate's state held in a register set for each quarter of the data and the ECO's split of wide nets, the worst T-stage path misses by 4.5 ps (run record *Second sign-off pass*)
+     - run record *Placement*: T-stage slack -2.3 to +4.9 ps with ideal clocks; run record *First routed pass*: the dictionary clocks arrived 37 ps before the launching lane register, so each now has a buffer of its own (548.5 against 549.6 ps in the first sign-off pass); the routed T stage still misses by 69.9 ps through a wide rotate select (run record *First sign-off pass*); with the rotate's state held in a register set for each quarter of the data and the ECO's split of wide nets, the worst T-stage path misses by 7.8 ps (run record *Second sign-off pass*)
    * - DR-10
      - Six lanes need 394 um of width against 364 um at 54% and 1.5:1, and four lanes need more height than the outline gives.
      - medium

@@ -313,7 +313,7 @@ Sizes and margins
      - synthesis plus port, repair and hold buffers and the clock tree, 12% to 20%; six lanes come nearest 50,000 at any growth in that range
    * - area and outline
      - 6,938.5 um2 of standard cells, 40,643.7 um2 of macros, 54.1% of the core
-     - second sign-off pass, on the frozen RTL: 50,322 placed cells on a die of 402.732 x 223.29 um (core 400.572 x 221.13 um), the fixed outline
+     - second sign-off pass, on the frozen RTL: 50,321 placed cells on a die of 402.732 x 223.29 um (core 400.572 x 221.13 um), the fixed outline
    * - clock period
      - 1176 ps
      - 850 MHz

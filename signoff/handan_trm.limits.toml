@@ -73,10 +73,25 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# throughput: 8 bytes a cycle a lane; six lanes since the first synthesis set the lane count
 [[goal]]
 figure = "bench_bytes_per_cycle"
-min = 39.2
+min = 47.0
 
 [[goal]]
 figure = "bench_verdict_latency"
 max = 12
+
+# outline, fixed at RTL freeze: standard cells and macros fill 54% of the core
+# (47,582 um2 at freeze, so a core of about 88,100 um2), in a rectangle about
+# 1.5 times as wide as it is tall
+[[goal]]
+figure = "die_area_um2"
+min = 88500
+max = 90000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55

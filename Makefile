@@ -39,7 +39,7 @@ ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/supplies.tcl
 ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
 
 
-.PHONY: synth floorplan global-place place cts grt route eco eco-steps gds early check-flow check-floorplan check-faults ci-flow place-report picture
+.PHONY: synth floorplan global-place place cts grt route eco eco-steps gds early check-flow check-floorplan check-faults hop-fault ci-flow place-report picture
 
 synth:
 	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
@@ -128,7 +128,16 @@ check-flow: $(CHECK_AT) $(FLOW_SETTINGS)
 
 # CI stops after global placement: resizing and legalization would take it past 15 minutes
 ci-flow:
-	$(MAKE) --no-print-directory check-flow check-floorplan early CHECK_AT=global-place
+	$(MAKE) --no-print-directory check-flow check-floorplan hop-fault early CHECK_AT=global-place
+
+# the hop check must fail once a chain cell is moved to the far corner of the die
+HOP_FAULT := $(FLOW_WORK)/faults/$(FLOW_VARIANT)/hop_long
+hop-fault: $(CHECK_AT) $(FLOW_SETTINGS)
+	mkdir -p $(dir $(HOP_FAULT))
+	openroad -python -no_init -exit scripts/flow_fault.py --fault hop_long --input $(CHECKED_ODB) --output $(HOP_FAULT).odb
+	! openroad -python -no_init -exit scripts/check_floorplan.py --odb $(HOP_FAULT).odb \
+		--settings $(FLOW_SETTINGS) --lanes $(LANES) --stage $(CHECK_AT) > $(HOP_FAULT).log
+	grep -qE "FAIL chains: chain [0-9]+ hops [0-9]{3,}\.[0-9] um from" $(HOP_FAULT).log
 
 check-faults: place $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_faults.py --odb $(PLACED_ODB) --settings $(FLOW_SETTINGS) \
@@ -170,7 +179,7 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory peak-ir || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_AT=final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan hop-fault CHECK_AT=final || status=1; \
 	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults || status=1; \
 	exit $$status
 

@@ -15,6 +15,7 @@ CASES = [
     ("floorplan", "macro_turned", "is R90, the plan has"),
     ("floorplan", "pin_moved", "s_axis_tdata[0] is on the east edge"),
     ("floorplan", "chain_broken", "chains:"),
+    ("floorplan", "hop_long", " hops "),
     ("floorplan", "keep_out", "keep-out:"),
     ("floorplan", "settings_layer", "signals may reach M8"),
     ("flow", "macro_overlap", "overlaps"),
@@ -43,7 +44,7 @@ def main():
         odb = args.odb
         settings = args.settings
         sdc = os.path.join(ROOT, "constraints", "handan_trm.sdc")
-        if fault in ("macro_turned", "pin_moved", "chain_broken", "keep_out", "macro_overlap", "supply_open"):
+        if fault in ("macro_turned", "pin_moved", "chain_broken", "hop_long", "keep_out", "macro_overlap", "supply_open"):
             odb = os.path.join(args.work, fault + ".odb")
             code, output = run(["openroad", "-python", "-no_init", "-exit", "scripts/flow_fault.py",
                                 "--fault", fault, "--input", args.odb, "--output", odb])

@@ -330,6 +330,7 @@ def check_chains(block):
     visited = set()
     lengths = []
     hops = []
+    entries = []
     latches = 0
     for index in range(CHAINS):
         port = block.findBTerm(f"scan_in[{index}]")
@@ -340,6 +341,7 @@ def check_chains(block):
         members = []
         previous = None
         domain = None
+        source, source_name = port, port.getName()
         while True:
             ports = [load.getName() for load in loads
                      if isinstance(load, odb.dbBTerm) and load.getName().startswith("scan_out")]
@@ -353,11 +355,18 @@ def check_chains(block):
             if len(scan_loads) != 1:
                 fail(f"chains: after {where} chain {index} goes on to {len(scan_loads)} scan inputs")
                 break
-            inst = scan_loads[0].getInst()
+            sink = scan_loads[0]
+            inst = sink.getInst()
+            hop = (manhattan(pin_place(source), pin_place(sink)), source_name, inst.getName(), index, sink)
+            if source is port:
+                entries.append(hop)
+            else:
+                hops.append(hop)
             master = inst.getMaster().getName()
             if master.startswith("DLL"):
                 latches += 1
-                loads = through_buffers(inst.findITerm("Q").getNet())
+                source, source_name = inst.findITerm("Q"), inst.getName()
+                loads = through_buffers(source.getNet())
                 continue
             name = inst.getName()
             if name in visited:
@@ -365,13 +374,12 @@ def check_chains(block):
                 break
             visited.add(name)
             here = clock_root(inst)
-            if previous is not None:
-                hops.append((math.dist(centre(previous), centre(inst)), previous.getName(), name, index))
-                if here != domain and not latch_between(previous, inst):
-                    fail(f"chains: chain {index} passes from {domain} to {here} at {name} with no lockup latch")
+            if previous is not None and here != domain and not latch_between(previous, inst):
+                fail(f"chains: chain {index} passes from {domain} to {here} at {name} with no lockup latch")
             members.append(inst)
             previous, domain = inst, here
-            loads = through_buffers(inst.findITerm("QN").getNet())
+            source, source_name = inst.findITerm("QN"), name
+            loads = through_buffers(source.getNet())
         if members and re.search(r"\.stage1(\\?\[\d+\\?\])?(\$|$)", members[-1].getName()):
             fail(f"chains: chain {index} ends on the synchronizer first stage {members[-1].getName()}")
         lengths.append(len(members))
@@ -384,11 +392,52 @@ def check_chains(block):
         for index, length in enumerate(lengths):
             if abs(length - mean) > CHAIN_SPREAD * mean:
                 fail(f"chains: chain {index} holds {length} cells, more than 1% from the mean {mean:.1f}")
-    longest = max(hops) if hops else (0.0, "", "", 0)
-    for hop in sorted(hops, reverse=True)[:5]:
-        if hop[0] > HOP_LIMIT:
-            fail(f"chains: chain {hop[3]} hops {hop[0]:.1f} um from {hop[1]} to {hop[2]}")
-    return {"lengths": lengths, "longest": longest[0], "latches": latches, "cells": len(visited)}
+    hops.sort(key=lambda hop: hop[0], reverse=True)
+    for length, source, sink, chain, _ in hops[:5]:
+        if length > HOP_LIMIT:
+            fail(f"chains: chain {chain} hops {length:.1f} um from {source} to {sink}")
+    over = sum(1 for hop in hops if hop[0] > HOP_LIMIT)
+    if over > 5:
+        fail(f"chains: {over} hops over {HOP_LIMIT:g} um in all")
+    if not hops:
+        fail("chains: no hop between scan cells was measured")
+        return None
+    entry = max(entries, key=lambda hop: hop[0]) if entries else None
+    return {"lengths": lengths, "longest": hops[0], "entry": entry, "latches": latches, "cells": len(visited)}
+
+
+def pin_place(pin):
+    """Centre of an instance pin's shapes, or of a port's pin box."""
+    if isinstance(pin, odb.dbBTerm):
+        places = pin.getBPins()
+        if not places:
+            sys.exit(f"check_floorplan: {pin.getName()} has no pin shape to measure from")
+        box = places[0].getBBox()
+        return microns((box.xMin() + box.xMax()) / 2), microns((box.yMin() + box.yMax()) / 2)
+    found, x, y = pin.getAvgXY()
+    if not found:
+        sys.exit(f"check_floorplan: {pin.getInst().getName()}/{pin.getMTerm().getName()} has no pin shape to measure from")
+    return microns(x), microns(y)
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def routed_length(sink):
+    """Routed wire from a scan input back to the scan output that drives it, through repair buffers."""
+    length = 0
+    net = sink.getNet()
+    for _ in range(32):
+        wire = net.getWire()
+        if wire is None:
+            return None
+        length += wire.getLength()
+        source = driver(net)
+        if source is None or not re.match(r"^BUF", source.getInst().getMaster().getName()):
+            return microns(length)
+        net = source.getInst().findITerm("A").getNet()
+    return None
 
 
 def latch_between(previous, inst):
@@ -425,6 +474,21 @@ def main():
     check_lane_fronts(block, geometry)
     chains = check_chains(block)
 
+    if chains:
+        length, source, sink, chain, pin = chains["longest"]
+        routed = ""
+        if args.stage == "final":
+            wired = routed_length(pin)
+            if wired is None:
+                fail(f"chains: the hop from {source} to {sink} has no routed wire")
+            else:
+                routed = f", routed {wired:.1f} um"
+        print(f"check_floorplan: longest scan hop {length:.1f} um between pins in chain {chain}, "
+              f"from {source} to {sink}{routed}")
+        if chains["entry"]:
+            length, source, sink, chain, _ = chains["entry"]
+            print(f"check_floorplan: longest scan entry {length:.1f} um, from {source} to {sink}")
+
     for failure in failures:
         print(f"check_floorplan: FAIL {failure}")
     if failures:
@@ -432,7 +496,7 @@ def main():
     print(f"check_floorplan: PASS, utilization {utilization:.1f}%, {cell_count} cells of which {slvt_share:.1f}% SLVT, "
           f"{chains['cells']} scan cells in "
           f"{len(chains['lengths'])} chains of {min(chains['lengths'])} to {max(chains['lengths'])}, "
-          f"longest hop {chains['longest']:.1f} um, {chains['latches']} lockup latches")
+          f"longest hop {chains['longest'][0]:.1f} um, {chains['latches']} lockup latches")
 
 
 if __name__ == "__main__":

@@ -52,6 +52,17 @@ def chain_broken(block):
     cell.findITerm("SI").disconnect()
 
 
+def hop_long(block):
+    cell = scan_cells(block)[len(scan_cells(block)) // 2]
+    die = block.getDieArea()
+    x, y = cell.getLocation()
+    master = cell.getMaster()
+    far_x = die.xMin() if x - die.xMin() > die.xMax() - x else die.xMax() - master.getWidth()
+    far_y = die.yMin() if y - die.yMin() > die.yMax() - y else die.yMax() - master.getHeight()
+    cell.setPlacementStatus("PLACED")
+    cell.setLocation(far_x, far_y)
+
+
 def keep_out(block):
     macro = macros(block)[0]
     box = macro.getBBox()
@@ -75,6 +86,7 @@ FAULTS = {
     "macro_overlap": macro_overlap,
     "pin_moved": pin_moved,
     "chain_broken": chain_broken,
+    "hop_long": hop_long,
     "keep_out": keep_out,
     "supply_open": supply_open,
 }

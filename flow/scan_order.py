@@ -7,10 +7,10 @@ shift order.
 The order walks a minimum spanning tree of the flip-flops, emitting a node before its
 children at even depth and after them at odd depth, so that neighbours in the order
 are at most three tree edges apart. Tree edges between clock domains are priced up,
-which keeps each domain's flip-flops together and lockup latches few.
+which keeps each domain's flip-flops together and lockup latches few. Distances are
+Manhattan, as the scan wires run.
 """
 import argparse
-import math
 import sys
 from collections import defaultdict
 
@@ -18,6 +18,10 @@ DOMAIN_PENALTY = 10.0
 NEIGHBOURS = 8
 BIN = 10.0
 HOP_LIMIT = 50.0
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def read_cells(path):
@@ -40,7 +44,7 @@ def spanning_tree(points, domains):
         bins[(int(x // BIN), int(y // BIN))].append(index)
 
     def cost(a, b):
-        distance = math.dist(points[a], points[b])
+        distance = manhattan(points[a], points[b])
         return distance + (DOMAIN_PENALTY if domains[a] != domains[b] else 0.0)
 
     edges = set()
@@ -52,7 +56,7 @@ def spanning_tree(points, domains):
             found = [other for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                      for other in bins.get((column + dx, row + dy), ()) if other != index]
             radius += 1
-        found.sort(key=lambda other: math.dist(points[index], points[other]))
+        found.sort(key=lambda other: manhattan(points[index], points[other]))
         for other in found[:2 * NEIGHBOURS]:
             edges.add((min(index, other), max(index, other)))
 
@@ -104,7 +108,7 @@ def walk(tree, points, start):
             stack.append((node, depth, True))
         children = [child for child in tree[node] if child not in seen]
         seen.update(children)
-        children.sort(key=lambda child: math.dist(points[node], points[child]), reverse=True)
+        children.sort(key=lambda child: manhattan(points[node], points[child]), reverse=True)
         stack.extend((child, depth + 1, False) for child in children)
     return order
 
@@ -119,7 +123,7 @@ def untangle(order, points, limit):
         bins[(int(x // BIN), int(y // BIN))].append(unit)
 
     def hop(index):
-        return math.dist(points[order[index]], points[order[index + 1]])
+        return manhattan(points[order[index]], points[order[index + 1]])
 
     def near(unit):
         x, y = points[unit]
@@ -141,8 +145,8 @@ def untangle(order, points, limit):
                 if other + 1 >= len(order) or other in (index - 1, index, index + 1):
                     continue
                 d = order[other + 1]
-                old = max(hop(index), math.dist(points[c], points[d]))
-                new = max(math.dist(points[a], points[c]), math.dist(points[b], points[d]))
+                old = max(hop(index), manhattan(points[c], points[d]))
+                new = max(manhattan(points[a], points[c]), manhattan(points[b], points[d]))
                 if new < old and (best is None or new < best[0]):
                     best = (new, other)
             if best is None:
@@ -173,7 +177,9 @@ def main():
         sys.exit(f"scan_order: {len(cells)} scan cells can't fill {args.chains} chains")
 
     tree = spanning_tree(points, domains)
-    start = min(range(len(units)), key=lambda index: points[index][0] + points[index][1])
+    # the walk starts at the loneliest cell, which then heads chain 0 and needs no hop into it
+    start = max(range(len(units)),
+                key=lambda index: min(manhattan(points[index], points[other]) for other in tree[index]))
     order = [units[index] for index in untangle(walk(tree, points, start), points, HOP_LIMIT / 2)]
 
     # equal chains
@@ -189,7 +195,7 @@ def main():
     with open(args.output, "w") as handle:
         for chain, members in enumerate(chains):
             for previous, name in zip(members, members[1:]):
-                longest = max(longest, math.dist(cells[previous][:2], cells[name][:2]))
+                longest = max(longest, manhattan(cells[previous][:2], cells[name][:2]))
             for name in members:
                 handle.write(f"{chain} {name}\n")
     sizes = [len(members) for members in chains]

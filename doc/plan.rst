@@ -281,15 +281,41 @@ TAP
 Floorplan
 ---------
 
-Standard cells and macros fill 54% of the core, and the outline is fixed at RTL freeze. The plan's estimate for five lanes was 335 x 223 um, about 1.5 times as wide as tall. Six lanes need six slices in the macro row, so the outline is about 403 x 223 um, 1.8 times as wide as tall. A height for 1.5:1 (about 268 um) would bring the utilization down to about 44%, and two macro rows would break the lane slices, so the utilization and the single row are kept and the aspect ratio follows from them. RTL freeze is declared at commit ``907660a``, so the die is 402.732 x 223.29 um and the core 400.572 x 221.13 um, and from there an RTL change needs a reason from a report, a review or a failing test.
+The outline is a rectangle 1.5 times as wide as it is tall, in which standard cells and macros fill 54% of the core. It is derived in ``flow/plan.py`` from those two ratios and from the area at RTL freeze (6,938.5 um2 of standard cells and 40,643.7 um2 of macros, second sign-off pass). The core then takes 88,115 um2, about 363.6 x 242.4 um, and with the 1.08 um margin on each side snapped to the site and row grid the die is 365.742 x 244.62 um (89,468 um2, 1.495:1) and the core 363.582 x 242.46 um. RTL freeze was declared at commit ``907660a``.
 
-The twelve macros (20.33 x 166.6 um) stand upright in one row across the middle of the block, in orientations R0, MY, MX and R180 only, because their pins lie on one long edge on M4. Each lane is a vertical slice of one sixth of the macro row, from lane 0 in the west to lane 5 in the east. In a slice the dictionary macro (MY) and the transition macro (MX) face each other with their pins, and the lane's logic sits in the channel of about 21 um between them. Adjacent lanes meet back to back. The dictionary's read data and the transition table's address lie at the same end of the row, which keeps the A stage short.
+The twelve macros (20.33 x 166.6 um) stand upright in one row across the middle of the block, in orientations R0, MY, MX and R180 only, because their pins lie on one long edge on M4. Each lane is a vertical slice of the macro row, from lane 0 in the west to lane 5 in the east. In a slice the dictionary macro (MY) and the transition macro (MX) face each other with their pins, and the lane's logic sits in the channel between them. Adjacent lanes meet back to back. The dictionary's read data and the transition table's address lie at the same end of the row, which keeps the A stage short.
 
-A band of about 27 um between the west edge and the macro row holds every lane's ``lane_front`` beside its pins, and only the input register's path crosses the block. A band of about 40 um along the north edge holds the ring node, the config hub, the TAP, the BIST controller and the reset synchronizers under their pins. A narrow band along the south edge holds the scan port buffers and the clock entry.
+The bands are fixed widths and the channel takes what the width leaves. A band of 27 um between the west edge and the macro row holds every lane's ``lane_front`` beside its pins, and only the input register's path crosses the block. The macro row starts 16.2 um above the south edge, where a narrow band holds the scan port buffers and the clock entry. The twelve macros take 244.0 um of the width, so each channel is 14.796 um (snapped down to two sites), and the east band keeps the remaining 6.0 um. The north band takes the height above the macros, 61.8 um, and holds the ring node, the config hub, the TAP, the BIST controller, the reset synchronizers and whatever a lane does not fit into its channel.
 
-Stream pins are on the west edge and verdict pins on the east edge, grouped by lane in lane order. The ring and TAP pins are on the north edge, and the scan ports, ``clk`` and ``rst_n`` on the south, with ``clk`` and ``rst_n`` at its middle. Each lane's input register path and verdict path cross the other slices over the macros on M6, the only horizontal signal layer above the macros' M1 to M4 obstructions, with repeaters in the channels.
+.. list-table:: Floorplan at six lanes
+   :header-rows: 1
 
-Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap (1.6 um) through a column of bump centres carries one rail. Each bump feeds its rail at one point, its centre, on that M9 strap. M8 rows (1.6 um) of both rails run every 25 um, a VDD row through every bump row with a VSS row 2.4 um above it, so that a bump's current leaves the thin M9 within a few microns. M7 straps (0.544 um) of both rails, in pairs every 25 um, take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 4% of the M7 tracks.
+   * - item
+     - value
+   * - die
+     - 365.742 x 244.62 um
+   * - core
+     - 363.582 x 242.46 um, from (1.08, 1.08) um
+   * - west band
+     - 27.0 um from the west edge to the first macro
+   * - slice
+     - 55.456 um (two macros and a channel)
+   * - channel
+     - 14.796 um between the macros' edges, 12.6 um of rows inside the 1.08 um halos
+   * - east band
+     - 6.006 um
+   * - south band
+     - 16.2 um below the macro row
+   * - north band
+     - 61.82 um above the macro row
+   * - bumps
+     - 35, seven columns of five, 20 VDD and 15 VSS
+
+A lane's cells (about 1,000 um2) fill about half of its channel's rows beside the macros. Each channel also meets the 92 signal pins of each of its two macros on M4. The lane's region spans the channel's width over the whole core height, so its cells can also take the channel's share of the north and south bands.
+
+Stream pins are on the west edge and verdict pins on the east edge, grouped by lane in lane order, each lane in a sixth of the edge. Lane 5's stream pins and lane 0's verdict pins lie beside the north band, so the lanes that cross the most slices do so over rows, where repeaters can be placed anywhere. The ring and TAP pins are on the north edge, and the scan ports, ``clk`` and ``rst_n`` on the south, with ``clk`` and ``rst_n`` at its middle. The other lanes' input register paths and verdict paths cross the other slices over the macros on M6, the only horizontal signal layer above the macros' M1 to M4 obstructions, with repeaters in the channels.
+
+Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner, seven columns (``i`` from 0 to 6) of five. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap (1.6 um) through a column of bump centres carries one rail. Each bump feeds its rail at one point, its centre, on that M9 strap. The VSS columns stand at 75, 175 and 275 um, so the east edge lies 90.7 um from the nearest VSS column and is fed from one side only. M8 rows (1.6 um) of both rails therefore run every 6.25 um, a VDD row through every bump row with a VSS row 2.4 um above it. They carry four times the current of rows every 25 um for the same drop, so the 90 um to the east edge drops less than the 50 um between columns did with rows every 25 um. M7 straps (0.544 um) of both rails, in pairs every 25 um, take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 4% of the M7 tracks.
 
 Power
 -----
@@ -313,7 +339,7 @@ Sizes and margins
      - synthesis plus port, repair and hold buffers and the clock tree, 12% to 20%; six lanes come nearest 50,000 at any growth in that range
    * - area and outline
      - 6,938.5 um2 of standard cells, 40,643.7 um2 of macros, 54.1% of the core
-     - second sign-off pass, on the frozen RTL: 50,321 placed cells on a die of 402.732 x 223.29 um (core 400.572 x 221.13 um), the fixed outline
+     - second sign-off pass, on the frozen RTL: 50,321 placed cells; these areas size the outline of 365.742 x 244.62 um (see `Floorplan`_)
    * - clock period
      - 1176 ps
      - 850 MHz

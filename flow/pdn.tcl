@@ -30,11 +30,12 @@ set m9_width 1.6
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch -starts_with POWER \
     -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $core_x0}]
 
-# M8 rows of both rails pass beside every bump row and midway between them, so that a
-# bump's current leaves its M9 strap within a few microns. M9 is thin, and with one rail's
-# rows 25 um from the other rail's bumps that rail dropped twice as far.
+# M8 rows of both rails every 6.25 um, a VDD row through every bump row with the VSS row
+# 2.4 um above it. Each rail has its bump columns 100 um apart, so the M8 rows carry a
+# rail's current up to 50 um sideways, and 90 um to the east edge from the last VSS column;
+# rows every 25 um would drop about three times as much there as between columns.
 set m8_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {$bump_pitch / 2}] -starts_with POWER \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {$bump_pitch / 8}] -starts_with POWER \
     -spacing 0.8 -offset [expr {$bump_offset - $core_y0}]
 
 # M7 pairs take both rails down to M6 every 25 um across the block. With each rail only

@@ -6,6 +6,7 @@ by the bump map and by scripts/check_floorplan.py, so that every one of them
 draws the same plan.
 """
 import argparse
+import math
 import os
 import re
 import sys
@@ -13,13 +14,17 @@ import sys
 ROW = 0.270
 SITE = 0.054
 
-# bands and channel
+# outline: standard cells and macros fill 54% of a core 1.5 times as wide as it is tall;
+# the cell area is the one placed at RTL freeze
+UTILIZATION = 0.54
+ASPECT = 1.5
+CELL_AREA = 6938.5
+CORE_MARGIN = 1.08
+
+# bands; the channel between a lane's macros takes what the width leaves
 WEST_BAND = 27.0
 EAST_BAND = 5.4
-NORTH_BAND = 40.5
 SOUTH_BAND = 16.2
-CHANNEL = 21.06
-CORE_MARGIN = 1.08
 
 # keep-outs around the macros: rows are cut this far from every edge
 HALO_X = 1.08
@@ -49,21 +54,32 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
+def snap_down(value, grid):
+    return round(math.floor(value / grid) * grid, 4)
+
+
 def plan(lanes, flow_home=None):
     if not 4 <= lanes <= 6:
         sys.exit(f"plan: LANES={lanes} is outside 4..6")
     macro_w, macro_h = macro_size(flow_home)
-    slice_w = 2 * macro_w + CHANNEL
-    width = snap(WEST_BAND + lanes * slice_w + EAST_BAND, SITE)
-    height = snap(SOUTH_BAND + macro_h + NORTH_BAND, ROW)
+    core_area = (CELL_AREA + 2 * lanes * macro_w * macro_h) / UTILIZATION
+    core_w = math.sqrt(core_area * ASPECT)
+    width = snap(core_w + 2 * CORE_MARGIN, SITE)
+    height = snap(core_area / core_w + 2 * CORE_MARGIN, ROW)
+    channel = snap_down((width - WEST_BAND - EAST_BAND - 2 * lanes * macro_w) / lanes, 2 * SITE)
+    if channel < 4 * HALO_X:
+        sys.exit(f"plan: LANES={lanes} leaves a channel of {channel:g} um")
+    slice_w = 2 * macro_w + channel
+    east_band = round(width - WEST_BAND - lanes * slice_w, 4)
+    north_band = round(height - SOUTH_BAND - macro_h, 4)
     row_y = SOUTH_BAND
     lanes_out = []
     for lane in range(lanes):
         west = WEST_BAND + lane * slice_w
         lanes_out.append({
             "dictionary": (round(west, 4), row_y, "MY"),
-            "transition": (round(west + macro_w + CHANNEL, 4), row_y, "MX"),
-            "channel": (round(west + macro_w, 4), round(west + macro_w + CHANNEL, 4)),
+            "transition": (round(west + macro_w + channel, 4), row_y, "MX"),
+            "channel": (round(west + macro_w, 4), round(west + macro_w + channel, 4)),
             "slice": (round(west, 4), round(west + slice_w, 4)),
         })
     columns = int((width - BUMP_OFFSET) // BUMP_PITCH) + 1
@@ -81,10 +97,10 @@ def plan(lanes, flow_home=None):
         "slice": round(slice_w, 4),
         "row": (row_y, round(row_y + macro_h, 4)),
         "west_band": WEST_BAND,
-        "east_band": EAST_BAND,
-        "north_band": NORTH_BAND,
+        "east_band": east_band,
+        "north_band": north_band,
         "south_band": SOUTH_BAND,
-        "channel": CHANNEL,
+        "channel": channel,
         "halo": (HALO_X, HALO_Y),
         "lane": lanes_out,
         "mesh": MESH,
@@ -130,8 +146,12 @@ def main():
         macro_w, macro_h = geometry["macro"]
         core = geometry["core"]
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        print(f"lanes {args.lanes}: die {x1:g} x {y1:g} um, slice {geometry['slice']:g} um, "
-              f"macros {2 * args.lanes * macro_w * macro_h:.0f} um2 of a {core_area:.0f} um2 core")
+        print(f"lanes {args.lanes}: die {x1:g} x {y1:g} um ({x1 * y1:.0f} um2, {x1 / y1:.3f}:1), "
+              f"slice {geometry['slice']:g} um, channel {geometry['channel']:g} um, "
+              f"west {geometry['west_band']:g} um, east {geometry['east_band']:g} um, "
+              f"north {geometry['north_band']:g} um, macros {2 * args.lanes * macro_w * macro_h:.0f} um2 "
+              f"and cells {CELL_AREA:g} um2 of a {core_area:.0f} um2 core "
+              f"({100 * (2 * args.lanes * macro_w * macro_h + CELL_AREA) / core_area:.1f}%)")
 
 
 if __name__ == "__main__":

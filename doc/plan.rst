@@ -315,7 +315,7 @@ A lane's cells (about 1,000 um2) fill about half of its channel's rows beside th
 
 Stream pins are on the west edge and verdict pins on the east edge, grouped by lane in lane order, each lane in a sixth of the edge. Lane 5's stream pins and lane 0's verdict pins lie beside the north band, so the lanes that cross the most slices do so over rows, where repeaters can be placed anywhere. The ring and TAP pins are on the north edge, and the scan ports, ``clk`` and ``rst_n`` on the south, with ``clk`` and ``rst_n`` at its middle. The other lanes' input register paths and verdict paths cross the other slices over the macros on M6, the only horizontal signal layer above the macros' M1 to M4 obstructions, with repeaters in the channels.
 
-Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner, seven columns (``i`` from 0 to 6) of five. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap (1.6 um) through a column of bump centres carries one rail. Each bump feeds its rail at one point, its centre, on that M9 strap. The VSS columns stand at 75, 175 and 275 um, so the east edge lies 90.7 um from the nearest VSS column and is fed from one side only. M8 rows (1.6 um) of both rails therefore run every 6.25 um, a VDD row through every bump row with a VSS row 2.4 um above it. They carry four times the current of rows every 25 um for the same drop, so the 90 um to the east edge drops less than the 50 um between columns did with rows every 25 um. M7 straps (0.544 um) of both rails, in pairs every 25 um, take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 4% of the M7 tracks.
+Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner, seven columns (``i`` from 0 to 6) of five. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap (1.6 um) through a column of bump centres carries one rail. Each bump feeds its rail at one point, its centre, on that M9 strap. The VSS columns stand at 75, 175 and 275 um, so the east edge lies 90.7 um from the nearest VSS column and is fed from one side only. M8 rows (1.6 um) of both rails therefore run every 6.25 um from 6.25 um above the south edge, a VDD row through every bump row with a VSS row 2.6 um above it (wide M8 needs 1.0 um of spacing). They carry four times the current of rows every 25 um for the same drop, so the 90 um to the east edge drops less than the 50 um between columns did with rows every 25 um. M7 straps (0.544 um) of both rails, in pairs every 25 um midway between bump columns (the first at 12.5 um, in the west band), take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 6% of the M7 tracks.
 
 Power
 -----
@@ -338,7 +338,7 @@ Sizes and margins
      - about 50,000
      - synthesis plus port, repair and hold buffers and the clock tree, 12% to 20%; six lanes come nearest 50,000 at any growth in that range
    * - area and outline
-     - 6,938.5 um2 of standard cells, 40,643.7 um2 of macros, 54.1% of the core
+     - 6,938.5 um2 of standard cells, 40,643.7 um2 of macros, 54.0% of the core
      - second sign-off pass, on the frozen RTL: 50,321 placed cells; these areas size the outline of 365.742 x 244.62 um (see `Floorplan`_)
    * - clock period
      - 1176 ps
@@ -371,5 +371,5 @@ Sizes and margins
      - 48 bytes a cycle
      - 8 bytes a lane at six lanes
    * - flip-flops
-     - about 465 a chain
+     - 434 to 435 a chain
      - about 790 a lane and 420 shared at synthesis, 5,137 in all at six lanes, with scan and lockup latches in twelve chains

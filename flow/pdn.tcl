@@ -31,18 +31,23 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch -start
     -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $core_x0}]
 
 # M8 rows of both rails every 6.25 um, a VDD row through every bump row with the VSS row
-# 2.4 um above it. Each rail has its bump columns 100 um apart, so the M8 rows carry a
+# 2.6 um above it. Each rail has its bump columns 100 um apart, so the M8 rows carry a
 # rail's current up to 50 um sideways, and 90 um to the east edge from the last VSS column;
-# rows every 25 um would drop about three times as much there as between columns.
+# rows every 25 um would drop about three times as much there as between columns. The
+# rows start 6.25 um above the die's edge rather than at the first bump row, so the south
+# band has its own. Wide M8 needs 1.0 um between rows.
 set m8_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {$bump_pitch / 8}] -starts_with POWER \
-    -spacing 0.8 -offset [expr {$bump_offset - $core_y0}]
+set m8_pitch [expr {$bump_pitch / 8}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -starts_with POWER \
+    -spacing 1.0 -offset [expr {fmod($bump_offset, $m8_pitch) + $m8_pitch - $core_y0}]
 
-# M7 pairs take both rails down to M6 every 25 um across the block. With each rail only
-# under its own columns, the M5 and M6 mesh carried current up to 50 um sideways.
+# M7 pairs take both rails down to M6 every 25 um across the block, midway between bump
+# columns, so that the west band has a pair at 12.5 um. With each rail only under its own
+# columns, the M5 and M6 mesh carried current up to 50 um sideways.
 set m7_width 0.544
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch [expr {$bump_pitch / 2}] -starts_with POWER \
-    -spacing 0.8 -offset [expr {$bump_offset - $core_x0}]
+set m7_pitch [expr {$bump_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -starts_with POWER \
+    -spacing 0.8 -offset [expr {$m7_pitch / 2 - $core_x0}]
 
 # the deck wants 45 nm between V6 cuts and wider V8 spacing than pdngen's default arrays
 add_pdn_connect -grid core -layers {M1 M2}

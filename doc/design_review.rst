@@ -97,3 +97,41 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - BIST starts only while every lane is disabled and idle, lane enables and table writes are refused while it runs, and TABLES_INVALID keeps the lanes disabled until the tables are reloaded.
      - bench ``+test=bist``
+
+Redraw at 1.5:1
+---------------
+
+The outline was redrawn at 1.5:1 and 54% (die 365.742 x 244.62 um, channels of 14.796 um, a north band of 61.82 um, 35 bumps). The redraw was reviewed in the same way, against the requirements, the specification and the new geometry, working through area and pin counts per channel, the M6 crossings, the port budgets of the far lanes, bump rails and IR drop, scan hops and the clock's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - The scan hop limit is a wire length, but chains were ordered and checked by the straight distance between cell centres. On the second pass's routed database one hop, from lane 5's ``table_read_data[38]`` to lane 4's ``table_read_data[27]`` across two back-to-back macros, is 52.0 um between pins by Manhattan distance, where the check read 45.7 um. Adjacent channels' rows are still 42.8 um apart.
+     - medium
+     - Chains are ordered by Manhattan distance, and ``check_floorplan`` measures each hop between the driving scan output and the next scan input by Manhattan distance.
+     - ``check_floorplan`` in ``make ci`` and ``make signoff``; ``make hop-fault`` shows it failing on a cell moved to the far corner
+   * - FR-2
+     - The M8 rows of the two rails were 0.8 um apart over their whole length, where wide M8 needs 1.0 um. Rows every 6.25 um would have made 35 such pairs.
+     - low
+     - The VSS row lies 1.0 um above the VDD row.
+     - sign-off grid and DRC of the redrawn outline
+   * - FR-3
+     - The M8 rows started at the first bump row and the M7 pairs at the first bump column, so the south 24 um and the west band had neither. A resistor-grid estimate put the worst VSS drop at the south-east corner, 13.3 mV against 8.2 mV at the middle of the east edge.
+     - low
+     - The M8 rows start 6.25 um above the south edge, and the M7 pairs lie midway between bump columns, the first at 12.5 um.
+     - sign-off IR of the redrawn outline, and ``make peak-ir``
+   * - FR-4
+     - The specification still gave about 465 flip-flops a chain (434 to 435 were stitched), 54.1% utilization (54.0% on the new core) and 4% of the M7 tracks for the straps (about 6%).
+     - low
+     - The figures are corrected.
+     - this specification
+
+Checked and found sound: the outline (89,468 um2 at 1.495:1, 54.0% of the core), the channel's area (each lane's 818 to 941 um2 of cells beside the macros fill 39% to 45% of 2,105 um2 of rows), its 184 macro pins at a 1.8 um pitch on M4, the pin ends that keep the A stage short, the M6 tracks over the macro row (about 2,190 free, of which at most about 600 crossings take 27%), the far lanes' port paths (lane 5's input about 389 um, 15 um shorter than before; lane 0's verdict about 374 um), a resistor-grid estimate of the drop (VDD 0.6% and VSS 1.8% at the traffic load, about 2.5% at 1.25 times the BIST load), the clock's reach (farthest sink about 421 um from the ``clk`` pin, as before) and the pin groups of the north and south edges.
+

@@ -108,7 +108,7 @@ A beat is accepted at the rising edge at which ``TVALID`` and ``TREADY`` are bot
      - ``lane_automaton``
      - read the transition entry, compare the check, load the next state and note the first accepting transition
 
-The state that sets the amount of the T stage's alignment rotate (the chars left of the held beat, the carried flag and the carried token's offset) is held in five sets of registers that load alike, although synthesis merges the copies of the carried flag into one register. One set drives the lane masks and the next offset, and each of the other four drives the rotate of 16 bits of the data, so that no single select net spans the whole lane.
+The state that sets the amount of the T stage's alignment rotate (the chars left of the held beat, the carried flag and the carried token's offset) is held in five sets of registers that load alike. One set drives the lane masks and the next offset, and each of the other four drives the rotate of 16 bits of the data, so that no single select net spans the whole lane. Every set carries the keep attribute, because synthesis otherwise merges registers with equal inputs, and each copy is written by its own process, because synthesis narrows a vector whose bits all load alike to one bit.
 
 The A and B stages form the two-cycle automaton step, because the state loaded at the end of B is needed by the next token's A. The token ends of a lane therefore use T cycles at least two cycles apart. A token end whose T cycle is ``c`` has its A cycle in ``c+1``, its B cycle in ``c+2``, and its state loaded at edge ``c+3``.
 
@@ -345,5 +345,5 @@ Sizes and margins
      - 48 bytes a cycle
      - 8 bytes a lane at six lanes
    * - flip-flops
-     - about 465 a chain
-     - about 790 a lane and 420 shared at synthesis, 5,137 in all at six lanes, with scan and lockup latches in twelve chains
+     - about 450 a chain
+     - about 830 a lane and 425 shared at synthesis, 5,401 in all at six lanes, with scan and lockup latches in twelve chains

@@ -80,11 +80,9 @@ module lane_tokenizer (
   // the offered beat is loaded while TREADY is high, because no step of the held beat is left then
   always_ff @(posedge clk) begin
     if (s_tready) begin
-      chars_left <= offer_char;
-      ends_left  <= offer_end;
+      ends_left <= offer_end;
     end else if (step) begin
-      chars_left <= chars_after;
-      ends_left  <= ends_after;
+      ends_left <= ends_after;
     end
   end
 
@@ -269,7 +267,6 @@ module lane_tokenizer (
   always_ff @(posedge clk) begin
     if (reset) begin
       fold      <= 64'd0;
-      carried   <= 1'b0;
       fold_room <= 8'd0;
     end else if (step) begin
       if (!final_step) begin
@@ -279,7 +276,6 @@ module lane_tokenizer (
       end else begin
         fold <= token_fold;
       end
-      carried <= carry_on;
       for (int i = 0; i < 8; i++) begin
         fold_room[i] <= carry_on & (3'(i) < next_offset);
       end
@@ -289,17 +285,36 @@ module lane_tokenizer (
   // the offset is read only while a token is carried
   always_ff @(posedge clk) begin
     if (step) begin
-      fold_offset <= next_offset;
       for (int i = 0; i < 8; i++) begin
         fold_start[i] <= next_offset == 3'(i);
       end
     end
   end
 
-  // copies for the rotate amount, loaded as chars_left, carried and fold_offset are
+  // rotate state and its copies
+  // Every set is marked keep, because synthesis otherwise merges registers that load alike and
+  // leaves one set driving the whole lane. Each copy has its own process so that its carried flag
+  // is a register of its own and not one bit of a vector that synthesis narrows.
   (* keep *)
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
+    if (s_tready) begin
+      chars_left <= offer_char;
+    end else if (step) begin
+      chars_left <= chars_after;
+    end
+    if (reset) begin
+      carried <= 1'b0;
+    end else if (step) begin
+      carried <= carry_on;
+    end
+    if (step) begin
+      fold_offset <= next_offset;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : quarter
+    (* keep *)
+    always_ff @(posedge clk) begin
       if (s_tready) begin
         chars_copy[q] <= offer_char[6:0];
       end else if (step) begin

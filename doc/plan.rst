@@ -108,7 +108,7 @@ A beat is accepted at the rising edge at which ``TVALID`` and ``TREADY`` are bot
      - ``lane_automaton``
      - read the transition entry, compare the check, load the next state and note the first accepting transition
 
-The state that sets the amount of the T stage's alignment rotate (the chars left of the held beat, the carried flag and the carried token's offset) is held in five sets of registers that load alike. One set drives the lane masks and the next offset, and each of the other four drives the rotate of 16 bits of the data, so that no single select net spans the whole lane. Every set carries the keep attribute, because synthesis otherwise merges registers with equal inputs, and each copy is written by its own process, because synthesis narrows a vector whose bits all load alike to one bit.
+The state that sets the amount of the T stage's alignment rotate (the chars left of the held beat, the carried flag and the carried token's offset) is held in five sets of registers that load alike. One set drives the lane masks and the next offset, and each of the other four drives the rotate of 16 bits of the data, so that no single select net spans the whole lane. Every set carries the keep attribute, because synthesis otherwise merges registers with equal inputs, and each copy is written by its own process, because synthesis narrows a vector whose bits all load alike to one bit. The spill flag, which decides whether the running fold and its linear terms are rotated before a beat's bytes are added, is likewise formed once for each quarter from that quarter's set, so that it also drives only 16 bits of each.
 
 The A and B stages form the two-cycle automaton step, because the state loaded at the end of B is needed by the next token's A. The token ends of a lane therefore use T cycles at least two cycles apart. A token end whose T cycle is ``c`` has its A cycle in ``c+1``, its B cycle in ``c+2``, and its state loaded at edge ``c+3``.
 

@@ -107,7 +107,8 @@ module lane_tokenizer (
   logic [2:0]  offset;
   logic [7:0]  current_mask;
   logic [7:0]  spill_mask;
-  logic        spill;
+  logic        ends_in_room;
+  logic [3:0]  spill;
 
   assign offset       = carried ? fold_offset : lowest(chars_left[6:0]);
 
@@ -126,8 +127,15 @@ module lane_tokenizer (
   assign current_mask = mask & fold_room;
   assign spill_mask   = mask & ~fold_room;
 
-  // bytes spill into the next block unless a carried token ends before its room is full
-  assign spill = ~carried | (|(chars_left & fold_start) & ~|(ends_left[7:0] & (fold_room | fold_start)));
+  // bytes spill into the next block unless a carried token ends before its room is full;
+  // each quarter of the data takes the flag from its own copy of the rotate state
+  assign ends_in_room = |(ends_left[7:0] & (fold_room | fold_start));
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      spill[q] = ~carried_copy[q] | (|({chars_left[7], chars_copy[q]} & fold_start) & ~ends_in_room);
+    end
+  end
 
   // alignment: byte p of the token block is byte (p + offset) mod 8 of the beat
   logic [63:0] data_by4;
@@ -160,8 +168,12 @@ module lane_tokenizer (
   logic [7:0]  direct_lanes;
   logic [63:0] bytes_in;
 
-  assign shifted_lanes = spill ? current_lanes : 8'd0;
-  assign direct_lanes  = spill ? spill_lanes : current_lanes;
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      shifted_lanes[i] = spill[i/2] & current_lanes[i];
+      direct_lanes[i]  = spill[i/2] ? spill_lanes[i] : current_lanes[i];
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
@@ -176,7 +188,12 @@ module lane_tokenizer (
   logic [63:0] fold_kept;
   logic [63:0] token_fold;
 
-  assign fold_kept  = spill ? {fold[0], fold[63:1]} : fold;
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      fold_kept[b] = spill[b/16] ? fold[(b+1)%64] : fold[b];
+    end
+  end
+
   assign token_fold = fold_kept ^ bytes_in;
 
   // seeded finaliser: R(R(token_fold ^ {S, S}, 3, 17), 29, 47), split so that the
@@ -200,6 +217,8 @@ module lane_tokenizer (
   endfunction
 
   logic [63:0] key;
+  logic [63:0] key_lin;
+  logic [63:0] key_lin_twice;
   logic [63:0] fold_lin;
   logic [63:0] fold_lin_twice;
   logic [63:0] early_lin;
@@ -210,11 +229,18 @@ module lane_tokenizer (
   logic [63:0] mixed;
   logic [38:0] hash;
 
-  assign key             = {dict_seed, dict_seed};
-  assign fold_lin        = lin_first(fold);
-  assign fold_lin_twice  = lin_both(fold);
-  assign early_lin       = (spill ? {fold_lin[0], fold_lin[63:1]} : fold_lin) ^ lin_first(key);
-  assign early_lin_twice = (spill ? {fold_lin_twice[0], fold_lin_twice[63:1]} : fold_lin_twice) ^ lin_both(key);
+  assign key            = {dict_seed, dict_seed};
+  assign key_lin        = lin_first(key);
+  assign key_lin_twice  = lin_both(key);
+  assign fold_lin       = lin_first(fold);
+  assign fold_lin_twice = lin_both(fold);
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      early_lin[b]       = (spill[b/16] ? fold_lin[(b+1)%64] : fold_lin[b]) ^ key_lin[b];
+      early_lin_twice[b] = (spill[b/16] ? fold_lin_twice[(b+1)%64] : fold_lin_twice[b]) ^ key_lin_twice[b];
+    end
+  end
 
   assign first_lin  = lin_first(bytes_in) ^ early_lin;
   assign first_chi  = chi(first_lin);

@@ -149,6 +149,14 @@ place-report: place $(FLOW_SETTINGS)
 		> $(FLOW_WORK)/reports/$(FLOW_VARIANT)/place.log
 	cat $(FLOW_WORK)/reports/$(FLOW_VARIANT)/place/summary.txt
 
+# guide demand in the channels beside the macro pins, and M6 crossings over the macro row
+GRT_GUIDES := $(FLOW_WORK)/reports/$(FLOW_VARIANT)/grt.guide
+.PHONY: grt-report
+grt-report: grt
+	mkdir -p $(dir $(GRT_GUIDES))
+	GUIDE_ODB=$(FLOW_RESULTS)/5_1_grt.odb GUIDE_FILE=$(GRT_GUIDES) openroad -no_init -exit scripts/write_guides.tcl
+	$(PYTHON) scripts/grt_report.py --lanes $(LANES) $(GRT_GUIDES)
+
 PICTURE ?= $(FLOW_WORK)/reports/$(FLOW_VARIANT)/placement.png
 picture: $(CHECK_AT)
 	openroad -python -no_init -exit scripts/place_picture.py --dump $(CHECKED_ODB) $(FLOW_WORK)/shapes.$(FLOW_VARIANT).txt

@@ -1,0 +1,2 @@
+read_db $::env(GUIDE_ODB)
+write_guides $::env(GUIDE_FILE)

@@ -62,6 +62,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/macro_clocks.tcl
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# extraction after detailed routing read the west port paths about 30 ps slower than the
+# global route's estimate, so repair before routing keeps that much in hand
+export SETUP_SLACK_MARGIN = 25
 export DESIGN_SDC = $(SDC_FILE)
 
 # global and detailed routing

@@ -18,6 +18,7 @@ DOMAIN_PENALTY = 10.0
 NEIGHBOURS = 8
 BIN = 10.0
 HOP_LIMIT = 50.0
+ALONE = 30.0
 
 
 def manhattan(a, b):
@@ -35,6 +36,32 @@ def read_cells(path):
                 sys.exit(f"scan_order: {path}:{number}: cannot read '{line.strip()}'")
             cells[words[0]] = (float(words[1]), float(words[2]), words[3])
     return cells
+
+
+def nearest(points):
+    """Index of each point's nearest other point and the distance to it."""
+    bins = defaultdict(list)
+    for index, (x, y) in enumerate(points):
+        bins[(int(x // BIN), int(y // BIN))].append(index)
+    found = []
+    for index, (x, y) in enumerate(points):
+        column, row = int(x // BIN), int(y // BIN)
+        best = None
+        radius = 1
+        while radius < 64:
+            for dx in range(-radius, radius + 1):
+                for dy in range(-radius, radius + 1):
+                    for other in bins.get((column + dx, row + dy), ()):
+                        if other != index:
+                            distance = manhattan(points[index], points[other])
+                            if best is None or distance < best[1]:
+                                best = (other, distance)
+            # every point within radius - 1 bins has been seen
+            if best is not None and best[1] <= (radius - 1) * BIN:
+                break
+            radius += 1
+        found.append(best)
+    return found
 
 
 def spanning_tree(points, domains):
@@ -167,6 +194,7 @@ def main():
     parser.add_argument("cells")
     parser.add_argument("chains", type=int)
     parser.add_argument("output")
+    parser.add_argument("--moves", help="write here the cells moved beside their nearest scan cell")
     args = parser.parse_args()
 
     cells = read_cells(args.cells)
@@ -175,6 +203,23 @@ def main():
     domains = [cells[name][2] for name in units]
     if len(units) < args.chains:
         sys.exit(f"scan_order: {len(cells)} scan cells can't fill {args.chains} chains")
+
+    # A flip-flop that the placer left far from every other scan cell (a status register
+    # pulled away by its read mux) would take a hop over the limit in any order, so it
+    # moves beside its nearest scan cell, and legalization finds it a site there.
+    moved = []
+    for index, (other, distance) in enumerate(nearest(points)):
+        if distance > ALONE:
+            x, y = points[other]
+            points[index] = (x + 1.0, y)
+            moved.append((units[index], x + 1.0, y, distance))
+    if args.moves:
+        with open(args.moves, "w") as handle:
+            for name, x, y, distance in moved:
+                handle.write(f"{name} {x:.3f} {y:.3f}\n")
+    for name, x, y, distance in moved:
+        print(f"scan_order: {name} lay {distance:.1f} um from every other scan cell, moved beside the nearest")
+        cells[name] = (x, y, cells[name][2])
 
     tree = spanning_tree(points, domains)
     # the walk starts at the loneliest cell, which then heads chain 0 and needs no hop into it

@@ -25,7 +25,17 @@ foreach inst [$block getInsts] {
 }
 close $cells
 
-exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/scan_order.py $work/cells.txt $chains $work/chains.txt >@ stdout
+exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/scan_order.py $work/cells.txt $chains $work/chains.txt \
+    --moves $work/moves.txt >@ stdout
+set handle [open $work/moves.txt]
+while {[gets $handle line] >= 0} {
+    lassign $line name x y
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+}
+close $handle
 set order {}
 set handle [open $work/chains.txt]
 while {[gets $handle line] >= 0} {

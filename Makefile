@@ -162,16 +162,18 @@ mutants:
 
 ci: model-test bench mutants ci-flow
 
-# the whole flow to GDS, the sign-off run and the project's own scripts; a miss
+# the whole flow to GDS, the hand-off views that sign-off compares with the committed
+# ones, the sign-off run and the project's own scripts; a miss
 # of one still runs the others, and any miss fails the target. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory handoff HANDOFF_AFTER= || status=1; \
 	$(SIGNOFF) -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory peak-ir || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_AT=final || status=1; \
-	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults || status=1; \
+	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults handoff-faults || status=1; \
 	exit $$status
 
 # power and IR under the march on every macro, the other half of peak draw; the traffic
@@ -193,23 +195,153 @@ peak-ir-faults:
 	$(PYTHON) scripts/peak_ir.py --load traffic tests/cases/peak_ir/within_limit.json \
 		--load bist tests/cases/peak_ir/within_limit.json
 
-# hand-off views for chip integration: GDS, netlist, extracted parasitics, an abstract LEF,
-# and for every mode its SDC and a timing model at the slow and fast corners
+# hand-off views for chip integration, from the final database: GDS, netlists with and
+# without physical cells, parasitics, abstract LEF, and for every mode its SDC and timing
+# models at the slow, typical and fast corners, one session each; then their checks
 HANDOFF_DIR := $(CURDIR)/build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift capture bist tap
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_RELEASE := handoff
+HANDOFF_JOBS ?= 3
+# HANDOFF_AFTER= makes the views from the final database as it stands, without the flow's stages
+HANDOFF_AFTER ?= gds
+# the sign-off's allowance for rebuilt Liberty figures
+HANDOFF_TOLERANCE_PS := 0.5
 
-.PHONY: handoff
-handoff: gds
+HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/handan_trm_%.sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/handan_trm_$(mode)_%.lib))
+HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_$(mode)_%.tsv))
+HANDOFF_ENV = HANDOFF_SETTINGS=$(HANDOFF_DIR)/settings.txt HANDOFF_ODB=$(FINAL_ODB) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/handan_trm.spef CONSTRAINTS_DIR=$(CURDIR)/constraints PROJECT_DIR=$(CURDIR)
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+HANDOFF_STA := sta -no_init -no_splash -threads 2 -exit
+HANDOFF_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_TOP := tests/cases/chip_top
+
+.PHONY: handoff handoff-views handoff-checks handoff-check-lef handoff-check-models handoff-check-top \
+	handoff-faults handoff-release handoff-top-case
+# a mode's SDC session holds all three corners (2.7 GB), so two of them run at a time
+handoff: $(HANDOFF_AFTER)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	for mode in $(HANDOFF_MODES); do \
-		for corner in slow fast; do \
-			$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${corner} \
-				CORNERS=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) > $(HANDOFF_DIR)/$${mode}_$${corner}.log || exit 1; \
-			test -s $(HANDOFF_DIR)/handan_trm_$${mode}_$${corner}.lib || exit 1; \
-		done; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/handan_trm.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/handan_trm.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/handan_trm.spef
+	$(MAKE) --no-print-directory -j 2 $(HANDOFF_SDCS)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-checks
 	ls $(HANDOFF_DIR)
+
+handoff-views: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_DIR)/handan_trm.gds
+
+handoff-checks: handoff-check-lef handoff-check-models handoff-check-top
+
+$(HANDOFF_DIR)/settings.txt:
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_WORK)
+	$(FLOW_MAKE) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS > $@.part
+	mv $@.part $@
+
+# ASAP7 has one set of RC rules, so one extraction serves the slow, typical and fast corners
+$(HANDOFF_DIR)/handan_trm.spef: $(HANDOFF_DIR)/settings.txt
+	cp $(FLOW_RESULTS)/6_final.spef $@
+
+$(HANDOFF_DIR)/handan_trm.gds: $(HANDOFF_DIR)/settings.txt
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(HANDOFF_DIR)/handan_trm.lef: $(HANDOFF_DIR)/settings.txt
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(HANDOFF_OPENROAD) flow/handoff_layout.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1
+	test -s $(HANDOFF_DIR)/handan_trm.v -a -s $(HANDOFF_DIR)/handan_trm_physical.v -a -s $@
+
+$(HANDOFF_DIR)/handan_trm_%.sdc: $(HANDOFF_DIR)/handan_trm.spef
+	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_OUT=$@ \
+		$(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1
+	! grep -n "^source\|/opt/" $@
+
+define handoff_model
+$(HANDOFF_DIR)/handan_trm_%_$(1).lib: $(HANDOFF_DIR)/handan_trm_%.sdc
+	$(HANDOFF_ENV) HANDOFF_MODE=$$* HANDOFF_CORNERS=$(1) HANDOFF_SDC=$$< HANDOFF_OUT=$(HANDOFF_WORK)/$$*_$(1) \
+		$(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/logs/model_$$*_$(1).log 2>&1
+	$(PYTHON) scripts/handoff/fold_derates.py --raw $(HANDOFF_WORK)/$$*_$(1).raw.lib \
+		--figures $(HANDOFF_WORK)/$$*_$(1).derated.tsv --sdc $$< --out $$@
+
+# the flat reference reads the delivered netlist, parasitics and SDC, not the database
+$(HANDOFF_WORK)/flat_%_$(1).tsv: $(HANDOFF_DIR)/handan_trm_%.sdc $(HANDOFF_DIR)/handan_trm.lef
+	$(HANDOFF_ENV) HANDOFF_CORNERS=$(1) HANDOFF_NETLIST=$(HANDOFF_DIR)/handan_trm.v HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+		$(HANDOFF_STA) scripts/handoff/flat_boundary.tcl > $(HANDOFF_DIR)/logs/flat_$$*_$(1).log 2>&1
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+
+$(HANDOFF_WORK)/layout.json: $(HANDOFF_DIR)/handan_trm.lef
+	openroad -python -no_init -no_splash -exit scripts/handoff/layout_facts.py --odb $(FINAL_ODB) --out $@ \
+		> $(HANDOFF_DIR)/logs/layout_facts.log 2>&1
+
+$(HANDOFF_WORK)/gds.json: $(HANDOFF_DIR)/handan_trm.gds
+	$(PYTHON) scripts/handoff/gds_facts.py --gds $< --layers $(HANDOFF_LAYERS) --out $@
+
+handoff-check-lef: $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_WORK)/layout.json $(HANDOFF_WORK)/gds.json
+	$(PYTHON) scripts/handoff/check_lef.py --lef $< --layout $(HANDOFF_WORK)/layout.json \
+		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES)
+
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--case $(mode)_$(corner) \
+	$(HANDOFF_DIR)/handan_trm_$(mode)_$(corner).lib $(HANDOFF_WORK)/flat_$(mode)_$(corner).tsv $(HANDOFF_DIR)/handan_trm_$(mode).sdc))
+HANDOFF_REQUIRED = $(foreach corner,$(HANDOFF_CORNERS),$(foreach group,stream ring-in tap-in verdicts tready ring-out tdo,\
+	func_$(corner):$(group)) shift_$(corner):scan-in shift_$(corner):scan-out)
+handoff-check-models: $(HANDOFF_LIBS) $(HANDOFF_FLAT)
+	$(PYTHON) scripts/handoff/check_models.py $(HANDOFF_CASES) --tolerance $(HANDOFF_TOLERANCE_PS) --percent 0 \
+		--require $(HANDOFF_REQUIRED)
+
+handoff-check-top: $(HANDOFF_LIBS) $(HANDOFF_DIR)/handan_trm.lef
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_$$corner.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/chip_top.v \
+		HANDOFF_TOP_SDC=$(HANDOFF_TOP)/chip_top.sdc HANDOFF_OUT=$(HANDOFF_WORK)/top_$$corner.txt \
+		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_DIR)/logs/top_$$corner.log 2>&1; \
+		$(PYTHON) scripts/handoff/check_top.py --report $(HANDOFF_WORK)/top_$$corner.txt --corner $$corner || exit 1; \
+	done
+
+handoff-top-case:
+	$(PYTHON) scripts/handoff/chip_top.py --lanes $(LANES) --out $(HANDOFF_TOP)
+
+# each check must fail on its own broken input, and for that reason
+HANDOFF_FAULTS := $(HANDOFF_DIR)/faults
+handoff-faults:
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT \1.5 /' $(HANDOFF_DIR)/handan_trm.lef > $(HANDOFF_FAULTS)/moved_pin.lef
+	! $(PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_FAULTS)/moved_pin.lef --layout $(HANDOFF_WORK)/layout.json \
+		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES) > $(HANDOFF_FAULTS)/moved_pin.txt
+	grep -q "LEF shapes .* against the database" $(HANDOFF_FAULTS)/moved_pin.txt
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		open(sys.argv[2], "w").write(re.sub(r"(PIN VSS.*?LAYER M9 ;\s+RECT\s+)(\S+)", lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 50), text, count=1, flags=re.S))' \
+		$(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_FAULTS)/moved_strap.lef
+	! $(PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_FAULTS)/moved_strap.lef --layout $(HANDOFF_WORK)/layout.json \
+		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES) > $(HANDOFF_FAULTS)/moved_strap.txt
+	grep -q "supply pin VSS: M9 straps at" $(HANDOFF_FAULTS)/moved_strap.txt
+	! $(PYTHON) scripts/handoff/check_models.py --case func_slow_raw $(HANDOFF_WORK)/func_slow.raw.lib \
+		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
+		--percent 0 > $(HANDOFF_FAULTS)/underated.txt
+	grep -q "FAIL: func_slow_raw" $(HANDOFF_FAULTS)/underated.txt
+	! $(PYTHON) scripts/handoff/check_models.py --case func_fast_as_slow $(HANDOFF_DIR)/handan_trm_func_fast.lib \
+		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
+		--percent 0 > $(HANDOFF_FAULTS)/wrong_corner.txt
+	grep -q "FAIL: func_fast_as_slow" $(HANDOFF_FAULTS)/wrong_corner.txt
+	grep -v "set_input_delay .*ring_in_valid" $(HANDOFF_TOP)/chip_top.sdc > $(HANDOFF_FAULTS)/chip_top_open.sdc
+	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/chip_top.v \
+		HANDOFF_TOP_SDC=$(HANDOFF_FAULTS)/chip_top_open.sdc HANDOFF_OUT=$(HANDOFF_FAULTS)/top_open.txt \
+		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_FAULTS)/top_open.log 2>&1 \
+		|| ! $(PYTHON) scripts/handoff/check_top.py --report $(HANDOFF_FAULTS)/top_open.txt --corner slow \
+		> $(HANDOFF_FAULTS)/top_open_check.txt
+	grep -q "ring_in_valid" $(HANDOFF_FAULTS)/top_open_check.txt
+	sed 's/handan_trm u_matcher3/handan_trm_old u_matcher3/' $(HANDOFF_TOP)/chip_top.v > $(HANDOFF_FAULTS)/chip_top_unlinked.v
+	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_FAULTS)/chip_top_unlinked.v \
+		HANDOFF_TOP_SDC=$(HANDOFF_TOP)/chip_top.sdc HANDOFF_OUT=$(HANDOFF_FAULTS)/top_unlinked.txt \
+		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_FAULTS)/top_unlinked.log 2>&1 \
+		|| ! $(PYTHON) scripts/handoff/check_top.py --report $(HANDOFF_FAULTS)/top_unlinked.txt --corner slow \
+		> $(HANDOFF_FAULTS)/top_unlinked_check.txt
+	grep -q "handan_trm_old\|u_matcher3" $(HANDOFF_FAULTS)/top_unlinked.log $(HANDOFF_FAULTS)/top_unlinked_check.txt
+
+# refreshes the committed abstract and timing models from a passing make handoff
+handoff-release:
+	test -s $(HANDOFF_DIR)/handan_trm.lef
+	$(PYTHON) scripts/handoff/release.py --built $(HANDOFF_DIR) --odb $(FINAL_ODB) --gds $(FLOW_RESULTS)/6_final.gds \
+		--out $(HANDOFF_RELEASE) $(HANDOFF_LIBS:$(HANDOFF_DIR)/%=%) handan_trm.lef

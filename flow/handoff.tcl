@@ -1,32 +1,18 @@
-source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] handoff_session.tcl]
+source [file join [file dirname [info script]] handoff_boundary.tcl]
 
 set mode $::env(HANDOFF_MODE)
-set corner $::env(CORNERS)
-set out $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNERS)
+set out $::env(HANDOFF_OUT)
 if {[llength $corner] != 1} {
     error "handoff: one corner a session, not '$corner'"
 }
 
-# the design is read with the mode's own constraints and the tree's latencies, not with
-# the flow's mode that the final database carries
-set stub $::env(RESULTS_DIR)/handoff_$mode.sdc
-set handle [open $stub w]
-puts $handle "set ::SIGNOFF_MODE $mode"
-puts $handle "set ::clock_tree_built 1"
-puts $handle "source $::env(DESIGN_SDC)"
-close $handle
-load_design 6_final.odb [file tail $stub]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_sdc $::env(HANDOFF_SDC)
+read_spef $::env(HANDOFF_SPEF)
 
-# The models count from the ports: a driving cell on the inputs would go into every arc,
-# and the source latency into the clock's.
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
-
-write_timing_model -scene $corner -library_name handan_trm_${mode}_${corner} $out/handan_trm_${mode}_${corner}.lib
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp $out/handan_trm_${mode}.sdc
-}
-if {$corner eq "slow" && $mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $out/handan_trm.lef
-}
+# write_timing_model leaves out the derates, so the boundary is measured with them and
+# folded into the model afterwards. It is measured first, because after the model is
+# written the port loads are timed wrongly until the parasitics are read again.
+write_boundary $out.derated.tsv
+write_timing_model -scene $corner -library_name handan_trm_${mode}_$corner -cell_name handan_trm $out.raw.lib

@@ -77,3 +77,12 @@ scheme = "static"
 from = ["u_tap.test_mode_raw"]
 modes = ["tap"]
 reason = "the test mode bit changes only while clk and ring_clk are stopped"
+
+# hand-off views: make handoff builds them, make handoff-release commits them
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/handan_trm.lef"
+built = "build/handoff/handan_trm.lef"

@@ -1,0 +1,289 @@
+Handan-TRM integration
+======================
+
+Handan-TRM is delivered to the chip as one hard block, ``handan_trm``, in ASAP7. The chip holds four of them on one register ring, each with its own six AXI4-Stream lanes from the parsers and its own verdict ports to the policy engine. The function, the pipeline and the registers are given in the specification (*Handan-TRM specification*) and the interface manual (*Handan-TRM interface*). This manual gives what the chip needs to place, connect, power and time the block.
+
+Figures marked *second pass* are from the final database of the second sign-off pass (run record *Second sign-off pass*), on a die of 402.732 x 223.29 um. The outline is to change to about 365.8 x 244.5 um, so every size, pin place and bump count below is to be read again from the released views and ``flow/plan.py`` once that run is final.
+
+Views
+-----
+
+``make handoff`` writes every view from the final database of a run into ``build/handoff/`` and checks them. The abstract LEF and the timing models are committed in ``handoff/`` by ``make handoff-release``, and ``handoff/run.txt`` names the database they come from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - serves
+   * - layout
+     - ``handan_trm.gds``
+     - chip GDS merge, chip DRC and LVS
+   * - abstract
+     - ``handan_trm.lef``
+     - chip floorplan, placement, routing and pin access
+   * - netlist
+     - ``handan_trm.v``
+     - flat chip timing with the parasitics, equivalence, gate-level simulation
+   * - netlist with physical cells
+     - ``handan_trm_physical.v``
+     - chip LVS and power, with taps, fill and decaps and their supply pins
+   * - parasitics
+     - ``handan_trm.spef``
+     - flat chip timing at every corner
+   * - timing models
+     - ``handan_trm_MODE_CORNER.lib``
+     - chip timing with the block as one cell, for each mode at the slow, typical and fast corner
+   * - constraints
+     - ``handan_trm_MODE.sdc``
+     - the block's own constraints of each mode, for flat timing with the netlist and parasitics
+   * - test access
+     - *Handan-TRM test access*
+     - scan, BIST and TAP use at chip test
+
+ASAP7 has one set of RC extraction rules, so one SPEF serves the slow, typical and fast corners. It is the extraction that sign-off times.
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - model name
+     - cell libraries
+   * - slow
+     - ``handan_trm_MODE_slow``
+     - ASAP7 SS, 0.63 V, 100 C
+   * - typical
+     - ``handan_trm_MODE_typical``
+     - ASAP7 TT, 0.7 V, 25 C
+   * - fast
+     - ``handan_trm_MODE_fast``
+     - ASAP7 FF, 0.77 V, 0 C
+
+The macros have a typical view only, which every corner uses with a 10% derate.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on M4 along the west and east edges and on M5 along the north and south edges, grouped by lane in lane order from lane 0. The LEF gives each pin's exact shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count (*second pass*)
+   * - west
+     - M4
+     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 546
+   * - east
+     - M4
+     - ``verdict_valid``, ``verdict_tag``, ``verdict_match``, ``verdict_rule``
+     - 174
+   * - north
+     - M5
+     - ring ports, ``ring_clk``, ``ring_rst_n`` and the TAP (``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``)
+     - 30
+   * - south
+     - M5
+     - ``scan_in``, ``scan_out``, ``scan_en``, with ``clk`` and ``rst_n`` at its middle
+     - 27
+
+Every output is driven from a register through a buffer. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output, and the chip's drivers and loads must be no weaker.
+
+Budgets
+~~~~~~~
+
+A budget is the time that the chip may take outside the block, counted from the mean arrival of the capturing or launching clock at the block's registers. The minimum external delay is 0 for every port, so the chip must not let a port change before the clock edge that takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, capture, bist, tap
+     - shift
+   * - stream inputs and ``s_axis_tready``
+     - ``clk``
+     - 530 ps
+     - 4,000 ps
+   * - verdict outputs
+     - ``clk``
+     - 470 ps
+     - 4,000 ps
+   * - ring inputs and outputs
+     - ``ring_clk``
+     - 2,000 ps
+     - 4,000 ps
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 8,000 ps
+     - 8,000 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``clk``
+     - 470.4 ps
+     - 4,000 ps
+
+The budgets are 40% of the period for the TAP and scan ports in every mode, and for every port in shift. ``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are taken at the next rising edge.
+
+In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. In the second pass that mean was 444.5 ps for ``clk``, 164.9 ps for ``ring_clk`` and 129.7 ps for ``tck`` at the slow corner (336.0, 117.4 and 93.5 ps at typical, 273.3, 90.6 and 72.8 ps at fast), with the sign-off's ``BUFx2`` on each clock pin.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - shift
+     - domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - lanes, macros, register hub, BIST controller
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz)
+     - 10 ns, in phase with ``clk``
+     - ring node
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous to each other, and every crossing inside the block is synchronized or held stable under a synchronized handshake. During shift the tester drives ``clk`` and ``ring_clk`` in phase at 10 ns, because the scan chains pass between the two domains through lockup latches. Sign-off allowed 35 ps of setup and 8 ps of hold uncertainty on each clock, which the chip's clock must not exceed at the block's pins.
+
+Each reset is active low. ``rst_n`` and ``ring_rst_n`` are sampled by their own clock both at assertion and at release, so that clock must run while the reset is low. ``trst_n`` clears the TAP at once and needs no ``tck`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 12 ns (3 ``ring_clk`` periods, 11 ``clk`` periods)
+     - lanes, lane enables, counters, register hub, a BIST run; sets TABLES_INVALID
+     - tables, seeds, the ring node, the TAP
+   * - ``ring_rst_n``
+     - 12 ns (3 ``ring_clk`` periods)
+     - the ring node and any packet passing through it
+     - the core
+   * - ``trst_n``
+     - 10 ns
+     - the TAP, test mode and the BIST request
+     - the core and the ring
+
+At power-up ``trst_n`` is held low, which leaves the block in functional mode with no BIST request whether or not ``tck`` runs. ``rst_n`` and ``ring_rst_n`` are then held low for their minimum length with ``clk`` and ``ring_clk`` running, and may be released in either order. The tables and seeds have no reset, so software writes them over the ring, clears TABLES_INVALID and only then enables the lanes. A port handshake is low while the logic behind it is in reset, so no transfer is lost at a reset edge.
+
+Register ring across the chip
+-----------------------------
+
+The four matchers form one ring with the chip's ring master. The master drives ``ring_in_*`` of the first matcher, each matcher's ``ring_out_*`` drives ``ring_in_*`` of the next, and the last matcher's ``ring_out_*`` returns to the master. Each ``ring_*_ready`` runs back against its data. A request carries a hop count that each node decrements, so the first matcher after the master answers hop 0, the second hop 1 and so on, and the matchers need no strap pins. Responses travel onward around the ring to the master.
+
+A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of the second pass and ideal clocks at the block pins, the hops of the chip-style top met setup with 3,000 ps of slack at the slow corner, which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. The hold slack of a hop was 257 ps at the slow corner. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
+
+Test access
+-----------
+
+The TAP is IEEE 1149.1 with a 4-bit instruction register, and scan and memory BIST are entered through it, because the test mode is not a port. The block has twelve scan chains, shifted at 10 ns, and a March C- BIST on all twelve macros at 850 MHz. How the chip connects the four TAPs, the scan ports and ``scan_en``, and the test sequences, are given in *Handan-TRM test access*. In functional use ``scan_en`` must be held low and ``trst_n`` low or the TAP in Test-Logic-Reset.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, both taken from bumps directly above it. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the block's lower left corner, for every site inside the die. A site is VDD when ``i`` is even and VSS when ``i`` is odd. Each bump column lands on a 1.6 um M9 strap of its rail, which is a pin of the LEF, and M8 rows of both rails pass through every bump row. ``flow/plan.py`` gives the map for an outline, with ``floor((W - 25) / 50) + 1`` columns and ``floor((H - 25) / 50) + 1`` rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - columns x rows
+     - VDD bumps
+     - VSS bumps
+   * - 402.732 x 223.29 um (*second pass*)
+     - 8 x 4
+     - 16
+     - 16
+   * - 365.8 x 244.5 um (planned)
+     - 7 x 5
+     - 20
+     - 15
+
+Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail carries the whole current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load (*second pass*)
+     - power
+     - current at 0.7 V
+     - static drop, VDD / VSS
+   * - traffic (peak)
+     - 54.92 mW
+     - 78.5 mA
+     - 2.14% / 2.17%
+   * - BIST
+     - 39.67 mW
+     - 56.7 mA
+     - 1.76%
+   * - 1.25 times peak
+     - 68.65 mW
+     - 98.1 mA
+     - 2.71%
+
+The drop is measured from the bump centres on the M9 straps to the cells, so it is the block's own share of the chip's IR budget. Its limit is 3% of the supply at 1.25 times peak draw (2.4% at peak), and the package, the bumps and the chip's grid above M9 come on top of it. The power rests on the macros' typical-only Liberty and is an estimate.
+
+Placement
+---------
+
+The block is placed in R0 only. Its M9 straps run through the bump columns and its M8 rows through the bump rows, so the block's lower left corner must lie at a multiple of 100 um in x and of 50 um in y from the chip's bump origin, where the chip's bumps use the same grid and the same rail order. A mirrored block would put its straps and rows off the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use in the block
+   * - M1, M2
+     - standard-cell rails, signals
+   * - M3, M4
+     - signals, and M4 pins on the west and east edges; the macros obstruct M1 to M4
+   * - M5, M6
+     - supply mesh, signals, and M5 pins on the north and south edges
+   * - M7
+     - supply straps to M8, signals
+   * - M8
+     - supply rows of both rails
+   * - M9
+     - supply straps, the VDD and VSS pins
+
+The LEF obstructs every layer from M1 to M9 over the whole block, so the chip routes nothing across it and reaches the block only at its edge pins and at the bumps. The block has no keep-out of its own beyond its outline, and its rows stop 1.08 um inside the edge. The chip must leave each pin's edge free for the pin's access on its layer.
+
+Timing with the models
+----------------------
+
+Each model is written by ``write_timing_model`` from the final database with the mode's SDC and one corner loaded, so that no corner takes another's clock-to-output. The SDC leaves out the sign-off's driving cell, which would otherwise go into every arc. ``write_timing_model`` drops the SDC's derates, so each setup and hold figure is replaced by the one measured with them, and each clock-to-output table is moved by the difference at the sign-off load. The models therefore carry the block's 5% on-chip variation and the macros' 10%, and the chip must not derate the block's instances again.
+
+``make handoff`` compares every setup, hold and clock-to-output figure of the fifteen models with the flat timing of the delivered netlist, parasitics and SDC, at 10 fF on each output, and they must agree within 0.5 ps. It also reads the chip-style top in ``tests/cases/chip_top`` (four matchers on one ring, every other port brought out) with the LEF and the func models at every corner, and requires every instance linked, ``check_setup`` clean and every ring hop met.
+
+Limitations
+-----------
+
+The views inherit the misses of the second pass, which stand in ``signoff/pending`` and the README:
+
+* Setup misses by 22.9 ps at the slow corner in func, capture, bist and tap (five west port paths and three T-stage paths), so the stream input figures of the slow models exceed what the 530 ps budget allows by up to that amount.
+* Port skew is 133.0 ps at the slow corner against a limit of 58.8 ps, at the ungated ``u_front.discarding`` registers of the west band.
+* 85 pins miss the 320 ps slew limit at the slow corner.
+* The outline is about 1.8:1 rather than 1.5:1, until the run on the new outline.
+
+The views themselves have these limits:
+
+* A model carries the late clock-to-output only, which the timer also uses for hold, so the output hold that a model gives is optimistic. Output hold and the hold of ring hops must be taken from the netlist and parasitics.
+* The clock-tree latency arcs of the models (``min_clock_tree_path``, ``max_clock_tree_path``) are left without derates.
+* The mode SDCs name internal pins (reference registers, the outputs of ``u_test_mode_buffer`` and ``u_bist_select_buffer``), so they are read with the netlist and not with a model.
+* Each model has the supply pins VDD and VSS as inputs without arcs.
+* The LEF obstructs the cut layers only through the metal layers around them.
+* Power and the static drop rest on the macros' typical-only Liberty.

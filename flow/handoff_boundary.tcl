@@ -1,0 +1,66 @@
+# Boundary figures of the loaded design at its one corner, in ps, as the timing models
+# give them: setup and hold at each input for each capturing clock edge (the data delay
+# from the port less the capture clock's latency, plus the library's check), and the
+# clock to output at each output for each launching clock edge.
+proc write_boundary {file} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach pin [$clock sources] { lappend clock_ports [get_full_name $pin] }
+    }
+
+    set figures {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        foreach transition {rise fall} {
+            set path_ends [find_timing_paths -${transition}_from $port -path_delay min_max \
+                -group_path_count 1000000 -endpoint_path_count 1]
+            foreach path_end $path_ends {
+                if {![$path_end is_check] && ![$path_end is_path_delay]} continue
+                set edge [$path_end target_clk_edge]
+                if {$edge eq "NULL"} continue
+                set clock [get_full_name [lindex [[$edge clock] sources] 0]]
+                set clock_edge [expr {[$edge transition] eq "^" ? "rise" : "fall"}]
+                set start [[$path_end path] start_path]
+                set delay [expr {[$path_end data_arrival_time] - [$start arrival]}]
+                set latency [$path_end target_clk_delay]
+                set margin [$path_end margin]
+                if {[$path_end min_max] eq "max"} {
+                    set key [list setup $name $transition $clock $clock_edge]
+                    set value [expr {$delay - $latency + $margin}]
+                } else {
+                    set key [list hold $name $transition $clock $clock_edge]
+                    set value [expr {$latency - $delay + $margin}]
+                }
+                if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+                    dict set figures $key $value
+                }
+            }
+        }
+    }
+
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach transition {rise fall} {
+            set path_ends [find_timing_paths -${transition}_to $port -path_delay max -unconstrained \
+                -group_path_count 4 -endpoint_path_count 4]
+            foreach path_end $path_ends {
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [[$path_end path] tag] -> clock_name mark]} continue
+                set clock [sta::find_clock $clock_name]
+                set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set key [list output $name $transition [get_full_name [lindex [$clock sources] 0]] $clock_edge]
+                set value [expr {[$path_end data_arrival_time] - [$clock time $clock_edge]}]
+                if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+                    dict set figures $key $value
+                }
+            }
+        }
+    }
+
+    set handle [open $file w]
+    puts $handle "kind\tport\ttransition\tclock\tedge\tps"
+    dict for {key value} $figures {
+        puts $handle "[join $key \t]\t[format %.4f [expr {$value * 1e12}]]"
+    }
+    close $handle
+}

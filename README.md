@@ -49,21 +49,22 @@ Known weaknesses and listed misses:
 - The sign-off DRC deck ran on one draw of windows; other draws (`--seed`) were not run.
 - Which logic synthesis gathers onto the 101-load net that still feeds the rotate (run record *Second sign-off pass*) was not traced.
 - The ECO's restart on DRT-1231 has run only as far as its second round, on the first pass's database; in the second pass no pin lost its access.
-- `make handoff` built the ten timing models (five modes at the slow and fast corners, one session each), the abstract LEF, the mode SDCs, GDS, netlist and SPEF from the second pass's final database in about 10 minutes. Only one arc was compared between the corners (clock to `verdict_tag[0]` in func, 857 ps slow against 517 ps fast); the models have not been read by a top.
+- The timing models carry only the late clock-to-output, so output hold and the hold of ring hops between matchers must come from the netlist and parasitics (*Handan-TRM integration*, Limitations). `write_timing_model` drops the SDC's derates, which `make handoff` folds back in from measured figures; the models' clock-tree latency arcs stay without them.
 
 Layout of the repository
 ------------------------
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface manual (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interface manual (`interface.rst`), design review (`design_review.rst`), integration manual (`integration.rst`) |
+| `handoff/` | the released abstract LEF and timing models, written by `make handoff-release` |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model, rule compiler, case generator and their tests |
 | `tests/cases/` | generated testbench cases (`make cases`) |
 | `tb/` | self-checking testbench and the macro model |
 | `constraints/` | SDC by clock and interface for the modes `func`, `shift`, `capture`, `bist` and `tap` |
 | `flow/` | ORFS configuration and the floorplan, power grid, scan, placement, clock-tree, ECO and hand-off scripts |
-| `scripts/` | the flow's own checks and reports, the gate-level runs and the peak IR script |
+| `scripts/` | the flow's own checks and reports, the gate-level runs, the peak IR script and the hand-off checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -76,7 +77,9 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 13 minutes from a clean clone with an empty HOME (commit `fdb8cae`) |
 | `make place` | synthesis, floorplan, scan and placement |
-| `make signoff` | the whole flow to GDS (ECO stage included), the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
-| `make handoff` | GDS, netlist, SPEF, abstract LEF, and for each mode its SDC and timing models at the slow and fast corners, in `build/handoff/` |
+| `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
+| `make handoff` | from the final database: GDS, netlists with and without physical cells, SPEF, abstract LEF, and for each mode its SDC and timing models at the slow, typical and fast corners, in `build/handoff/`; then the checks of the LEF against the database and the GDS, of every model against the flat timing of the delivered netlist, and of the chip-style top in `tests/cases/chip_top`. `HANDOFF_AFTER=` runs it on the database as it stands, without the flow's stages |
+| `make handoff-faults` | each hand-off check on a broken input (a moved pin, a moved supply strap, a model without derates, a model of the wrong corner, a top port without a delay, an unlinked instance), each of which must fail |
+| `make handoff-release` | copies the abstract LEF and the fifteen timing models of the last `make handoff` into `handoff/` and names their database in `handoff/run.txt` |
 | `make picture CHECK_AT=final PICTURE=...` | the small layout picture of the final database |
 | `make cases` | regenerates `tests/cases` from the model |

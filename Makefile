@@ -305,13 +305,11 @@ handoff-top-case:
 HANDOFF_FAULTS := $(HANDOFF_DIR)/faults
 handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
-	sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT \1.5 /' $(HANDOFF_DIR)/handan_trm.lef > $(HANDOFF_FAULTS)/moved_pin.lef
+	$(PYTHON) scripts/handoff/plant.py moved-pin $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_FAULTS)/moved_pin.lef
 	! $(PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_FAULTS)/moved_pin.lef --layout $(HANDOFF_WORK)/layout.json \
 		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES) > $(HANDOFF_FAULTS)/moved_pin.txt
 	grep -q "LEF shapes .* against the database" $(HANDOFF_FAULTS)/moved_pin.txt
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		open(sys.argv[2], "w").write(re.sub(r"(PIN VSS.*?LAYER M9 ;\s+RECT\s+)(\S+)", lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 50), text, count=1, flags=re.S))' \
-		$(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_FAULTS)/moved_strap.lef
+	$(PYTHON) scripts/handoff/plant.py moved-strap $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_FAULTS)/moved_strap.lef
 	! $(PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_FAULTS)/moved_strap.lef --layout $(HANDOFF_WORK)/layout.json \
 		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES) > $(HANDOFF_FAULTS)/moved_strap.txt
 	grep -q "supply pin VSS: M9 straps at" $(HANDOFF_FAULTS)/moved_strap.txt

@@ -11,7 +11,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(
 import plan  # noqa: E402
 
 GRID = 0.001
-DIRECTIONS = {"INPUT": "INPUT", "OUTPUT": "OUTPUT", "INOUT": "INOUT"}
 SUPPLIES = ("VDD", "VSS")
 
 
@@ -116,7 +115,7 @@ def check(lef, layout, gds, lanes):
     for name in sorted(lef_pins & layout_pins):
         pin = lef["pins"][name]
         expected = layout["pins"][name]
-        if pin["direction"] != DIRECTIONS.get(expected["direction"]):
+        if pin["direction"] != expected["direction"]:
             errors.append(f"pin {name}: direction {pin['direction']}, database {expected['direction']}")
         lef_rects = sorted((layer, tuple(round(v, 3) for v in rect)) for layer, rect in pin["rects"])
         layout_rects = sorted((box[0], tuple(round(v, 3) for v in box[1:])) for box in expected["boxes"])

@@ -291,10 +291,11 @@ handoff-check-models: $(HANDOFF_LIBS) $(HANDOFF_FLAT)
 
 handoff-check-top: $(HANDOFF_LIBS) $(HANDOFF_DIR)/handan_trm.lef
 	for corner in $(HANDOFF_CORNERS); do \
+		rm -f $(HANDOFF_WORK)/top_$$corner.txt*; \
 		HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_$$corner.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
 		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/chip_top.v \
 		HANDOFF_TOP_SDC=$(HANDOFF_TOP)/chip_top.sdc HANDOFF_OUT=$(HANDOFF_WORK)/top_$$corner.txt \
-		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_DIR)/logs/top_$$corner.log 2>&1; \
+		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_DIR)/logs/top_$$corner.log 2>&1 || exit 1; \
 		$(PYTHON) scripts/handoff/check_top.py --report $(HANDOFF_WORK)/top_$$corner.txt --corner $$corner || exit 1; \
 	done
 

@@ -185,12 +185,12 @@ Register ring across the chip
 
 The four matchers form one ring with the chip's ring master. The master drives ``ring_in_*`` of the first matcher, each matcher's ``ring_out_*`` drives ``ring_in_*`` of the next, and the last matcher's ``ring_out_*`` returns to the master. Each ``ring_*_ready`` runs back against its data. A request carries a hop count that each node decrements, so the first matcher after the master answers hop 0, the second hop 1 and so on, and the matchers need no strap pins. Responses travel onward around the ring to the master.
 
-A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of the second pass and ideal clocks at the block pins, the hops of the chip-style top met setup with 3,000 ps of slack at the slow corner, which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. The hold slack of a hop was 257 ps at the slow corner. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
+A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of the second pass and ideal clocks at the block pins, the hops of the chip-style top met setup with at least 2,997 ps of slack at the slow corner (3,307 ps at typical, 3,481 ps at fast), which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. Their hold slack was at least 259 ps at the slow corner, 171 ps at typical and 119 ps at fast. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
 
 Test access
 -----------
 
-The TAP is IEEE 1149.1 with a 4-bit instruction register, and scan and memory BIST are entered through it, because the test mode is not a port. The block has twelve scan chains, shifted at 10 ns, and a March C- BIST on all twelve macros at 850 MHz. How the chip connects the four TAPs, the scan ports and ``scan_en``, and the test sequences, are given in *Handan-TRM test access*. In functional use ``scan_en`` must be held low and ``trst_n`` low or the TAP in Test-Logic-Reset.
+The TAP is IEEE 1149.1 with a 4-bit instruction register, and scan and memory BIST are entered through it, because the test mode is not a port. The block has twelve scan chains, shifted at 10 ns, and a March C- BIST on all twelve macros at 850 MHz. How the chip connects the four TAPs, the scan ports and ``scan_en``, and the test sequences, are given in *Handan-TRM test access*. In functional use ``scan_en`` must be held low and the test mode (TEST_CTRL bit 0) off, which is its value after a TAP reset.
 
 Power
 -----

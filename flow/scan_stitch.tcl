@@ -29,8 +29,11 @@ exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/scan_order.py $work/cells.txt $c
     --moves $work/moves.txt >@ stdout
 set handle [open $work/moves.txt]
 while {[gets $handle line] >= 0} {
-    lassign $line name x y
+    regexp {^(\S+) (\S+) (\S+)$} $line -> name x y
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "scan_stitch: no scan cell $name to move"
+    }
     set master [$inst getMaster]
     $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
         [expr {round($y * $dbu - [$master getHeight] / 2.0)}]

@@ -1,5 +1,8 @@
-# clock arrivals and the worst paths of a handan_trm database after the tree, for its run
-# record: REPORT_ODB=... REPORT_SETTINGS=... REPORT_OUT=... [REPORT_SPEF=...] openroad -no_init -exit scripts/tree_report.tcl
+# clock arrivals, port register spread and the worst paths of a handan_trm database after the
+# tree, for its run record: REPORT_ODB=... REPORT_SETTINGS=... REPORT_OUT=... [REPORT_SPEF=...]
+# [REPORT_CORNERS="slow fast"] openroad -no_init -exit scripts/tree_report.tcl
+# with several corners loaded a pin's arrival is the latest of them, so the spread of one
+# corner needs a session of its own (REPORT_CORNERS=fast, or typical)
 foreach key {REPORT_ODB REPORT_SETTINGS REPORT_OUT DESIGN_FLOW_DIR} {
     if {![info exists ::env($key)]} {
         puts "tree_report: $key is not set"
@@ -18,9 +21,16 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib [dict get $settings [string toupper $corner]_LIB_FILES] {
+set corners {slow fast}
+if {[info exists ::env(REPORT_CORNERS)]} { set corners $::env(REPORT_CORNERS) }
+define_corners {*}$corners
+foreach corner $corners {
+    if {$corner eq "typical"} {
+        set libs [string map {_SS_ _TT_} [dict get $settings SLOW_LIB_FILES]]
+    } else {
+        set libs [dict get $settings [string toupper $corner]_LIB_FILES]
+    }
+    foreach lib $libs {
         read_liberty -corner $corner $lib
     }
 }
@@ -33,7 +43,7 @@ set ::env(CONSTRAINTS_DIR) [file normalize constraints]
 set ::clock_tree_built 1
 read_sdc constraints/handan_trm.sdc
 if {[info exists ::env(REPORT_SPEF)]} {
-    foreach corner {slow fast} {
+    foreach corner $corners {
         read_spef -corner $corner $::env(REPORT_SPEF)
     }
     set parasitics "extracted"
@@ -48,15 +58,16 @@ proc note {text} {
     puts $summary $text
     puts $text
 }
-note "functional mode, propagated clocks, parasitics $parasitics"
-foreach scene {slow fast} {
+note "functional mode, propagated clocks, parasitics $parasitics, corners $corners"
+foreach scene $corners {
     note "$scene setup WNS [sta::format_time [sta::worst_slack_scene $scene max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] ps"
     note "$scene hold WNS [sta::format_time [sta::worst_slack_scene $scene min] 1] ps, TNS [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1] ps"
 }
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $out/setup_slow.txt
-report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $out/hold.txt
+set first [lindex $corners 0]
+report_checks -path_delay max -scenes $first -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $out/setup_$first.txt
+report_checks -path_delay min -scenes $corners -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $out/hold.txt
 
-# clock arrival at the slow corner, by group of clock pins
+# clock arrival by group of clock pins
 set groups [dict create]
 foreach inst [get_cells *] {
     set cell [get_property $inst ref_name]
@@ -84,7 +95,7 @@ foreach inst [get_cells *] {
     if {$arrival eq ""} continue
     dict lappend groups $group $arrival
 }
-note "clock arrival at the slow corner, ps: group, pins, least, mean, most"
+note "clock arrival, ps: group, pins, least, mean, most"
 foreach group [lsort [dict keys $groups]] {
     set values [lsort -real [dict get $groups $group]]
     set total 0.0
@@ -97,11 +108,85 @@ foreach group [lsort [dict keys $groups]] {
 foreach cell [get_cells -quiet *u_dictionary_ram.u_macro] {
     set address [get_pins -of_objects $cell -filter "name =~ addr_in*"]
     # a path is read out before any other query, which would free it
-    set path [lindex [find_timing_paths -to $address -path_delay max -scenes slow] 0]
+    set path [lindex [find_timing_paths -to $address -path_delay max -scenes $first] 0]
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set clock [get_property [get_pins -of_objects $cell -filter "name == clk"] arrival_max_rise]
     note [format "T stage %s: slack %.1f ps from %s, macro clock at %.1f ps" [get_full_name $cell] $slack $start $clock]
-    report_checks -to $address -path_delay max -scenes slow -format full_clock_expanded -digits 1 >> $out/t_stage.txt
+    report_checks -to $address -path_delay max -scenes $first -format full_clock_expanded -digits 1 >> $out/t_stage.txt
 }
+
+# port registers: the capturing registers of paths from inputs and the launching registers of
+# paths to outputs, by clock; paths under set_max_delay (crossings, scan_en in the flow's
+# mode) have no port budget and are left out
+set port_clock_pins [dict create]
+set inputs [all_inputs -no_clocks]
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_path_delay] || ![$end is_check]} continue
+    set clock [get_property $end endpoint_clock]
+    if {$clock eq ""} continue
+    dict set port_clock_pins [get_name $clock] [get_full_name [get_property $end endpoint_clock_pin]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![get_property $pin is_register_clock]} continue
+    foreach clock [get_property $pin clocks] {
+        dict set port_clock_pins [get_name $clock] [get_full_name $pin] 1
+    }
+}
+
+set period [get_property [get_clocks clk] period]
+set limit [expr {0.05 * $period}]
+note [format "port registers, clock arrival against the mean (limit %.1f ps for clk):" $limit]
+foreach clock [lsort [dict keys $port_clock_pins]] {
+    set arrivals {}
+    foreach name [dict keys [dict get $port_clock_pins $clock]] {
+        set pin [get_pins $name]
+        # behind an inverted clock the rising arrival counts from the falling source edge,
+        # so the earlier of the two edges is the pin's latency
+        lappend arrivals [list $name [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]]
+    }
+    set total 0.0
+    foreach entry $arrivals { set total [expr {$total + [lindex $entry 1]}] }
+    set mean [expr {$total / [llength $arrivals]}]
+    set spread {}
+    foreach entry $arrivals {
+        lassign $entry name arrival
+        lappend spread [list $name $arrival [expr {abs($arrival - $mean)}]]
+    }
+    set spread [lsort -real -decreasing -index 2 $spread]
+    set over 0
+    foreach entry $spread {
+        if {[lindex $entry 2] > $limit} { incr over }
+    }
+    note [format "  %-9s %5d registers, mean %.1f ps, worst %.1f ps from it, %d over %.1f ps" \
+        $clock [llength $spread] $mean [lindex $spread 0 2] $over $limit]
+    foreach entry [lrange $spread 0 4] {
+        lassign $entry name arrival
+        note [format "    %-60s %7.1f ps (%+.1f)" $name $arrival [expr {$arrival - $mean}]]
+    }
+}
+
+# clock pin slew and the slew at the scan enables
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+note [format "clock pin slew at most %.1f ps, at %s" $worst_slew $worst_pin]
+
+set worst_slew 0.0
+set worst_pin ""
+set enables [get_pins -quiet -of_objects [get_cells * -filter "ref_name =~ SDF* || ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+foreach pin $enables {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+note [format "scan enable slew at most %.1f ps, at %s" $worst_slew $worst_pin]
 close $summary

@@ -7,4 +7,5 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+source $::env(DESIGN_FLOW_DIR)/scan_enable.tcl
 source $::env(DESIGN_FLOW_DIR)/supplies.tcl

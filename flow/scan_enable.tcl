@@ -110,15 +110,15 @@ proc buffer_groups {items size prefix} {
         }
         $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $buffer setPlacementStatus PLACED
-        lappend ::scan_enable_nets $net
         lappend inputs [list [$buffer findITerm A] $x $y]
         incr index
     }
     return $inputs
 }
 
-# leaves of 24 pins, then levels of at most 6 up to one driver a branch
-set ::scan_enable_nets {}
+# leaves of 24 pins, then levels of at most 6 up to one driver a branch. The nets are left
+# open to repair, which finds nothing to mend on them, because the tree builder connects the
+# clock gates it clones to the enable net of the original.
 set drivers {}
 dict for {branch items} $branches {
     set items [buffer_groups $items 24 scan_en_${branch}_leaf]
@@ -139,12 +139,6 @@ while {[llength $drivers] > 3} {
 }
 foreach item $drivers {
     [lindex $item 0] connect $root
-}
-lappend ::scan_enable_nets $root
-
-# the tree is designed for its loads, so repair leaves its nets alone
-foreach net $::scan_enable_nets {
-    $net setDoNotTouch 1
 }
 
 detailed_placement

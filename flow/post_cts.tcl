@@ -106,21 +106,60 @@ foreach entry $::macro_clock_pins {
 }
 puts "post_cts: $delayed dictionary macro clocks delayed"
 
+# the tree builder clones clock gates into the west band, and a clone's test enable stays on
+# the original's scan_en leaf in its slice; it moves to the nearest leaf
+set enable_leaves {}
+foreach inst [$block getInsts] {
+    if {[string match scan_en_*_leaf_* [$inst getName]]} {
+        lappend enable_leaves $inst
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $enable_leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || [[$best findITerm Y] getNet] eq [$pin getNet]} continue
+    $pin disconnect
+    $pin connect [[$best findITerm Y] getNet]
+    incr moved
+}
+puts "post_cts: $moved clock gate test enables moved to their nearest scan_en leaf"
+
 # the tree is built, so the port budgets take their reference pins
 set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+source $::env(DESIGN_FLOW_DIR)/band_clocks.tcl
+
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
-# pin gets a buffer of its own beside it
+# pin gets a buffer of its own beside it, fed from its leaf's input so that it keeps about
+# the leaf's arrival. Both edges count, since the falling one was the slower on such wires.
 set sharpened 0
 foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == CLK"] {
-    if {[get_property $pin slew_max_rise] <= 50.0} continue
-    buffer_clock_pin [sta::sta_to_db_pin $pin] clkslew_$sharpened
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 45.0} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    set leaf [[[$db_pin getNet] getFirstOutput] getInst]
+    buffer_clock_pin $db_pin clkslew_$sharpened
+    if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
+        set buffer_input [[$block findInst clkslew_$sharpened] findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect [[$leaf findITerm A] getNet]
+    }
     incr sharpened
 }
-puts "post_cts: $sharpened register clock pins over 50 ps of slew get a buffer"
+puts "post_cts: $sharpened register clock pins over 45 ps of slew get a buffer"
 if {$sharpened} {
     estimate_parasitics -placement
 }

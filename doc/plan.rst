@@ -186,6 +186,15 @@ The three clocks are mutually asynchronous. Every crossing goes through a ``sync
 
 Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars and macros run on the ungated clock.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, and the flow's tree builder balances the ungated register tree against the lanes' gated trees from there. The macros' clock pins leave the clock net before the tree is built and then join the register tree at their nearest leaf, and each dictionary macro is clocked one buffer later, which gives the T stage about 55 ps.
+
+The ungated registers that face a port in a band, such as ``u_front.discarding`` in the west band, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own, fed from its leaf's input so that its arrival stays near the leaf's.
+
+Sign-off holds the port registers of each clock within 5% of the period (58.8 ps for ``clk``) of their mean at every corner, and every register clock pin under 60 ps of slew at the typical corner.
+
 Resets
 ~~~~~~
 
@@ -261,6 +270,8 @@ Scan
 ~~~~
 
 Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them.
+
+``scan_en`` reaches about 5,200 pins, the SE pin of every scan flip-flop and the test enable of every clock gate, through a buffer tree that is built after detailed placement in place of the one that repair made. It has a branch for each lane's slice and for each band that holds scan flip-flops. Leaves of at most 24 pins stand at the centre of their pins, levels of at most six buffers lead up to one driver a branch, and the branch drivers join in threes up to the port buffer. Each buffer is sized for its pins and its wire. The nets stay open to repair, which finds nothing to mend on them, because the tree builder connects a clock gate that it clones to the enable net of the original. Such a clone's test enable then moves to the nearest leaf.
 
 Memory BIST
 ~~~~~~~~~~~

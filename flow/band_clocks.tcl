@@ -87,12 +87,15 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
     }
 }
 
-# a band buffer's arrival is taken as the net's driver output, its wire at 0.0016 ps/um2
+# A band buffer's arrival is taken as the net's driver output, its wire at 0.0016 ps/um2
 # (M5 from layer_rc) and the two buffers below; the estimate of the two is corrected by
-# each trial, and the best of at most four trials stays
-proc try_net {net band_input names} {
+# each trial, and the best of at most four trials stays. A band buffer more than 100 um from
+# its net stands halfway, so that it drives half of the wire.
+proc try_net {net band_buffer x y names} {
+    set band_input [$band_buffer findITerm A]
     $band_input disconnect
     $band_input connect $net
+    $band_buffer setLocation $x $y
     estimate_parasitics -placement
     return [mean_arrival $names]
 }
@@ -137,8 +140,10 @@ dict for {band registers} $groups {
     $band_buffer setPlacementStatus PLACED
 
     set names {}
+    set before {}
     foreach entry $registers {
         lassign $entry iterm x y
+        lappend before $iterm [$iterm getNet] [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
         set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clkband_${band}_$added]
         set leaf_net [odb::dbNet_create $block clkband_${band}_${added}_net]
         $leaf_net setSigType CLOCK
@@ -159,39 +164,69 @@ dict for {band registers} $groups {
         if {[lsearch -exact [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
         lassign [$driver getAvgXY] found driver_x driver_y
         set length [expr {(abs($driver_x - $band_x) + abs($driver_y - $band_y)) / double($dbu)}]
-        if {$length > 150.0} continue
+        if {$length > 250.0} continue
         set start [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
-        lappend candidates [list $net $start [expr {0.0016 * $length * $length}] $length]
+        if {$length > 100.0} {
+            set wire [expr {0.0008 * $length * $length}]
+            set x [expr {($driver_x + $band_x) / 2}]
+            set y [expr {($driver_y + $band_y) / 2}]
+        } else {
+            set wire [expr {0.0016 * $length * $length}]
+            set x $band_x
+            set y $band_y
+        }
+        lappend candidates [list $net $start $wire $length $x $y]
     }
     if {![llength $candidates]} {
-        error "band_clocks: no tree net within 150 um of the $band band's registers"
+        error "band_clocks: no tree net within 250 um of the $band band's registers"
     }
 
-    set band_input [$band_buffer findITerm A]
     set below 60.0
     set best ""
     set tried {}
     for {set trial 0} {$trial < 4} {incr trial} {
         set ranked {}
         foreach candidate $candidates {
-            lassign $candidate net start wire length
+            lassign $candidate net start wire length x y
             if {[lsearch -exact $tried $net] >= 0} continue
-            lappend ranked [list $net [expr {abs($start + $wire + $below - $mean) + 0.05 * $length}] $start $wire]
+            lappend ranked [list $net [expr {abs($start + $wire + $below - $mean) + 0.05 * $length}] $start $wire $x $y]
         }
         if {![llength $ranked]} break
-        lassign [lindex [lsort -real -index 1 $ranked] 0] net score start wire
+        lassign [lindex [lsort -real -index 1 $ranked] 0] net score start wire x y
         lappend tried $net
-        set arrival [try_net $net $band_input $names]
+        set arrival [try_net $net $band_buffer $x $y $names]
         set below [expr {$arrival - $start - $wire}]
         puts [format "band_clocks: %s band on %s gives %.1f ps" $band [$net getName] $arrival]
         if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
-            set best $net
+            set best [list $net $x $y]
             set best_arrival $arrival
         }
         if {abs($best_arrival - $mean) < 8.0} break
     }
-    try_net $best $band_input $names
+    lassign $best net x y
+
+    # a band that no tree net brings nearer the mean stays on its old leaves
+    set worst_before 0.0
+    foreach {iterm net_before arrival} $before {
+        set worst_before [expr {max($worst_before, abs($arrival - $mean))}]
+    }
+    if {abs($best_arrival - $mean) >= $worst_before} {
+        foreach {iterm net_before arrival} $before {
+            set leaf [[$iterm getNet] getFirstOutput]
+            $iterm disconnect
+            $iterm connect $net_before
+            set leaf_net [$leaf getNet]
+            odb::dbInst_destroy [$leaf getInst]
+            odb::dbNet_destroy $leaf_net
+        }
+        odb::dbInst_destroy $band_buffer
+        odb::dbNet_destroy $band_net
+        estimate_parasitics -placement
+        puts [format "band_clocks: %s stays on its leaves, %.1f ps at best against %.1f ps" $band $best_arrival $worst_before]
+        continue
+    }
+    try_net $net $band_buffer $x $y $names
     set arrivals [lmap name $names { get_property [get_pins $name] arrival_max_rise }]
     puts [format "band_clocks: %s of %d registers on %s, %.1f to %.1f ps against a mean of %.1f ps" \
-        $band [llength $names] [$best getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+        $band [llength $names] [$net getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }

@@ -5,6 +5,8 @@ GATE_WORK := build/gate
 GATE_THREADS := 3
 GATE_PLACED_ODB ?= build/flow/results/asap7/handan_trm/base/3_place.odb
 
+include scripts/test_access/test_access.mk
+
 .PHONY: gate gate-scan gate-xprop gate-bist gate-faults gate-placed-netlist
 
 gate: gate-scan gate-xprop gate-bist

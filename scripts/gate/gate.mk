@@ -11,26 +11,30 @@ include scripts/test_access/test_access.mk
 
 gate: gate-scan gate-xprop gate-bist
 
-gate-scan:
-	$(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/scan
+# scan and BIST take their chains and TAP sequences from the test access description
+gate-scan: $(TEST_ACCESS_FILE)
+	$(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/scan --access $(TEST_ACCESS_DIR)
 
 gate-xprop:
 	$(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/xprop
 
-gate-bist:
-	$(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/bist --threads $(GATE_THREADS)
+gate-bist: $(TEST_ACCESS_FILE)
+	$(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/bist --threads $(GATE_THREADS) \
+		--access $(TEST_ACCESS_DIR)
 
 # each run must fail on its planted fault, and for that reason
-gate-faults:
-	! $(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/scan --plant-fault
+gate-faults: $(TEST_ACCESS_FILE)
+	! $(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/scan --plant-fault \
+		--access $(TEST_ACCESS_DIR)
 	grep -q "FAIL at .* chain 5 (length" $(GATE_WORK)/faults/scan/report.txt
 	! $(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/xprop --plant-fault
 	grep -q "FAIL at .* s_axis_tready" $(GATE_WORK)/faults/xprop/report.txt
 	! $(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/bist \
-		--threads $(GATE_THREADS) --plant-fault
+		--threads $(GATE_THREADS) --plant-fault --access $(TEST_ACCESS_DIR)
 	grep -q "clean: gate-bist: FAIL at .* fail flags" $(GATE_WORK)/faults/bist/report.txt
 
-# before the final netlist exists: make gate GATE_NETLIST=build/gate/placed.v
+# before the final netlist exists:
+# make gate GATE_NETLIST=build/gate/placed.v TEST_ACCESS_ODB=build/flow/results/asap7/handan_trm/base/3_place.odb
 gate-placed-netlist:
 	test -f $(GATE_PLACED_ODB)
 	mkdir -p $(GATE_WORK)

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, NetlistError, drivers, lanes_of, read_liberty  # noqa: E402
 from cell_models import rename_cells, verilog_of, write_icarus  # noqa: E402
-from gate_run import finish, icarus, set_pin, start  # noqa: E402
+from gate_run import finish, icarus, load_access, name_steps, set_pin, start, tap_program  # noqa: E402
 
 CHAINS = 12
 BALANCE = 0.01
@@ -80,7 +80,97 @@ def trace(netlist):
         flops.reverse()
         chains.append({"index": index, "input": int(match.group(1)), "flops": flops, "latches": latches[::-1],
                        "inversion": inversion})
-    return chains, liberty
+    return chains, liberty, driven
+
+
+def port_index(name, kind):
+    match = re.fullmatch(kind + r"\[(\d+)\]", name)
+    if not match:
+        raise NetlistError(f"the description names {name} where a {kind} port stands")
+    return int(match.group(1))
+
+
+def clock_port(netlist, driven, liberty, instance):
+    """The clock port behind a register's or latch's CLK pin, through clock gates and buffers."""
+    net = netlist.pin_nets(instance)["CLK"]
+    for _ in range(32):
+        if net not in driven:
+            break
+        source, pin = driven[net]
+        if source is None:
+            return pin
+        info = liberty[netlist.instances[source][0]]
+        inputs = [name for name, item in info["pins"].items() if item.get("direction") == "input"]
+        if info["icg"]:
+            net = netlist.pin_nets(source)["CLK"]
+        elif len(inputs) == 1 and not info["ff"] and not info["latch"]:
+            net = netlist.pin_nets(source)[inputs[0]]
+        else:
+            break
+    raise NetlistError(f"{instance}: no clock port found behind its CLK pin")
+
+
+def compare(chains, described, clocks):
+    """Where the description's chains differ from those traced in the netlist."""
+    problems = []
+    if len(described) != len(chains):
+        return [f"the description has {len(described)} chains, the netlist {len(chains)}"]
+    for traced, chain in zip(chains, described):
+        index = traced["index"]
+        names = [cell["instance"] for cell in chain["cells"]]
+        if chain["chain"] != index or port_index(chain["scan_out"], "scan_out") != index:
+            problems.append(f"chain {index}: the description lists chain {chain['chain']} to {chain['scan_out']}")
+        if port_index(chain["scan_in"], "scan_in") != traced["input"]:
+            problems.append(f"chain {index}: the description starts it at {chain['scan_in']}, "
+                            f"the netlist at scan_in[{traced['input']}]")
+        if chain["length"] != len(traced["flops"]) or len(names) != len(traced["flops"]):
+            problems.append(f"chain {index}: the description gives {chain['length']} bits and lists {len(names)} cells, "
+                            f"the netlist has {len(traced['flops'])}")
+        moved = [bit for bit, (name, flop) in enumerate(zip(names, traced["flops"])) if name != flop]
+        if moved:
+            problems.append(f"chain {index}: {len(moved)} cells out of the netlist's order, first at bit {moved[0]} "
+                            f"({names[moved[0]]} described, {traced['flops'][moved[0]]} in the netlist)")
+        if [latch["instance"] for latch in chain["lockup_latches"]] != traced["latches"]:
+            problems.append(f"chain {index}: lockup latches {[latch['instance'] for latch in chain['lockup_latches']]} "
+                            f"described, {traced['latches']} in the netlist")
+        wrong = [cell for cell in chain["cells"] + chain["lockup_latches"]
+                 if cell["instance"] in clocks and clocks[cell["instance"]] != cell["clock"]]
+        if wrong:
+            problems.append(f"chain {index}: {len(wrong)} cells on another clock than described, such as "
+                            f"{wrong[0]['instance']} on {clocks[wrong[0]['instance']]}, not {wrong[0]['clock']}")
+        if chain["inverting"] != traced["inversion"]:
+            problems.append(f"chain {index}: the description gives inversion {chain['inverting']}, "
+                            f"the netlist {traced['inversion']}")
+    return problems
+
+
+def write_cells(described, path):
+    """The description's cells for the testbench: inversions, and a task that reads every QN."""
+    longest = max(max(chain["length"], len(chain["cells"])) for chain in described)
+    lines = [f"localparam int LONGEST = {longest};",
+             "logic cell_inverted[CHAINS][LONGEST];",
+             "initial begin",
+             "  for (int i = 0; i < CHAINS; i++)",
+             "    for (int b = 0; b < LONGEST; b++)",
+             "      cell_inverted[i][b] = 1'b0;"]
+    for chain in described:
+        lines += [f"  cell_inverted[{chain['chain']}][{bit}] = 1'b{cell['inverted']};"
+                  for bit, cell in enumerate(chain["cells"])]
+    lines += ["end", "", "task automatic check_cells(input int load);"]
+    for chain in described:
+        lines += [f"  check_cell({chain['chain']}, {bit}, dut.\\{cell['instance']} .QN, load);"
+                  for bit, cell in enumerate(chain["cells"])]
+    lines += ["endtask", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def name_cells(lines, described):
+    def label(match):
+        chain, bit = int(match.group(1)), int(match.group(2))
+        cells = described[chain]["cells"] if chain < len(described) else []
+        return match.group(0) + (f" ({cells[bit]['instance']})" if bit < len(cells) else "")
+    return [re.sub(r"chain (\d+) bit (\d+)", label, line) for line in lines]
 
 
 def tie_scan_enable(chain, text):
@@ -93,9 +183,21 @@ def main():
     arguments, report, started, lines = start(
         "scan", f"tie SE low on the middle flop of chain {FAULT_CHAIN} in the run-time copy")
     try:
+        access = load_access(arguments.access, chains=True)
+        described = access["chain_list"]
+        shift = access["scan"]["shift"]
+        periods = {clock["period_ns"] for clock in shift["clocks"].values()}
+        if not shift["in_phase"] or len(periods) != 1 or set(shift["clocks"]) != {"clk", "ring_clk"}:
+            raise NetlistError(f"the description's shift clocks {shift['clocks']} are not clk and ring_clk in phase")
+        if shift["scan_en"] != 1:
+            raise NetlistError("the description's shift does not hold scan_en high")
         netlist = Netlist(arguments.netlist)
         lanes = lanes_of(netlist)
-        chains, liberty = trace(netlist)
+        chains, liberty, driven = trace(netlist)
+        clocks = {name: clock_port(netlist, driven, liberty, name)
+                  for chain in chains for name in chain["flops"] + chain["latches"]}
+        disagreements = compare(chains, described, clocks)
+        lines += [f"description: {problem}" for problem in disagreements]
 
         # every scan flop on exactly one chain, chains within 1% of their mean
         scan_flops = {name for name, (cell, _) in netlist.instances.items()
@@ -134,19 +236,24 @@ def main():
                 lines.append(f"planted fault: SE of {instance} on chain {FAULT_CHAIN} tied low")
                 return edited
         copy = rename_cells(arguments.netlist, os.path.join(arguments.work, "netlist.v"), delayed, edit)
-        plusargs = []
-        for chain in chains:
-            plusargs += [f"+length{chain['index']}={len(chain['flops'])}", f"+invert{chain['index']}={chain['inversion']}",
-                         f"+input{chain['index']}={chain['input']}"]
+        write_cells(described, os.path.join(arguments.work, "scan_cells.svh"))
+        program = os.path.join(arguments.work, "tap_program.hex")
+        labels = tap_program([access["test_mode_entry"], access["test_mode_exit"]], program)
+        plusargs = [f"+tap_program={program}", f"+shift_period_ps={round(periods.pop() * 1000)}"]
+        for chain in described:
+            plusargs += [f"+length{chain['chain']}={chain['length']}", f"+invert{chain['chain']}={chain['inverting']}",
+                         f"+input{chain['chain']}={port_index(chain['scan_in'], 'scan_in')}"]
         output = icarus("scan", lanes, copy, models, arguments.work, 1800, plusargs)
-    except (NetlistError, RuntimeError, OSError) as error:
+    except (NetlistError, RuntimeError, OSError, KeyError, ValueError) as error:
         return finish("gate-scan", report, lines, started, str(error))
     results = [line for line in output.splitlines() if line.startswith("gate-scan")]
-    lines += results[:30]
-    if re.search(r"^GATE PASS$", output, re.M) and not any("FAIL" in line for line in results):
-        return finish("gate-scan", report, lines, started, None,
-                      f"{CHAINS} chains, {len(on_chains)} flops shifted through from scan_in to scan_out")
-    return finish("gate-scan", report, lines, started, "a chain's output did not match its input (run.log)")
+    lines += name_cells(name_steps(results[:40], labels), described)
+    if not re.search(r"^GATE PASS$", output, re.M) or any("FAIL" in line for line in results):
+        return finish("gate-scan", report, lines, started, "the chains did not shift as described (run.log)")
+    if disagreements:
+        return finish("gate-scan", report, lines, started, "the description disagrees with the netlist's chains")
+    return finish("gate-scan", report, lines, started, None,
+                  f"{CHAINS} chains, {len(on_chains)} flops shifted through and loaded as described")
 
 
 if __name__ == "__main__":

@@ -12,6 +12,81 @@ task automatic tap_step(input logic mode, input logic data, output logic out);
   tck = 1'b0;
 endtask
 
+// TAP player for a program from the test access description: each word is one tck cycle
+// (step number, shift, care, expected tdo, tdi, tms), a wait in clk cycles, a trst_n pulse,
+// a report of the last step's shifted bits, a hand-over back to the testbench, or the end
+localparam int TAP_WORDS = 8192;
+logic [31:0] tap_program[TAP_WORDS];
+int tap_position = 0;
+logic [31:0] tap_report_values[8];
+int tap_report_steps[8];
+int tap_reports = 0;
+
+task automatic tap_load(input string path);
+  for (int i = 0; i < TAP_WORDS; i++)
+    tap_program[i] = '0;
+  $readmemh(path, tap_program);
+  tap_position = 0;
+endtask
+
+// plays up to the next hand-over; returns 0 at the end of the program
+task automatic tap_play(input string prefix, output bit more);
+  logic out;
+  logic [31:0] word;
+  logic [31:0] shifted;
+  int shift_bits;
+  int step;
+  int cycle;
+  bit playing;
+  shifted = '0;
+  shift_bits = 0;
+  step = -1;
+  cycle = 0;
+  playing = 1;
+  more = 0;
+  while (playing) begin
+    word = tap_program[tap_position];
+    tap_position++;
+    case (word[31:28])
+      4'd1: begin
+        if (word[27:12] != step) begin
+          step = word[27:12];
+          shifted = '0;
+          shift_bits = 0;
+          cycle = 0;
+        end
+        tap_step(word[0], word[1], out);
+        if (word[3] && out !== word[2])
+          fail($sformatf("TAP step %0d cycle %0d: tdo %b, expected %b", step, cycle, out, word[2]));
+        if (word[4]) begin
+          shifted[shift_bits] = out;
+          shift_bits++;
+        end
+        cycle++;
+      end
+      4'd2: repeat (word[27:0]) @(posedge clk);
+      4'd3: begin
+        trst_n = 1'b0;
+        #(word[27:0]);
+        trst_n = 1'b1;
+      end
+      4'd5: begin
+        $display("%s: TAP step %0d read %h", prefix, word[27:12], shifted);
+        if (tap_reports < 8) begin
+          tap_report_values[tap_reports] = shifted;
+          tap_report_steps[tap_reports] = word[27:12];
+          tap_reports++;
+        end
+      end
+      4'd4: begin
+        more = 1;
+        playing = 0;
+      end
+      default: playing = 0;
+    endcase
+  end
+endtask
+
 // the release passes a synchronizer on tck, so tms stays high for the first edges
 task automatic tap_reset();
   logic out;

@@ -18,6 +18,9 @@ module gate_scan_tb;
 
   `include "gate_access.svh"
 
+  // written from the description: LONGEST, cell_inverted and check_cells
+  `include "scan_cells.svh"
+
   int length[CHAINS];
   int invert[CHAINS];
   int source[CHAINS];
@@ -25,11 +28,47 @@ module gate_scan_tb;
   int mismatches[CHAINS];
   int unknowns[CHAINS];
   int first_bad[CHAINS];
+  int cell_errors = 0;
+  int cells_checked = 0;
+  realtime half_period;
+
+  // load 0 shifts in zeros, and load k a bit of each position's Gray code, so any two cells
+  // differ in some load while the chains toggle little; the cells hold the code through the
+  // description's inversions
+  function automatic logic code(input int position, input int load);
+    return load == 0 ? 1'b0 : 1'((position ^ (position >> 1)) >> (load - 1));
+  endfunction
+
+  task automatic check_cell(input int chain, input int position, input logic qn, input int load);
+    logic held;
+    held = code(position, load) ^ cell_inverted[chain][position];
+    cells_checked++;
+    if (qn !== ~held) begin
+      cell_errors++;
+      if (cell_errors <= 12)
+        fail($sformatf("chain %0d bit %0d: QN %b after load %0d, expected %b", chain, position, qn, load, ~held));
+      else
+        errors++;
+    end
+  endtask
+
+  // both core clocks in phase
+  task automatic shift_cycle();
+    #(half_period);
+    clk = 1'b1;
+    ring_clk = 1'b1;
+    #(half_period);
+    clk = 1'b0;
+    ring_clk = 1'b0;
+  endtask
 
   initial begin
-    logic [31:0] value;
+    string program_file;
+    int period_ps;
     int longest;
+    int loads;
     int seed;
+    bit more;
     logic expected;
     logic observed;
 
@@ -53,6 +92,13 @@ module gate_scan_tb;
       unknowns[i] = 0;
       first_bad[i] = -1;
     end
+    if (!$value$plusargs("tap_program=%s", program_file) || !$value$plusargs("shift_period_ps=%d", period_ps)) begin
+      fail("no +tap_program or +shift_period_ps");
+      $display("GATE FAIL");
+      $finish;
+    end
+    half_period = period_ps / 2000.0;
+    tap_load(program_file);
 
     // a one and a zero that walk at their own offset in each chain, then a random word
     seed = 32'h5CA1_0000;
@@ -65,20 +111,13 @@ module gate_scan_tb;
         pattern[i][b] = $random(seed);
     end
 
-    // test mode from the TAP with the core clocks stopped
+    // test mode entry from the description, with the core clocks stopped
     #0.1;
-    trst_n = 1'b0;
-    #30.0;
-    trst_n = 1'b1;
-    tap_reset();
-    tap_check_idcode();
-    tap_ir(4'h2);
-    tap_dr(1, 32'd1, value);
-    tap_dr(1, 32'd1, value);
-    if (value[0] !== 1'b1)
-      fail($sformatf("TEST_CTRL reads %b after it was written 1", value[0]));
+    tap_play("gate-scan", more);
+    if (!more)
+      fail("the TAP program ends before the shift");
 
-    // shift at 10 ns with both core clocks in phase; scan_out is judged before each edge
+    // flush: scan_out is judged before each edge
     scan_en = 1'b1;
     #20.0;
     for (int cycle = 0; cycle < longest + PATTERN; cycle++) begin
@@ -95,21 +134,56 @@ module gate_scan_tb;
             first_bad[i] = cycle - length[i];
         end
       end
-      #5.0;
-      clk = 1'b1;
-      ring_clk = 1'b1;
-      #5.0;
-      clk = 1'b0;
-      ring_clk = 1'b0;
+      shift_cycle();
     end
-
     for (int i = 0; i < CHAINS; i++)
       if (mismatches[i] != 0 || unknowns[i] != 0)
         fail($sformatf("chain %0d (length %0d): %0d of %0d bits wrong and %0d unknown, first at pattern bit %0d",
                        i, length[i], mismatches[i], PATTERN, unknowns[i], first_bad[i]));
       else
         $display("gate-scan: chain %0d, %0d flops: %0d pattern bits out as shifted in", i, length[i], PATTERN);
-    $display("gate-scan: %0d shift cycles, %0d errors", longest + PATTERN, errors);
+
+    // each cell read after each load, and every bit judged again at scan_out while the next
+    // load goes in
+    loads = $clog2(longest) + 1;
+    for (int i = 0; i < CHAINS; i++) begin
+      mismatches[i] = 0;
+      first_bad[i] = -1;
+    end
+    for (int load = 0; load <= loads; load++) begin
+      for (int cycle = 0; cycle < longest; cycle++) begin
+        for (int i = 0; i < CHAINS; i++) begin
+          int position;
+          int leaving;
+          position = longest - 1 - cycle;
+          scan_in[source[i]] = load < loads && position < length[i] ? code(position, load) : 1'b0;
+          if (load > 0 && cycle < length[i]) begin
+            leaving = length[i] - 1 - cycle;
+            expected = code(leaving, load - 1) ^ invert[i][0];
+            if (scan_out[i] !== expected) begin
+              mismatches[i]++;
+              if (first_bad[i] < 0)
+                first_bad[i] = leaving;
+            end
+          end
+        end
+        shift_cycle();
+      end
+      if (load < loads)
+        check_cells(load);
+    end
+    for (int i = 0; i < CHAINS; i++)
+      if (mismatches[i] != 0)
+        fail($sformatf("chain %0d (length %0d): %0d of %0d unloaded bits wrong, first from bit %0d",
+                       i, length[i], mismatches[i], loads * length[i], first_bad[i]));
+    $display("gate-scan: %0d loads, %0d cell values read, %0d wrong", loads, cells_checked, cell_errors);
+
+    // test mode exit from the description
+    scan_en = 1'b0;
+    #20.0;
+    tap_play("gate-scan", more);
+
+    $display("gate-scan: %0d shift cycles, %0d errors", longest + PATTERN + (loads + 1) * longest, errors);
     if (errors == 0)
       $display("GATE PASS");
     else
@@ -118,7 +192,7 @@ module gate_scan_tb;
   end
 
   initial begin
-    #200000.0;
+    #1000000.0;
     fail("watchdog");
     $display("GATE FAIL");
     $finish;

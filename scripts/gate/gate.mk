@@ -23,7 +23,7 @@ gate-bist: $(TEST_ACCESS_FILE)
 		--access $(TEST_ACCESS_DIR)
 
 # each run must fail on its planted fault, and for that reason
-gate-faults: $(TEST_ACCESS_FILE)
+gate-faults: $(TEST_ACCESS_FILE) test-access-faults
 	! $(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/scan --plant-fault \
 		--access $(TEST_ACCESS_DIR)
 	grep -q "FAIL at .* chain 5 (length" $(GATE_WORK)/faults/scan/report.txt

@@ -11,12 +11,12 @@ include scripts/test_access/test_access.mk
 
 gate: gate-scan gate-xprop gate-bist
 
-# scan and BIST take their chains and TAP sequences from the test access description
+# the runs take their chains and TAP sequences from the test access description
 gate-scan: $(TEST_ACCESS_FILE)
 	$(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/scan --access $(TEST_ACCESS_DIR)
 
-gate-xprop:
-	$(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/xprop
+gate-xprop: $(TEST_ACCESS_FILE)
+	$(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/xprop --access $(TEST_ACCESS_DIR)
 
 gate-bist: $(TEST_ACCESS_FILE)
 	$(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/bist --threads $(GATE_THREADS) \
@@ -27,7 +27,8 @@ gate-faults: $(TEST_ACCESS_FILE) test-access-faults
 	! $(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/scan --plant-fault \
 		--access $(TEST_ACCESS_DIR)
 	grep -q "FAIL at .* chain 5 (length" $(GATE_WORK)/faults/scan/report.txt
-	! $(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/xprop --plant-fault
+	! $(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/xprop --plant-fault \
+		--access $(TEST_ACCESS_DIR)
 	grep -q "FAIL at .* s_axis_tready" $(GATE_WORK)/faults/xprop/report.txt
 	! $(GATE_PYTHON) scripts/gate/gate_bist.py $(GATE_NETLIST) --work $(GATE_WORK)/faults/bist \
 		--threads $(GATE_THREADS) --plant-fault --access $(TEST_ACCESS_DIR)

@@ -27,7 +27,7 @@ def main():
                                + (f", and names {missing[0]}, which is not in the netlist" if missing else ""))
         flag_mask = sum(1 << flag["bit"] for flag in flags)
         program = os.path.join(arguments.work, "tap_program.hex")
-        labels = tap_program([bist["procedure"]], program)
+        labels = tap_program(access, [bist["procedure"]], program)
         lines.append(f"{len(macros)} macros; one run with good models, then one with a stuck bit in each macro")
         lines.append(f"procedure of {len(labels)} TAP steps, run of {bist['run_cycles']} clk cycles "
                      f"(reads {bist['run_margin_cycles']} cycles before and after its end)")

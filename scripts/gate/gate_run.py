@@ -56,14 +56,14 @@ def load_access(folder, chains=False):
 
 
 # program words for the testbench's TAP player
-TCK, WAIT, TRST, HAND_OVER, REPORT = 1, 2, 3, 4, 5
+TCK, WAIT, TRST, HAND_OVER, REPORT, TCK_HALF = 1, 2, 3, 4, 5, 6
 
 
-def tap_program(sequences, path):
+def tap_program(access, sequences, path):
     """Lay TAP sequences out as words for $readmemh, with a hand-over between sequences.
 
     Steps are numbered from 1 over all the sequences. Returns their labels, to name a step in a failure."""
-    words = []
+    words = [TCK_HALF << 28 | round(access["tap"]["tck_period_ns"] * 500)]
     labels = []
     for steps in sequences:
         for step in steps:

@@ -238,7 +238,7 @@ def main():
         copy = rename_cells(arguments.netlist, os.path.join(arguments.work, "netlist.v"), delayed, edit)
         write_cells(described, os.path.join(arguments.work, "scan_cells.svh"))
         program = os.path.join(arguments.work, "tap_program.hex")
-        labels = tap_program([access["test_mode_entry"], access["test_mode_exit"]], program)
+        labels = tap_program(access, [access["test_mode_entry"], access["test_mode_exit"]], program)
         plusargs = [f"+tap_program={program}", f"+shift_period_ps={round(periods.pop() * 1000)}"]
         for chain in described:
             plusargs += [f"+length{chain['chain']}={chain['length']}", f"+invert{chain['chain']}={chain['inverting']}",

@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, NetlistError, drivers, lanes_of, read_liberty  # noqa: E402
 from cell_models import rename_cells, write_icarus  # noqa: E402
-from gate_run import finish, icarus, set_pin, start  # noqa: E402
+from gate_run import finish, icarus, load_access, name_steps, set_pin, start, tap_program  # noqa: E402
 
 
 def cut_ready_register(netlist, text):
@@ -26,6 +26,7 @@ def main():
     arguments, report, started, lines = start(
         "xprop", "cut the D pin of the s_axis_tready[0] register in the run-time copy")
     try:
+        access = load_access(arguments.access)
         netlist = Netlist(arguments.netlist)
         lanes = lanes_of(netlist)
         models, delayed = write_icarus(netlist.cells(), os.path.join(arguments.work, "cells.v"),
@@ -37,14 +38,19 @@ def main():
                 lines.append(f"planted fault: D pin of {instance} left open")
                 return edited
         copy = rename_cells(arguments.netlist, os.path.join(arguments.work, "netlist.v"), delayed, edit)
-        output = icarus("xprop", lanes, copy, models, arguments.work, 1200)
-    except (NetlistError, RuntimeError, OSError) as error:
+        program = os.path.join(arguments.work, "tap_program.hex")
+        labels = tap_program(access, [access["reset_state"]], program)
+        output = icarus("xprop", lanes, copy, models, arguments.work, 1200, [f"+tap_program={program}"])
+    except (NetlistError, RuntimeError, OSError, KeyError, ValueError) as error:
         return finish("gate-xprop", report, lines, started, str(error))
     failures = [line for line in output.splitlines() if line.startswith("gate-xprop: FAIL")]
-    lines += failures[:5] + [line for line in output.splitlines() if line.startswith("gate-xprop:") and "FAIL" not in line]
+    lines += name_steps(failures[:5], labels)
+    lines += [line for line in output.splitlines() if line.startswith("gate-xprop:") and "FAIL" not in line]
     passed = output.rstrip().endswith("GATE PASS") or "\nGATE PASS" in output
     if passed and "FAIL" not in output:
         return finish("gate-xprop", report, lines, started, None, f"{lanes} lanes, no control output unknown after its reset")
+    if any("TAP step" in line for line in failures):
+        return finish("gate-xprop", report, lines, started, "the TAP did not read back as described (run.log)")
     return finish("gate-xprop", report, lines, started, "an output was unknown after its reset (run.log)")
 
 

@@ -46,7 +46,7 @@ def lanes_expression(text, lanes):
 
 
 def section(text, title):
-    """The body of an reStructuredText section, up to the next heading of the same level."""
+    """The body of a reStructuredText section, up to the next heading of the same level."""
     match = find(r"^" + re.escape(title) + r"\n([-~=^])\1+\n", text, f"the section {title}", re.M)
     underline = match.group(1)
     rest = text[match.end():]

@@ -53,6 +53,22 @@ def tck_cycles(step):
     return len(step["tms"])
 
 
+def reset_state(tap):
+    """Read every TAP register that a reset sets, as after power-up."""
+    bist = tap["instructions"]["BIST_CTRL"]["length"]
+    return [
+        trst("TAP reset"),
+        reset("Test-Logic-Reset, then Run-Test/Idle"),
+        data(tap, tap["reset_instruction"], 0, "read IDCODE, selected by the reset", expect=tap["idcode"]),
+        instruction(tap, "BIST_CTRL", "select BIST_CTRL"),
+        data(tap, "BIST_CTRL", ((1 << bist) - 1) & ~(1 << tap["bist_fields"]["start"]),
+             "no run, no start and no fail flag; ones in the ignored bits tell the register from BYPASS",
+             expect=0, care=(1 << bist) - 1),
+        instruction(tap, "TEST_CTRL", "select TEST_CTRL"),
+        data(tap, "TEST_CTRL", 0, "the test mode is off", expect=0),
+    ]
+
+
 def test_mode_entry(tap):
     test = tap["instructions"]["TEST_CTRL"]["length"]
     return [

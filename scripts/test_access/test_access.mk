@@ -37,3 +37,7 @@ test-access-faults: $(TEST_ACCESS_FILE)
 		--threads $(GATE_THREADS) --access $(TEST_ACCESS_FAULTS)/bist
 	grep -q "clean: gate-bist: FAIL at .* TAP step 5 (dr BIST_CTRL: set the start bit.*) cycle 4: tdo 1, expected 0" \
 		$(TEST_ACCESS_FAULTS)/bist_run/report.txt
+	! $(GATE_PYTHON) scripts/gate/gate_xprop.py $(GATE_NETLIST) --work $(TEST_ACCESS_FAULTS)/xprop_run \
+		--access $(TEST_ACCESS_FAULTS)/bist
+	grep -q "FAIL at .* TAP step 5 (dr BIST_CTRL: no run, .*) cycle 5: tdo 1, expected 0" \
+		$(TEST_ACCESS_FAULTS)/xprop_run/report.txt

@@ -258,6 +258,7 @@ def main():
         },
         "modes": {mode: held for mode, held in modes.items()},
         "mode_pins": pins,
+        "reset_state": tap_vectors.reset_state(tap),
         "test_mode_entry": tap_vectors.test_mode_entry(tap),
         "test_mode_exit": tap_vectors.test_mode_exit(tap),
         "scan": {

@@ -25,7 +25,8 @@ def swapped(chains, chain, bit):
 def recoded(description, name, code):
     tap = description["tap"]
     changed = 0
-    for steps in (description["test_mode_entry"], description["test_mode_exit"], description["bist"]["procedure"]):
+    for steps in (description["reset_state"], description["test_mode_entry"], description["test_mode_exit"],
+                  description["bist"]["procedure"]):
         for index, step in enumerate(steps):
             if step["action"] == "ir" and step["instruction"] == name:
                 wrong = tap_vectors.instruction({"instruction_length": tap["instruction_length"],

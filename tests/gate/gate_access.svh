@@ -1,20 +1,21 @@
 // TAP and ring access for the gate-level testbenches; tck is driven here and idles low
 
-localparam real TCK_HALF = 10.0;
+realtime tck_half = 10.0;
 
 task automatic tap_step(input logic mode, input logic data, output logic out);
   tms = mode;
   tdi = data;
-  #(TCK_HALF);
+  #(tck_half);
   out = tdo;
   tck = 1'b1;
-  #(TCK_HALF);
+  #(tck_half);
   tck = 1'b0;
 endtask
 
 // TAP player for a program from the test access description: each word is one tck cycle
 // (step number, shift, care, expected tdo, tdi, tms), a wait in clk cycles, a trst_n pulse,
-// a report of the last step's shifted bits, a hand-over back to the testbench, or the end
+// a report of the last step's shifted bits, a hand-over back to the testbench, the tck
+// half period in ps, or the end
 localparam int TAP_WORDS = 8192;
 logic [31:0] tap_program[TAP_WORDS];
 int tap_position = 0;
@@ -29,7 +30,7 @@ task automatic tap_load(input string path);
   tap_position = 0;
 endtask
 
-// plays up to the next hand-over; returns 0 at the end of the program
+// plays up to the next hand-over, and sets more to 0 at the end of the program
 task automatic tap_play(input string prefix, output bit more);
   logic out;
   logic [31:0] word;
@@ -82,56 +83,10 @@ task automatic tap_play(input string prefix, output bit more);
         more = 1;
         playing = 0;
       end
+      4'd6: tck_half = word[27:0] / 1000.0;
       default: playing = 0;
     endcase
   end
-endtask
-
-// the release passes a synchronizer on tck, so tms stays high for the first edges
-task automatic tap_reset();
-  logic out;
-  repeat (6)
-    tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-endtask
-
-task automatic tap_ir(input logic [3:0] instruction);
-  logic out;
-  logic [3:0] captured;
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  for (int i = 0; i < 4; i++) begin
-    tap_step(i == 3, instruction[i], out);
-    captured[i] = out;
-  end
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  if (captured !== 4'b0101)
-    fail($sformatf("instruction register captured %b, expected 0101", captured));
-endtask
-
-task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
-  logic out;
-  data_out = '0;
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  for (int i = 0; i < length; i++) begin
-    tap_step(i == length - 1, data_in[i], out);
-    data_out[i] = out;
-  end
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-endtask
-
-task automatic tap_check_idcode();
-  logic [31:0] value;
-  tap_ir(4'h1);
-  tap_dr(32, 32'd0, value);
-  if (value !== 32'h1485_406F)
-    fail($sformatf("IDCODE reads %h, expected 1485406f", value));
 endtask
 
 // ring: one request at hop 0, answered by a six-byte response

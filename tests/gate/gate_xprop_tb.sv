@@ -80,8 +80,17 @@ module gate_xprop_tb;
     end
 
   initial begin
+    string program_file;
     logic [31:0] value;
     logic [7:0] status;
+    bit more;
+
+    if (!$value$plusargs("tap_program=%s", program_file)) begin
+      fail("no +tap_program");
+      $display("GATE FAIL");
+      $finish;
+    end
+    tap_load(program_file);
 
     // resets fall just after time 0 and act from unknown states
     #0.1;
@@ -98,16 +107,10 @@ module gate_xprop_tb;
     repeat (300)
       @(posedge clk);
 
-    tap_reset();
-    tap_check_idcode();
-    tap_ir(4'h3);
-    tap_dr(4 + 2 * LANES, 32'd0, value);
-    if (value !== 32'd0)
-      fail($sformatf("BIST_CTRL reads %h after reset, expected 0", value));
-    tap_ir(4'h2);
-    tap_dr(1, 32'd0, value);
-    if (value !== 32'd0)
-      fail($sformatf("TEST_CTRL reads %h after reset, expected 0", value));
+    // the TAP's reset values, read as the description gives them
+    do begin
+      tap_play("gate-xprop", more);
+    end while (more);
     ring_read(16'h0000, value, status);
     if (status !== 8'h00 || value !== 32'h4854_0100 + LANES)
       fail($sformatf("ID reads %h with status %h, expected %h with status 00", value, status, 32'h4854_0100 + LANES));

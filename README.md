@@ -56,7 +56,7 @@ Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface manual (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interface manual (`interface.rst`), test access manual (`test_access.rst`), design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model, rule compiler, case generator and their tests |
 | `tests/cases/` | generated testbench cases (`make cases`) |
@@ -77,6 +77,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 13 minutes from a clean clone with an empty HOME (commit `fdb8cae`) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make signoff` | the whole flow to GDS (ECO stage included), the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
+| `make test-access` | the test access description (TAP, sequences, chains with their cell order, BIST procedure) from the final database, in `build/test_access/`; the gate-level runs read it |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, and for each mode its SDC and timing models at the slow and fast corners, in `build/handoff/` |
 | `make picture CHECK_AT=final PICTURE=...` | the small layout picture of the final database |
 | `make cases` | regenerates `tests/cases` from the model |

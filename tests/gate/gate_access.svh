@@ -1,62 +1,92 @@
 // TAP and ring access for the gate-level testbenches; tck is driven here and idles low
 
-localparam real TCK_HALF = 10.0;
+realtime tck_half = 10.0;
 
 task automatic tap_step(input logic mode, input logic data, output logic out);
   tms = mode;
   tdi = data;
-  #(TCK_HALF);
+  #(tck_half);
   out = tdo;
   tck = 1'b1;
-  #(TCK_HALF);
+  #(tck_half);
   tck = 1'b0;
 endtask
 
-// the release passes a synchronizer on tck, so tms stays high for the first edges
-task automatic tap_reset();
-  logic out;
-  repeat (6)
-    tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
+// TAP player for a program from the test access description: each word is one tck cycle
+// (step number, shift, care, expected tdo, tdi, tms), a wait in clk cycles, a trst_n pulse,
+// a report of the last step's shifted bits, a hand-over back to the testbench, the tck
+// half period in ps, or the end
+localparam int TAP_WORDS = 8192;
+logic [31:0] tap_program[TAP_WORDS];
+int tap_position = 0;
+logic [31:0] tap_report_values[8];
+int tap_report_steps[8];
+int tap_reports = 0;
+
+task automatic tap_load(input string path);
+  for (int i = 0; i < TAP_WORDS; i++)
+    tap_program[i] = '0;
+  $readmemh(path, tap_program);
+  tap_position = 0;
 endtask
 
-task automatic tap_ir(input logic [3:0] instruction);
+// plays up to the next hand-over, and sets more to 0 at the end of the program
+task automatic tap_play(input string prefix, output bit more);
   logic out;
-  logic [3:0] captured;
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  for (int i = 0; i < 4; i++) begin
-    tap_step(i == 3, instruction[i], out);
-    captured[i] = out;
+  logic [31:0] word;
+  logic [31:0] shifted;
+  int shift_bits;
+  int step;
+  int cycle;
+  bit playing;
+  shifted = '0;
+  shift_bits = 0;
+  step = -1;
+  cycle = 0;
+  playing = 1;
+  more = 0;
+  while (playing) begin
+    word = tap_program[tap_position];
+    tap_position++;
+    case (word[31:28])
+      4'd1: begin
+        if (word[27:12] != step) begin
+          step = word[27:12];
+          shifted = '0;
+          shift_bits = 0;
+          cycle = 0;
+        end
+        tap_step(word[0], word[1], out);
+        if (word[3] && out !== word[2])
+          fail($sformatf("TAP step %0d cycle %0d: tdo %b, expected %b", step, cycle, out, word[2]));
+        if (word[4]) begin
+          shifted[shift_bits] = out;
+          shift_bits++;
+        end
+        cycle++;
+      end
+      4'd2: repeat (word[27:0]) @(posedge clk);
+      4'd3: begin
+        trst_n = 1'b0;
+        #(word[27:0]);
+        trst_n = 1'b1;
+      end
+      4'd5: begin
+        $display("%s: TAP step %0d read %h", prefix, word[27:12], shifted);
+        if (tap_reports < 8) begin
+          tap_report_values[tap_reports] = shifted;
+          tap_report_steps[tap_reports] = word[27:12];
+          tap_reports++;
+        end
+      end
+      4'd4: begin
+        more = 1;
+        playing = 0;
+      end
+      4'd6: tck_half = word[27:0] / 1000.0;
+      default: playing = 0;
+    endcase
   end
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  if (captured !== 4'b0101)
-    fail($sformatf("instruction register captured %b, expected 0101", captured));
-endtask
-
-task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
-  logic out;
-  data_out = '0;
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-  for (int i = 0; i < length; i++) begin
-    tap_step(i == length - 1, data_in[i], out);
-    data_out[i] = out;
-  end
-  tap_step(1'b1, 1'b0, out);
-  tap_step(1'b0, 1'b0, out);
-endtask
-
-task automatic tap_check_idcode();
-  logic [31:0] value;
-  tap_ir(4'h1);
-  tap_dr(32, 32'd0, value);
-  if (value !== 32'h1485_406F)
-    fail($sformatf("IDCODE reads %h, expected 1485406f", value));
 endtask
 
 // ring: one request at hop 0, answered by a six-byte response

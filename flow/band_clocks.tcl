@@ -50,11 +50,14 @@ lassign $plan(row) row_bottom row_top
 set west_edge [lindex $plan(slice,0) 0]
 set east_edge [lindex $plan(slice,[expr {$plan(lanes) - 1}]) 1]
 proc band_of {x y} {
-    upvar 1 west_edge west_edge east_edge east_edge row_top row_top
+    upvar 1 west_edge west_edge east_edge east_edge row_top row_top plan plan
     if {$x < $west_edge} { return west }
     if {$x >= $east_edge} { return east }
     if {$y >= $row_top} { return north }
-    return ""
+    for {set lane 0} {$lane < $plan(lanes)} {incr lane} {
+        if {$x < [lindex $plan(slice,$lane) 1]} { return lane_$lane }
+    }
+    return east
 }
 
 # ungated port registers off the mean by more than 20 ps, by band
@@ -67,7 +70,6 @@ foreach name $port_names {
     if {[behind_gate $iterm]} continue
     lassign [$iterm getAvgXY] found x y
     set band [band_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    if {$band eq ""} continue
     dict lappend bands $band [list $iterm $x $y]
     puts [format "band_clocks: %s in the %s band at %.1f ps" $name $band $arrival]
 }

@@ -94,10 +94,12 @@ eco-steps:
 # ECO=0 streams the routed database without the ECO stage
 ECO ?= 1
 GDS_AFTER := $(if $(filter 1,$(ECO)),eco,route)
+# the ECO writes its database over 5_route.odb, which ECO=0 lays again from the routed one
+GDS_STEPS := $(if $(filter 1,$(ECO)),,do-5_route do-5_route.sdc) do-finish do-gds
 gds: $(GDS_AFTER)
 	$(FLOW_STAGE) --stage gds --after $(GDS_AFTER) --config flow/config.mk --inputs $(GRT_INPUTS) \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-		-- $(FLOW_MAKE) do-finish do-gds
+		-- $(FLOW_MAKE) $(GDS_STEPS)
 
 FLOW_SETTINGS := $(FLOW_WORK)/settings.$(FLOW_VARIANT).txt
 

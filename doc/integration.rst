@@ -3,7 +3,7 @@ Handan-TRM integration
 
 Handan-TRM is delivered to the chip as one hard block, ``handan_trm``, in ASAP7. The chip holds four of them on one register ring, each with its own six AXI4-Stream lanes from the parsers and its own verdict ports to the policy engine. The function, the pipeline and the registers are given in the specification (*Handan-TRM specification*) and the interface manual (*Handan-TRM interface*). This manual gives what the chip needs to place, connect, power and time the block.
 
-Figures marked *second pass* are from the final database of the second sign-off pass (run record *Second sign-off pass*), on a die of 402.732 x 223.29 um. The outline is to change to about 365.8 x 244.5 um, so every size, pin place and bump count below is to be read again from the released views and ``flow/plan.py`` once that run is final.
+Figures in this manual are from the final database of the outline at 1.5:1 (run record *Outline at 1.5:1*), on a die of 365.742 x 244.62 um. That database is the routed one without its ECO stage, because the ECO's detailed route did not converge. Figures marked *second pass* are from the final database of the second sign-off pass (run record *Second sign-off pass*), on a die of 402.732 x 223.29 um, and were not measured again on the new outline.
 
 Views
 -----
@@ -66,7 +66,7 @@ The macros have a typical view only, which every corner uses with a 10% derate.
 Pins
 ----
 
-Every signal pin lies on the die edge, on M4 along the west and east edges and on M5 along the north and south edges, grouped by lane in lane order from lane 0. The LEF gives each pin's exact shape.
+Every signal pin lies on the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The stream and verdict pins are grouped by lane, with one sixth of the edge (40.4 um) for each lane. Places are pin centres, measured from the block's lower left corner, and the LEF gives each pin's exact shape.
 
 .. list-table::
    :header-rows: 1
@@ -74,23 +74,28 @@ Every signal pin lies on the die edge, on M4 along the west and east edges and o
    * - edge
      - layer
      - pins
-     - count (*second pass*)
+     - count
+     - place
    * - west
      - M4
      - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
      - 546
+     - y from 1.3 to 243.3 um, lane 0 at the south end
    * - east
      - M4
      - ``verdict_valid``, ``verdict_tag``, ``verdict_match``, ``verdict_rule``
      - 174
+     - y from 1.8 to 242.8 um, lane 0 at the north end
    * - north
      - M5
-     - ring ports, ``ring_clk``, ``ring_rst_n`` and the TAP (``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``)
+     - ring ports with ``ring_clk`` and ``ring_rst_n``, and the TAP (``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``)
      - 30
+     - ring from x = 105.8 to 167.0 um, TAP from x = 213.8 to 226.4 um
    * - south
      - M5
-     - ``scan_in``, ``scan_out``, ``scan_en``, with ``clk`` and ``rst_n`` at its middle
+     - ``scan_in``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out``
      - 27
+     - ``scan_in`` from x = 111.2 to 140.0 um, ``rst_n``, ``clk`` and ``scan_en`` at 176.0, 177.8 and 181.4 um, ``scan_out`` from x = 213.8 to 242.6 um
 
 Every output is driven from a register through a buffer. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output, and the chip's drivers and loads must be no weaker.
 
@@ -129,7 +134,27 @@ A budget is the time that the chip may take outside the block, counted from the 
 
 The budgets are 40% of the period for the TAP and scan ports in every mode, and for every port in shift. ``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are taken at the next rising edge.
 
-In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. In the second pass that mean was 444.5 ps for ``clk``, 164.9 ps for ``ring_clk`` and 129.7 ps for ``tck`` at the slow corner (336.0, 117.4 and 93.5 ps at typical, 273.3, 90.6 and 72.8 ps at fast), with the sign-off's ``BUFx2`` on each clock pin.
+In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. The means below are those of the extracted clock trees in the functional mode, with the sign-off's ``BUFx2`` on each clock pin.
+
+.. list-table:: Mean clock insertion delay
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 494.8 ps
+     - 365.4 ps
+     - 288.6 ps
+   * - ``ring_clk``
+     - 215.8 ps
+     - 160.3 ps
+     - 127.5 ps
+   * - ``tck``
+     - 116.7 ps
+     - 81.4 ps
+     - 61.1 ps
 
 Clocks and resets
 -----------------
@@ -185,7 +210,7 @@ Register ring across the chip
 
 The four matchers form one ring with the chip's ring master. The master drives ``ring_in_*`` of the first matcher, each matcher's ``ring_out_*`` drives ``ring_in_*`` of the next, and the last matcher's ``ring_out_*`` returns to the master. Each ``ring_*_ready`` runs back against its data. A request carries a hop count that each node decrements, so the first matcher after the master answers hop 0, the second hop 1 and so on, and the matchers need no strap pins. Responses travel onward around the ring to the master.
 
-A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of the second pass and ideal clocks at the block pins, the hops of the chip-style top met setup with at least 2,997 ps of slack at the slow corner (3,307 ps at typical, 3,481 ps at fast), which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. Their hold slack was at least 259 ps at the slow corner, 171 ps at typical and 119 ps at fast. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
+A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of the outline at 1.5:1 and ideal clocks at the block pins, the hops of the chip-style top meet setup with at least 2,630 ps of slack at the slow corner (3,035 ps at typical, 3,259 ps at fast), which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. Their hold slack is at least 439 ps at the slow corner, 320 ps at typical and 247 ps at fast. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
 
 Test access
 -----------
@@ -197,40 +222,42 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, both taken from bumps directly above it. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the block's lower left corner, for every site inside the die. A site is VDD when ``i`` is even and VSS when ``i`` is odd. Each bump column lands on a 1.6 um M9 strap of its rail, which is a pin of the LEF, and M8 rows of both rails pass through every bump row. ``flow/plan.py`` gives the map for an outline, with ``floor((W - 25) / 50) + 1`` columns and ``floor((H - 25) / 50) + 1`` rows.
 
+The die of 365.742 x 244.62 um has 7 columns and 5 rows, 35 bumps in all, of which 20 are VDD and 15 VSS. The rows lie at y = 25, 75, 125, 175 and 225 um.
+
 .. list-table::
    :header-rows: 1
 
-   * - outline
-     - columns x rows
-     - VDD bumps
-     - VSS bumps
-   * - 402.732 x 223.29 um (*second pass*)
-     - 8 x 4
-     - 16
-     - 16
-   * - 365.8 x 244.5 um (planned)
-     - 7 x 5
+   * - column
+     - x
+     - rail
+     - bumps
+   * - 0, 2, 4, 6
+     - 25, 125, 225, 325 um
+     - VDD
      - 20
+   * - 1, 3, 5
+     - 75, 175, 275 um
+     - VSS
      - 15
 
-Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail carries the whole current.
+Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail carries the whole current. The BIST load was run on the database of the outline at 1.5:1. The traffic load and 1.25 times peak were not run again on the new outline, so their figures are from the second pass, whose die had 8 columns and 4 rows of bumps with 16 of each rail.
 
 .. list-table::
    :header-rows: 1
 
-   * - load (*second pass*)
+   * - load
      - power
      - current at 0.7 V
      - static drop, VDD / VSS
-   * - traffic (peak)
+   * - traffic (peak, *second pass*)
      - 54.92 mW
      - 78.5 mA
      - 2.14% / 2.17%
    * - BIST
-     - 39.67 mW
-     - 56.7 mA
-     - 1.76%
-   * - 1.25 times peak
+     - 39.28 mW
+     - 56.1 mA
+     - 1.73% / 2.58%
+   * - 1.25 times peak (*second pass*)
      - 68.65 mW
      - 98.1 mA
      - 2.71%
@@ -272,12 +299,12 @@ Each model is written by ``write_timing_model`` from the final database with the
 Limitations
 -----------
 
-The views inherit the misses of the second pass, which stand in ``signoff/pending`` and the README:
+No full sign-off run of the database of the outline at 1.5:1 is recorded. These misses are known from the flow, the run record (*Outline at 1.5:1*) and a sign-off run of power and IR drop at the BIST load:
 
-* Setup misses by 22.9 ps at the slow corner in func, capture, bist and tap (five west port paths and three T-stage paths), so the stream input figures of the slow models exceed what the 530 ps budget allows by up to that amount.
-* Port skew is 133.0 ps at the slow corner against a limit of 58.8 ps, at the ungated ``u_front.discarding`` registers of the west band.
-* 85 pins miss the 320 ps slew limit at the slow corner.
-* The outline is about 1.8:1 rather than 1.5:1, until the run on the new outline.
+* The flow's finish report gives a setup slack of +13.4 ps and a hold slack of -5.0 ps. The ECO stage, which would have repaired hold, was set aside.
+* 24 pins miss the 320 ps slew limit at the slow corner, every one at the input of a clock buffer.
+* At the BIST load the static drop on VSS is 2.58%, over the 2.4% allowed at peak draw, with the worst point at ``clkbuf_3_5_0_clk_regs`` (226.5, 106.9 um). The traffic load, which is the larger, was not run on this database.
+* Port skew was last measured at the clock tree stage, where the ``clk`` port registers lay up to 63.1 ps off their mean at the slow corner against a limit of 58.8 ps.
 
 The views themselves have these limits:
 

@@ -229,7 +229,9 @@ Every chain member is an ASAP7 SDFH cell, which has only the inverted output QN.
 
 A lockup latch (DLLx1) stands wherever a chain passes between the ``clk`` and ``ring_clk`` domains. It is clocked by the cell before it and is transparent while that clock is low, so it delays the bit by half a cycle and adds no shift cycle. In ``scan_chains.json`` each latch gives the bit after which it stands (``after_bit``).
 
-.. list-table:: Chains of the second sign-off pass's final database
+The table gives the chains of the final database of the outline at 1.5:1 (run record *Outline at 1.5:1*). They hold 5,297 cells in chains of 441 or 442, with 8 lockup latches.
+
+.. list-table:: Chains of the final database of the outline at 1.5:1
    :header-rows: 1
 
    * - chain
@@ -240,76 +242,76 @@ A lockup latch (DLLx1) stands wherever a chain passes between the ``clk`` and ``
      - inverting
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 434
+     - 441
      - 0
      -
-     - no
+     - yes
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 435
+     - 441
      - 0
      -
      - yes
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 434
+     - 442
      - 0
      -
      - no
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 434
+     - 442
      - 0
      -
      - no
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 435
-     - 45
-     - 308, 331, 346, 368
+     - 441
+     - 0
+     -
      - yes
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 435
-     - 72
-     - 25, 86, 87, 98
-     - yes
+     - 442
+     - 48
+     - 114, 162
+     - no
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 434
+     - 441
      - 0
      -
-     - no
+     - yes
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 434
+     - 442
      - 0
      -
      - no
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 434
+     - 441
      - 0
      -
-     - no
+     - yes
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 435
+     - 441
      - 0
      -
      - yes
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
-     - 435
-     - 0
-     -
-     - yes
-   * - 11
-     - ``scan_in[11]``, ``scan_out[11]``
-     - 434
+     - 442
      - 0
      -
      - no
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - 441
+     - 69
+     - 108, 115, 149, 209, 221, 223
+     - yes
 
 The chains are stitched again whenever the design is placed again, so this table holds only for that database. The generated file is the reference for any other.
 
@@ -434,27 +436,27 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
 
 ``make gate-bist`` plays the BIST procedure in Verilator with behavioural cell models, once with good macro models and once with a stuck bit in each macro named by the description. The good run must read every flag 0 in steps 10 and 12. Each faulty run must raise exactly the flag that the description gives for its macro.
 
-.. list-table:: Results on the second sign-off pass's final database and netlist
+.. list-table:: Results on the final database and netlist of the outline at 1.5:1 (run record *Outline at 1.5:1*)
    :header-rows: 1
 
    * - run
      - result
      - time
    * - ``make test-access``
-     - 12 chains of 434 to 435 cells (5,213), 8 lockup latches, BIST run of 20,487 cycles
-     - 11 s
+     - 12 chains of 441 to 442 cells (5,297), 8 lockup latches, BIST run of 20,487 cycles
+     - 12 s
    * - ``make gate-scan``
-     - pass: description and netlist agree, 5,332 shift cycles, 52,130 cell values read, none wrong
-     - 269 s
+     - pass: description and netlist agree, 5,416 shift cycles, 52,970 cell values read, none wrong
+     - 304 s
    * - ``make gate-xprop``
      - pass
      - 20 s
    * - ``make gate-bist``
      - pass: every flag 0 in the good run, and each stuck bit raises its own flag alone
-     - 128 s
+     - 127 s
    * - ``make test-access-faults``
      - each wrong input fails with the message below
-     - 7 min
+     - 10 min
 
 ``make test-access-faults`` shows that these checks fail on a wrong description. It is run by ``make gate-faults``.
 
@@ -465,8 +467,8 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
      - expected failure
    * - interface manual with another IDCODE
      - the generator stops: ``FAIL the RTL and the interface manual disagree: IDCODE 0x1485406f of 32 bits in the RTL, 0x9485406f of 32 bits in the manual``
-   * - chain 5 given 436 bits
-     - gate-scan: ``chain 5 (length 436): 32 of 112 bits wrong``, and the comparison with the netlist
+   * - chain 5 given one bit more than its 442 cells
+     - gate-scan: ``chain 5 (length 443): 32 of 112 bits wrong``, and the comparison with the netlist
    * - bits 100 and 101 of chain 7 swapped
      - gate-scan: ``chain 7 bit 100 (...): QN 1 after load 1, expected 0``, and ``chain 7: 2 cells out of the netlist's order, first at bit 100``
    * - BIST_CTRL given the code 0x4

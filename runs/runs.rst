@@ -89,3 +89,30 @@ respectively, in the functional mode.
      - 0 (router and deck)
      - 50,321
      - `Second sign-off pass <second_pass.rst>`_
+   * - outline at 1.5:1, RTL ``907660a``
+     - global route
+     - -7.9 ps
+     - -7.9 ps
+     - +20.0 ps
+     - 0
+     - no route
+     - not counted
+     - `Outline at 1.5:1 <outline.rst>`_
+   * - outline at 1.5:1, T-stage fix, ``scan_en`` tree and band clocks, routed
+     - detailed route, ORFS report
+     - +13.4 ps
+     - 0
+     - 3 misses (ORFS report)
+     - 0
+     - 0 (router)
+     - 53,739
+     - `Outline at 1.5:1 <outline.rst>`_
+   * - the same routed database, ECO stage (not kept)
+     - ECO, detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 241 (router, not converged)
+     - not counted
+     - `Outline at 1.5:1 <outline.rst>`_

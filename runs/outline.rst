@@ -178,3 +178,105 @@ clock pin slew buffers of the clock tree stage are fed from their leaf's input n
 level up the tree, so each one adds its pin and wire to a net that already drives several
 leaf buffers across a slice, and that net's slew rose past the limit. The ``scan_en`` tree
 left no slew miss in that report (the second pass had 85, mostly ``scan_en`` pins).
+
+Sign-off
+--------
+
+``signoff run signoff/handan_trm.toml --record`` ran on the GDS of the routed database. Its
+first run gave SIGNOFF FAIL, because the pending list still held the second pass's rows:
+setup and port skew now pass, and the hold, ``port_buffers`` and IR misses were new. The list
+was written anew from that run and the run repeated (see the README for its verdict).
+
+.. list-table:: Worst slack in ps, every mode but shift alike
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func, capture, bist, tap
+     - +5.7
+     - +176.9
+     - +242.7
+     - -11.3 (2 endpoints)
+     - +2.0
+     - -9.0 (7 endpoints)
+   * - shift
+     - +1,702.2
+     - +1,785.7
+     - +1,832.1
+     - -11.3
+     - +2.0
+     - -9.0
+
+Every hold miss starts at an input port (``scan_in[7]`` to a tokenizer SI pin at SS,
+stream inputs such as ``s_axis_tdata[170]`` to lane 2's ``beat_data`` at FF), which the
+ECO's hold repair would have buffered.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - second pass (with ECO)
+     - outline at 1.5:1 (no ECO)
+   * - die
+     - 402.732 x 223.29 um (1.8:1)
+     - 365.742 x 244.62 um (1.495:1), 89,468 um2
+   * - setup at SS
+     - -22.9 ps, TNS -56.1 ps
+     - +5.7 ps
+   * - hold
+     - +16.5 ps
+     - -11.3 ps at SS, -9.0 ps at FF
+   * - port skew at SS
+     - 133.0 ps
+     - 52.7 ps (limit 58.8 ps)
+   * - clock pin slew at TT
+     - 59.5 ps
+     - 47.5 ps
+   * - slew misses at SS
+     - 85 (mostly ``scan_en`` pins)
+     - 24 (clock buffer inputs)
+   * - IR drop at the traffic load
+     - VDD 2.14%, VSS 2.17%
+     - VDD 2.25%, VSS 3.21%
+   * - IR drop at the BIST load
+     - 1.76%
+     - VSS 2.58%
+   * - peak IR at 1.25 times the worse load
+     - 2.71%
+     - 4.01%
+   * - power at TT, traffic
+     - 54.92 mW
+     - 55.87 mW
+   * - placed cells
+     - 50,321
+     - 53,739
+   * - longest scan hop
+     - 47.2 um between cell centres (52.0 um between pins)
+     - 45.8 um between pins
+
+The VSS drop is broad at 6 to 9 mV, and rises to 22.5 mV at two BUFx24 buffers of the
+clock tree's third level placed side by side in lane 3's channel (``clkbuf_3_4_0`` and
+``clkbuf_3_5_0`` at 226.5, 106.9 um), and to about 13 mV at another tree buffer in lane 1's
+channel. The drop is a local one at tree buffers in the narrow channels, where the cell rails
+reach the M5 and M6 mesh over a short width, on top of 15 VSS bumps where the old outline had
+16. Spreading or padding the upper tree buffers and keeping them off the channels was not
+tried.
+
+DRC ran on the default draw of windows in the sign-off run and on draws 2 to 5
+(``signoff run ... --only drc --seed N``). ``check_floorplan`` on the final database passed
+(utilization 54.6%, 15.5% SLVT, 12 chains of 441 to 442, longest hop 45.8 um between pins,
+routed 70.1 um, 8 lockup latches), as did ``make hop-fault``. The gate-level runs on the
+final netlist passed: the scan shift through every chain as the test access description
+gives it, the four-state run and BIST with every macro passing. Their fault runs, the hand-off
+checks' fault runs and the peak IR script's fault inputs failed as they must. ``make
+handoff`` built and checked every view. The peak IR script failed on the traffic load
+(4.01% at 1.25 times, limit 3%).
+
+Not done in this run: a second floorplan at 1.5:1, the ECO stage to a clean route, and a
+``make signoff`` from a clean checkout (the stages ran in the working checkout, the GDS with
+``ECO=0``, and the sign-off steps one by one).

@@ -98,13 +98,13 @@ respectively, in the functional mode.
      - no route
      - not counted
      - `Outline at 1.5:1 <outline.rst>`_
-   * - outline at 1.5:1, T-stage fix, ``scan_en`` tree and band clocks, routed
-     - detailed route, ORFS report
-     - +13.4 ps
+   * - outline at 1.5:1, T-stage fix, ``scan_en`` tree and band clocks, routed, no ECO
+     - GDS, full sign-off
+     - +5.7 ps
      - 0
-     - 3 misses (ORFS report)
+     - -11.3 ps (SS), -9.0 ps (FF)
      - 0
-     - 0 (router)
+     - 0 (router and deck)
      - 53,739
      - `Outline at 1.5:1 <outline.rst>`_
    * - the same routed database, ECO stage (not kept)

@@ -8,47 +8,49 @@ Handan-TRM is the token regex matcher of a DNS and URL filtering chip. Six AXI4-
 Targets
 -------
 
-Figures are from the second sign-off pass (`runs/second_pass.rst`): `make signoff SIGNOFF_FLAGS=--record` on the RTL of commit `907660a`, with stages up to detailed routing built from an empty `build/` and the ECO stage, GDS, sign-off run and own scripts at commit `5fe4c2e`. The design is **not signed off**: `signoff run` gives SIGNOFF OPEN, with slack, clocks and electrical open, and every miss stands in `signoff/pending`.
+Figures are from the outline at 1.5:1 (`runs/outline.rst`). Synthesis to detailed routing ran in the working checkout with every stage input as at commit `022d315`. `make gds ECO=0`, `make handoff`, the sign-off run (`signoff run signoff/handan_trm.toml --record`), the BIST load's power and IR run, DRC draws 2 to 5 and the project's own scripts followed on that database, with no stage input changed since. The ECO stage ran but its detailed routing did not converge (241 router markers), so every figure is of the routed database before the ECO. The design is **not signed off**: @VERDICT@
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup -22.9 ps at SS (TNS -56.1 ps, 8 endpoints: 5 west port paths, 3 T-stage paths of at most 7.8 ps) in func, capture, bist and tap; +96.6 ps at TT, +160.4 ps at FF; shift +4,461 ps | sign-off, slack |
-| hold | every mode, SS to FF | registers +16.5 ps (FF) and up in every mode; output hold +58.9 ps (FF) and up | sign-off, slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +5.7 ps at SS in func, capture, bist and tap, +176.9 ps at TT, +242.7 ps at FF; shift +1,702 ps | sign-off, slack |
+| hold | every mode, SS to FF | **open**: -11.3 ps at SS (2 endpoints), -9.0 ps at FF (7 endpoints), +2.0 ps at TT, every miss on a path from an input port; the ECO's hold repair could not be kept | sign-off, slack |
 | uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | sign-off, sdc |
-| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, sign-off sdc check 49 of 49; port skew 133.0 ps at SS, limit 58.8 ps | sign-off, sdc and clocks |
+| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, sign-off sdc check 49 of 49; port skew 52.7 ps at SS (limit 58.8 ps) | sign-off, sdc and clocks |
+| clock pin slew | 60 ps at TT | 47.5 ps | sign-off, clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **open**: 24 clock buffer inputs over 320 ps at SS (worst 366.1 ps), 26 at FF; `scan_in[2]` has no port buffer; capacitance and fanout clean | sign-off, electrical |
 | verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | sign-off, bench |
-| throughput | 40 bytes a cycle | 48 bytes a cycle (six lanes, tokens of 16 bytes or more at every offset) | sign-off, bench |
-| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,322 synthesized and 50,321 placed cells (taps and fill aside) | sign-off, size |
-| utilization and outline | 54%, about 1.5:1 | 54.1%; die 402.732 x 223.29 um (1.8:1), standard cells 6,938.5 um2, macros 40,643.7 um2 | sign-off, placement |
-| SLVT share | at most 25% of cells | 17.2% | `check_floorplan` |
-| scan chains | 12, within 1% of the mean, no hop over 50 um | 434 to 435 scan cells (0.2%), longest hop 47.2 um | `check_floorplan` |
-| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,213 flip-flops) flushed from the TAP's test mode; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
+| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | sign-off, bench and goals |
+| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 53,739 placed cells (taps and fill aside) | sign-off, size |
+| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.6% of the core after repair and the tree (54.0% at freeze area) | sign-off, goals and placement |
+| SLVT share | at most 25% of cells | 15.5% | `check_floorplan` |
+| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 45.8 um between pins by Manhattan distance (routed 70.1 um); scan input entries are not held | `check_floorplan` |
+| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
 | four-state run | no control output unknown after reset | none unknown, six lanes | `make gate` |
-| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 54.92 mW: VDD 2.14%, VSS 2.17% (limit 2.4% at the load); BIST load 39.67 mW: 1.76%; at 1.25 times the worse load (traffic) 2.71% | sign-off, ir; `make peak-ir` |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 (258 rules), LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
+| static IR drop | under 3% per rail at 1.25 times peak draw | **open**: traffic load 55.87 mW, VDD 2.25%, VSS 3.21% (limit 2.4% at the load); BIST load 39.28 mW, VSS 2.58%; 4.01% at 1.25 times the traffic load | sign-off, ir; `make peak-ir` |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2 to 5 (`--seed`), LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
 | clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | sign-off, crossings |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off, coverage |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | sign-off, coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off, mutants |
+| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers | `make handoff` |
 
 Status
 ------
 
-The specification, model, RTL, testbench, constraints and the flow to GDS are done, and two full sign-off passes have run in every mode. **RTL freeze is declared at commit `907660a`**, and the outline is fixed at 402.732 x 223.29 um. From here an RTL change needs a reason from a report, a review or a failing test.
+The specification, model, RTL, testbench, constraints, the flow to GDS, the hand-off views and their checks, and the test access description are done. RTL freeze was declared at commit `907660a`. Two RTL changes followed it, each for a reason from a report: the T stage's rotate state and spill flag now survive synthesis in one set for each quarter of the data (run record *Outline at 1.5:1*, T stage). The outline was redrawn at 1.5:1 and 54% when the limits set its area and aspect, and is now 365.742 x 244.62 um.
 
-The block is **not signed off**. Setup misses by 22.9 ps at SS on five west port paths, which cross the block or carry hold buffers of the ECO, and by at most 7.8 ps on three T-stage paths. A first ECO had missed by 36.3 ps, where its hold repair put buffers on port inputs that its estimate allowed and the routed wires did not, and the hold repair now keeps 30 ps of estimated setup slack. The rotate select that missed by 69.9 ps in the first pass is off the worst paths since the rotate's state has a register set for each quarter of the data. Port skew misses by 74 ps at the ungated `u_front.discarding` registers of the west band, which hang far from their leaf of the register tree, and 85 pins miss the 320 ps slew limit. The ECO stage now runs to the end and restarts its detailed routing when a pin loses its access point (DRT-1231).
+The block is **not signed off**. Setup is met in every mode at every corner on the routed database. Hold misses by at most 11.3 ps on nine paths from input ports, because the ECO stage's hold repair could not be kept: its detailed routing stopped on `DRT-1231`, and the restart ended with 241 router markers in the narrower channels. The clock tree's slew buffers, fed one level up the tree, left 24 clock buffer inputs over the 320 ps slew limit, and one scan input has no port buffer. The static VSS drop is 3.21% at the traffic load against 2.4%, with its worst points at two abutting clock tree buffers in lane 3's channel. Port skew (133.0 ps in the second pass) is now within its limit at 52.7 ps, the 85 slew misses of the second pass (mostly `scan_en`) are gone, and the T stage keeps +28.5 ps at the clock tree stage. Every miss stands in `signoff/pending` with its cause.
 
-Power and IR drop rest on the macros' typical-only Liberty and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check passed at 59.5 ps (limit 60).
+Power and IR drop rest on the macros' typical-only Liberty and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check is given in the table.
 
 Known weaknesses and listed misses:
 
 - Two mutants survive. A transition macro's chip enable stuck at 1 only adds reads that nothing uses, so no port shows it. Bit 19 of a TOKENS counter needs 524,288 token ends on one lane, beyond the bench's time budget. Both are listed in `tb/README.rst`.
 - One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle). With a core reset of at least its minimum length it cannot be reached in a simulation without delays; `tb/README.rst` gives the cycle count, and only a simulation with delays could cover it.
 - Tokens longer than 8 bytes can share a fold and so alias under every seed, as the specification states. The dictionary's capacity of 192 tokens holds for random tokens; some structured token sets need far more seeds, or none within the search bound.
-- One macro row of six slices fixes the outline at about 1.8:1 rather than the 1.5:1 of the requirements, to keep the 54% utilization (specification, Floorplan).
-- The locked limit `cells = 100000` states twice the estimate of 50,000 placed cells, so it is listed in `signoff/pending`.
-- The sign-off DRC deck ran on one draw of windows; other draws (`--seed`) were not run.
-- Which logic synthesis gathers onto the 101-load net that still feeds the rotate (run record *Second sign-off pass*) was not traced.
-- The ECO's restart on DRT-1231 has run only as far as its second round, on the first pass's database; in the second pass no pin lost its access.
+- The ECO stage did not converge on this database (run record *Outline at 1.5:1*, ECO stage); why its legalized cells leave markers against the rails in the 14.8 um channels was not traced.
+- `check_floorplan` holds hops between scan cells to 50 um by Manhattan distance between pins. The routed length of the longest hop is 70.1 um, and the entry from each `scan_in` port to its chain's first cell (up to 344.1 um) is reported and not held.
+- Port skew passes with 6 ps to spare. The band clock buffers correct only ungated registers, and lane 1's gated front registers were 63.1 ps early at the clock tree stage.
+- Only one floorplan at 1.5:1 has been taken to a routed sign-off run.
 - The timing models carry only the late clock-to-output, so output hold and the hold of ring hops between matchers must come from the netlist and parasitics (*Handan-TRM integration*, Limitations). `write_timing_model` drops the SDC's derates, which `make handoff` folds back in from measured figures; the models' clock-tree latency arcs stay without them.
 
 Layout of the repository
@@ -75,7 +77,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 13 minutes from a clean clone with an empty HOME (commit `fdb8cae`) |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 16 minutes from a clean clone with an empty HOME (commit `b099022`) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
 | `make test-access` | the test access description (TAP, sequences, chains with their cell order, BIST procedure) from the final database, in `build/test_access/`; the gate-level runs read it |

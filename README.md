@@ -51,6 +51,7 @@ Known weaknesses and listed misses:
 - `check_floorplan` holds hops between scan cells to 50 um by Manhattan distance between pins. The routed length of the longest hop is 70.1 um, and the entry from each `scan_in` port to its chain's first cell (up to 344.1 um) is reported and not held.
 - Port skew passes with 6 ps to spare. The band clock buffers correct only ungated registers, and lane 1's gated front registers were 63.1 ps early at the clock tree stage.
 - Only one floorplan at 1.5:1 has been taken to a routed sign-off run.
+- The figures come from stages run one by one in the working checkout, the GDS with `ECO=0`; `make signoff` has not run from a clean checkout on this design. No release has been made.
 - The timing models carry only the late clock-to-output, so output hold and the hold of ring hops between matchers must come from the netlist and parasitics (*Handan-TRM integration*, Limitations). `write_timing_model` drops the SDC's derates, which `make handoff` folds back in from measured figures; the models' clock-tree latency arcs stay without them.
 
 Layout of the repository

@@ -267,8 +267,8 @@ reach the M5 and M6 mesh over a short width, on top of 15 VSS bumps where the ol
 16. Spreading or padding the upper tree buffers and keeping them off the channels was not
 tried.
 
-DRC ran on the default draw of windows in the sign-off run and on draws 2 and 4
-(``signoff run ... --only drc --seed N``), each with 0 markers. ``check_floorplan`` on the final database passed
+DRC ran on the default draw of windows in the sign-off run and on draws 2, 3, 4
+and 5 (``signoff run ... --only drc --seed N``), each with 0 markers. ``check_floorplan`` on the final database passed
 (utilization 54.6%, 15.5% SLVT, 12 chains of 441 to 442, longest hop 45.8 um between pins,
 routed 70.1 um, 8 lockup latches), as did ``make hop-fault``. The gate-level runs on the
 final netlist passed: the scan shift through every chain as the test access description

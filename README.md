@@ -8,7 +8,7 @@ Handan-TRM is the token regex matcher of a DNS and URL filtering chip. Six AXI4-
 Targets
 -------
 
-Figures are from the outline at 1.5:1 (`runs/outline.rst`). Synthesis to detailed routing ran in the working checkout with every stage input as at commit `022d315`. `make gds ECO=0`, `make handoff`, the sign-off run (`signoff run signoff/handan_trm.toml --record`), the BIST load's power and IR run, DRC draws 2 and 4 and the project's own scripts followed on that database, with no stage input changed since. The ECO stage ran but its detailed routing did not converge (241 router markers), so every figure is of the routed database before the ECO. The design is **not signed off**: the full sign-off run (`signoff run signoff/handan_trm.toml --record`, repeated after the pending list was written from the first) gives **SIGNOFF OPEN**, with slack (hold), electrical and ir open, every miss listed in `signoff/pending`.
+Figures are from the outline at 1.5:1 (`runs/outline.rst`). Synthesis to detailed routing ran in the working checkout with every stage input as at commit `022d315`. `make gds ECO=0`, `make handoff`, the sign-off run (`signoff run signoff/handan_trm.toml --record`), the BIST load's power and IR run, DRC draws 2 to 5 and the project's own scripts followed on that database, with no stage input changed since. The ECO stage ran but its detailed routing did not converge (241 router markers), so every figure is of the routed database before the ECO. The design is **not signed off**: the full sign-off run (`signoff run signoff/handan_trm.toml --record`, repeated after the pending list was written from the first) gives **SIGNOFF OPEN**, with slack (hold), electrical and ir open, every miss listed in `signoff/pending`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -27,7 +27,7 @@ Figures are from the outline at 1.5:1 (`runs/outline.rst`). Synthesis to detaile
 | scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
 | four-state run | no control output unknown after reset | none unknown, six lanes | `make gate` |
 | static IR drop | under 3% per rail at 1.25 times peak draw | **open**: traffic load 55.87 mW, VDD 2.25%, VSS 3.21% (limit 2.4% at the load); BIST load 39.28 mW, VSS 2.58%; 4.01% at 1.25 times the traffic load | sign-off, ir; `make peak-ir` |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2 and 4 (`--seed`), LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5 (`--seed`), LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
 | clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | sign-off, crossings |
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | sign-off, coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off, mutants |

@@ -220,7 +220,7 @@ The TAP is IEEE 1149.1 with a 4-bit instruction register, and scan and memory BI
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS, both taken from bumps directly above it. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the block's lower left corner, for every site inside the die. A site is VDD when ``i`` is even and VSS when ``i`` is odd. Each bump column lands on a 1.6 um M9 strap of its rail, which is a pin of the LEF, and M8 rows of both rails pass through every bump row. ``flow/plan.py`` gives the map for an outline, with ``floor((W - 25) / 50) + 1`` columns and ``floor((H - 25) / 50) + 1`` rows.
+The block has one supply, VDD, and one ground, VSS, both taken from bumps directly above it. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the block's lower left corner, for every site inside the die. A site is VDD when ``i`` is even and VSS when ``i`` is odd. Each bump column lands on the middle one of five 1.9 um M9 straps of its rail, 4 um apart, which are pins of the LEF, and M8 rows of both rails pass through every bump row. ``flow/plan.py`` gives the map for an outline, with ``floor((W - 25) / 50) + 1`` columns and ``floor((H - 25) / 50) + 1`` rows.
 
 The die of 365.742 x 244.62 um has 7 columns and 5 rows, 35 bumps in all, of which 20 are VDD and 15 VSS. The rows lie at y = 25, 75, 125, 175 and 225 um.
 

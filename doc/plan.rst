@@ -191,7 +191,7 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge, and the flow's tree builder balances the ungated register tree against the lanes' gated trees from there. The macros' clock pins leave the clock net before the tree is built and then join the register tree at their nearest leaf, and each dictionary macro is clocked one buffer later, which gives the T stage about 55 ps.
 
-The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own, fed from its leaf's input so that its arrival stays near the leaf's.
+The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own beside it on the same leaf net, so that register is clocked one buffer later than its leaf. Port registers are left on their leaves. A macro clock pin more than 30 um from every leaf gets a buffer beside it, fed by a repeater beside the nearest leaf buffer on that buffer's input net. Fed straight from those nets, the long wires of the macro and slew buffers slowed the edges of nets that already fed several leaves to up to 366 ps. The buffers that drive other buffers or clock gates keep about 2 um of free row on each side, because two of them side by side in a channel made the worst point of the VSS drop.
 
 Sign-off holds the port registers of each clock within 5% of the period (58.8 ps for ``clk``) of their mean at every corner, and every register clock pin under 60 ps of slew at the typical corner.
 
@@ -269,7 +269,7 @@ Test
 Scan
 ~~~~
 
-Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them.
+Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them. The placer buffers the ports before the chains exist, so the stitch gives each ``scan_in`` a buffer of its own beside the port.
 
 ``scan_en`` reaches about 5,200 pins, the SE pin of every scan flip-flop and the test enable of every clock gate, through a buffer tree that is built after detailed placement in place of the one that repair made. It has a branch for each lane's slice and for each band that holds scan flip-flops. Leaves of at most 24 pins stand at the centre of their pins, levels of at most six buffers lead up to one driver a branch, and the branch drivers join in threes up to the port buffer. Each buffer is sized for its pins and its wire. The nets stay open to repair, which finds nothing to mend on them, because the tree builder connects a clock gate that it clones to the enable net of the original. Such a clone's test enable then moves to the nearest leaf.
 
@@ -326,7 +326,7 @@ A lane's cells (about 1,000 um2) fill about half of its channel's rows beside th
 
 Stream pins are on the west edge and verdict pins on the east edge, grouped by lane in lane order, each lane in a sixth of the edge. Lane 5's stream pins and lane 0's verdict pins lie beside the north band, so the lanes that cross the most slices do so over rows, where repeaters can be placed anywhere. The ring and TAP pins are on the north edge, and the scan ports, ``clk`` and ``rst_n`` on the south, with ``clk`` and ``rst_n`` at its middle. The other lanes' input register paths and verdict paths cross the other slices over the macros on M6, the only horizontal signal layer above the macros' M1 to M4 obstructions, with repeaters in the channels.
 
-Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner, seven columns (``i`` from 0 to 6) of five. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so each M9 strap (1.6 um) through a column of bump centres carries one rail. Each bump feeds its rail at one point, its centre, on that M9 strap. The VSS columns stand at 75, 175 and 275 um, so the east edge lies 90.7 um from the nearest VSS column and is fed from one side only. M8 rows (1.6 um) of both rails therefore run every 6.25 um from 6.25 um above the south edge, a VDD row through every bump row with a VSS row 2.6 um above it (wide M8 needs 1.0 um of spacing). They carry four times the current of rows every 25 um for the same drop, so the 90 um to the east edge drops less than the 50 um between columns did with rows every 25 um. M7 straps (0.544 um) of both rails, in pairs every 25 um midway between bump columns (the first at 12.5 um, in the west band), take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 6% of the M7 tracks.
+Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner, seven columns (``i`` from 0 to 6) of five. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so the M9 straps through a column of bump centres carry one rail. A column has five straps of 1.9 um, 4 um apart, since M9 may be no wider than 2 um. With one strap of 1.6 um a column and M8 rows of 1.6 um, the median VSS drop at the cells was 8.0 mV at the traffic load, and with these straps and rows 5.1 mV. Each bump feeds its rail at one point, its centre, on the middle strap of its column. The VSS columns stand at 75, 175 and 275 um, so the east edge lies 90.7 um from the nearest VSS column and is fed from one side only. M8 rows (1.9 um) of both rails therefore run every 6.25 um from 6.25 um above the south edge, a VDD row through every bump row with a VSS row 2.9 um above it (wide M8 needs 1.0 um of spacing). They carry four times the current of rows every 25 um for the same drop, so the 90 um to the east edge drops less than the 50 um between columns did with rows every 25 um. M7 straps (0.544 um) of both rails, in pairs every 25 um midway between bump columns (the first at 12.5 um, in the west band), take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 6% of the M7 tracks.
 
 Power
 -----

@@ -51,8 +51,10 @@ set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 15
 # hold buffers keep 30 ps of estimated setup slack: on the west port inputs the routed
-# wires took up to 36 ps more than the estimate that let them in
-repair_timing_helper -hold -setup_margin 30
+# wires took up to 36 ps more than the estimate that let them in. Hold is repaired before
+# routing with its margins, so a small one serves here; with 20 ps the last run added 179
+# buffers and its detailed route did not converge.
+repair_timing_helper -hold -setup_margin 30 -hold_margin 5
 
 # only new and resized cells move in legalization: the others are locked around it, so that
 # the router lays anew only the nets that the repair changed
@@ -142,6 +144,18 @@ dict for {name cell} $cells_after {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
     lappend changed [$block findInst $name]
 }
+if {![llength $touched] && ![llength $changed]} {
+    # nothing to route again: the routed database stands as it is
+    global_route -end_incremental
+    puts "eco: the repair changed nothing"
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    source $::env(DESIGN_FLOW_DIR)/supplies.tcl
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+    return
+}
 set bordering [bordering_nets $block $bins $changed]
 puts "eco: [llength $bordering] nets of changed and bordering cells join the touched nets"
 set touched [lsort -unique [concat $touched $bordering]]
@@ -184,6 +198,30 @@ for {set round 1} {[catch {tee -file $route_log $route_command} message]} {incr 
             incr destroyed
         }
         puts "eco: round $round stopped on a pin of [$owner getName] without access, all $destroyed signal nets lose their wires"
+    }
+}
+
+# router markers left after the last iteration: every signal wire is laid again along the
+# guides, once. The last run ended its partial route with 241 markers in the channels.
+proc markers {} {
+    set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+set left [markers]
+if {$left} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "eco: $left router markers left, all $destroyed signal nets lose their wires"
+    tee -file $route_log -append $route_command
+    set left [markers]
+    if {$left} {
+        error "eco: $left router markers left after routing every net again"
     }
 }
 if {![design_is_routed]} {

@@ -21,22 +21,27 @@ foreach layer {M5 M6} {
 }
 
 # bump columns: a bump sits at (25 + 50i, 25 + 50j) um from the die's corner and feeds
-# VDD where i is even and VSS where i is odd, so the M9 strap through a column carries
-# one rail. Offsets are to a strap's centre line, from the core's corner.
+# VDD where i is even and VSS where i is odd, so the M9 straps through a column carry one
+# rail. Offsets are to a strap's centre line, from the core's corner. M9 may be at most
+# 2 um wide, so a column takes five straps 4 um apart (pdngen dropped every second strap
+# at 3 um). With one strap of 1.6 um, the VSS drop over most of the block was half as
+# large again.
 set bump_pitch $plan(bump_pitch)
 set bump_offset $plan(bump_offset)
 set column_pitch [expr {2 * $bump_pitch}]
-set m9_width 1.6
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch -starts_with POWER \
-    -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset - $core_x0}]
+set m9_width 1.9
+foreach shift {-8.0 -4.0 0.0 4.0 8.0} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $column_pitch -starts_with POWER \
+        -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_offset + $shift - $core_x0}]
+}
 
 # M8 rows of both rails every 6.25 um, a VDD row through every bump row with the VSS row
-# 2.6 um above it. Each rail has its bump columns 100 um apart, so the M8 rows carry a
+# 2.9 um above it. Each rail has its bump columns 100 um apart, so the M8 rows carry a
 # rail's current up to 50 um sideways, and 90 um to the east edge from the last VSS column;
 # rows every 25 um would drop about three times as much there as between columns. The
 # rows start 6.25 um above the die's edge rather than at the first bump row, so the south
 # band has its own. Wide M8 needs 1.0 um between rows.
-set m8_width 1.6
+set m8_width 1.9
 set m8_pitch [expr {$bump_pitch / 8}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -starts_with POWER \
     -spacing 1.0 -offset [expr {fmod($bump_offset, $m8_pitch) + $m8_pitch - $core_y0}]

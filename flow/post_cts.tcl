@@ -36,11 +36,14 @@ proc tree_leaves {root} {
 }
 
 # macro clock pins join the register tree of their clock: a pin beside a leaf takes that
-# leaf, and a pin far from every leaf gets a buffer of its own beside it, driven from that
-# leaf's input, so that its clock neither comes early nor crawls over a long wire
+# leaf, and a pin far from every leaf gets a buffer of its own beside it, so that its clock
+# neither comes early nor crawls over a long wire. That buffer is fed by a repeater beside
+# the leaf buffer, on the leaf's input: hung straight on that input, the long wire slowed
+# the edge of a net that already feeds several leaves to 366 ps.
 set near_leaf 30.0
 set leaves [dict create]
 set added 0
+set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach entry $::macro_clock_pins {
     lassign $entry name root
     if {![dict exists $leaves $root]} {
@@ -67,15 +70,23 @@ foreach entry $::macro_clock_pins {
         continue
     }
     set leaf_buffer [[driver_of $best] getInst]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$added]
+    set repeater [odb::dbInst_create $block $macro_master clkfeed_macro_$added]
+    set feed [odb::dbNet_create $block clknet_feed_macro_$added]
+    $feed setSigType CLOCK
+    [$repeater findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$repeater findITerm Y] connect $feed
+    set leaf_place [$leaf_buffer getLocation]
+    $repeater setLocation [lindex $leaf_place 0] [lindex $leaf_place 1]
+    $repeater setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block $macro_master clkbuf_macro_$added]
     set net [odb::dbNet_create $block clknet_macro_$added]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s on %s, beside %s of %.1f um away" $name [$buffer getName] [$leaf_buffer getName] $distance]
+    puts [format "post_cts: %s on %s, fed beside %s of %.1f um away" $name [$buffer getName] [$leaf_buffer getName] $distance]
     incr added
 }
 
@@ -144,22 +155,21 @@ report_worst_slack -max -digits 1
 source $::env(DESIGN_FLOW_DIR)/band_clocks.tcl
 
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
-# pin gets a buffer of its own beside it, fed from its leaf's input so that it keeps about
-# the leaf's arrival. Both edges count, since the falling one was the slower on such wires.
+# pin gets a buffer of its own beside it, on the same leaf net, and so takes its clock one
+# buffer later. Port registers keep their arrival near the mean and are left as they are.
+# Both edges count, since the falling one was the slower on such wires.
 set sharpened 0
+set kept 0
 foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == CLK"] {
     if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 45.0} continue
-    set db_pin [sta::sta_to_db_pin $pin]
-    set leaf [[[$db_pin getNet] getFirstOutput] getInst]
-    buffer_clock_pin $db_pin clkslew_$sharpened
-    if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
-        set buffer_input [[$block findInst clkslew_$sharpened] findITerm A]
-        $buffer_input disconnect
-        $buffer_input connect [[$leaf findITerm A] getNet]
+    if {[dict exists $port_pins [get_full_name $pin]]} {
+        incr kept
+        continue
     }
+    buffer_clock_pin [sta::sta_to_db_pin $pin] clkslew_$sharpened
     incr sharpened
 }
-puts "post_cts: $sharpened register clock pins over 45 ps of slew get a buffer"
+puts "post_cts: $sharpened register clock pins over 45 ps of slew get a buffer, $kept port registers keep theirs"
 if {$sharpened} {
     estimate_parasitics -placement
 }
@@ -173,23 +183,32 @@ repair_timing_helper
 
 # repair leaves hold misses where the source also starts a tight functional path, since a
 # buffer at the source would slow that path too: the buffers go on the missing pin instead,
-# for every scan input and for other pins with setup slack to spare
+# for every scan input and for other pins with setup slack to spare. Paths from input ports
+# keep a wider margin, because their capture clocks moved by up to 30 ps from this estimate
+# to the routed tree, and the routed hold misses of the last run were all on such paths.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set port_margin 50.0
 set added 0
 for {set round 0} {$round < 12} {incr round} {
     # the paths are read out before any other query, which would free them
     set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
-        lappend ends [get_property $path endpoint] [get_property $path slack]
+        lappend ends [get_property $path endpoint] [get_property $path slack] 0
     }
-    set pins {}
-    foreach {pin slack} $ends {
+    set inputs [all_inputs -no_clocks]
+    foreach path [find_timing_paths -from $inputs -path_delay min -slack_max $port_margin -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint] [get_property $path slack] 1
+    }
+    set pins [dict create]
+    foreach {pin slack from_port} $ends {
+        if {$from_port && [get_property $pin name] ni {D SI}} continue
         if {[get_property $pin name] eq "SI"} {
-            lappend pins $pin
-        } elseif {$slack < 0 && [get_property $pin slack_max] > 60} {
-            lappend pins $pin
+            dict set pins [get_full_name $pin] $pin
+        } elseif {($slack < 0 || $from_port) && [get_property $pin slack_max] > 60} {
+            dict set pins [get_full_name $pin] $pin
         }
     }
+    set pins [dict values $pins]
     if {![llength $pins]} break
     foreach pin $pins {
         insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
@@ -199,6 +218,24 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 puts "post_cts: $added hold buffers on missing pins"
+
+# the tree's upper buffers draw the most current of any cell; two of them side by side in a
+# channel dropped VSS by 22 mV where most of the block dropped 8, so each keeps about one
+# M5 pitch of rail to itself
+set upper {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend upper [sta::find_instance [$inst getName]]
+            break
+        }
+    }
+}
+set_placement_padding -instances $upper -left 40 -right 40
+puts "post_cts: [llength $upper] upper clock tree buffers padded"
 
 detailed_placement
 check_placement -verbose

@@ -61,10 +61,12 @@ foreach entry [lsort -integer -index 0 $ranked] {
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set latches 0
+set port_buffers 0
 dict for {chain names} $order {
     set index [dict get $port_of $chain]
 
-    # scan input, behind its port buffer if the placer added one
+    # scan input, behind its port buffer. The placer buffers ports before the stitch, while
+    # the scan inputs still have no load, so the buffer is added here beside the port.
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
     if {$net eq "NULL"} {
@@ -72,12 +74,22 @@ dict for {chain names} $order {
         $port connect $net
     }
     set loads [$net getITerms]
-    if {[llength $loads] == 1} {
+    set buffer NULL
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$buffer getMaster] getName]]} {
-            set net [[$buffer findITerm Y] getNet]
-        }
+    } elseif {[llength $loads] == 0} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_buffered_$index]
+        set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
     }
+    if {$buffer eq "NULL"} {
+        error "scan_stitch: scan_in\[$index\] already drives [llength $loads] pins"
+    }
+    set net [[$buffer findITerm Y] getNet]
 
     set previous ""
     foreach name $names {
@@ -136,4 +148,4 @@ dict for {chain names} $order {
 }
 
 source $::env(DESIGN_FLOW_DIR)/supplies.tcl
-puts "scan_stitch: $count scan cells in $chains chains, $latches lockup latches"
+puts "scan_stitch: $count scan cells in $chains chains, $latches lockup latches, $port_buffers scan input buffers"

@@ -12,6 +12,9 @@ import plan  # noqa: E402
 
 GRID = 0.001
 SUPPLIES = ("VDD", "VSS")
+# the grid's M9 straps: five a bump column, 4 um apart
+STRAPS_A_COLUMN = 5
+COLUMN_HALF_WIDTH = 8.0
 
 
 class LefError(Exception):
@@ -138,9 +141,13 @@ def check(lef, layout, gds, lanes):
             continue
         if pin["use"] != ("POWER" if net == "VDD" else "GROUND"):
             errors.append(f"supply pin {net} has USE {pin['use']}")
+        # each column of the net's bumps has a strap through its centres, and the others of
+        # its five lie beside it
         columns = sorted({x for name, x, y in geometry["bumps"] if name == net})
         straps = sorted(round((rect[0] + rect[2]) / 2, 3) for layer, rect in pin["rects"] if layer == "M9")
-        if straps != columns:
+        centred = [x for x in columns if x not in straps]
+        astray = [x for x in straps if min(abs(x - column) for column in columns) > COLUMN_HALF_WIDTH]
+        if centred or astray or len(straps) != STRAPS_A_COLUMN * len(columns):
             errors.append(f"supply pin {net}: M9 straps at x = {straps}, bump columns of the plan at {columns}")
         if any(layer != "M9" for layer, rect in pin["rects"]):
             errors.append(f"supply pin {net} has shapes off M9")

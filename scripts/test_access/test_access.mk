@@ -29,8 +29,10 @@ test-access-faults: $(TEST_ACCESS_FILE)
 	$(GATE_PYTHON) scripts/test_access/wrong_description.py $(TEST_ACCESS_DIR) $(TEST_ACCESS_FAULTS)/scan --longer 5 --swap 7:100
 	! $(GATE_PYTHON) scripts/gate/gate_scan.py $(GATE_NETLIST) --work $(TEST_ACCESS_FAULTS)/scan_run \
 		--access $(TEST_ACCESS_FAULTS)/scan
-	grep -q "FAIL at .* chain 5 (length [0-9]*): [1-9]" $(TEST_ACCESS_FAULTS)/scan_run/report.txt
-	grep -qE "description: chain 5: the description gives [0-9]+ bits and lists [0-9]+ cells, the netlist has" \
+	length=$$($(GATE_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["chains"][5]["length"] + 1)' \
+		$(TEST_ACCESS_DIR)/scan_chains.json) && \
+	grep -q "FAIL at .* chain 5 (length $$length): [1-9]" $(TEST_ACCESS_FAULTS)/scan_run/report.txt && \
+	grep -qE "description: chain 5: the description gives $$length bits and lists $$((length - 1)) cells, the netlist has" \
 		$(TEST_ACCESS_FAULTS)/scan_run/report.txt
 	grep -q "FAIL at .* chain 7 bit 100 (.*): QN [01] after load [0-9]*, expected [01]" $(TEST_ACCESS_FAULTS)/scan_run/report.txt
 	grep -q "description: chain 7: 2 cells out of the netlist's order, first at bit 100" $(TEST_ACCESS_FAULTS)/scan_run/report.txt

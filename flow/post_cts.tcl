@@ -229,13 +229,42 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend upper [sta::find_instance [$inst getName]]
+            lappend upper $inst
             break
         }
     }
 }
-set_placement_padding -instances $upper -left 40 -right 40
-puts "post_cts: [llength $upper] upper clock tree buffers padded"
+set padded {}
+foreach inst $upper {
+    lappend padded [sta::find_instance [$inst getName]]
+}
+set_placement_padding -instances $padded -left 40 -right 40
+
+# padding does not reach the rows above and below, and the two buffers of that hot spot
+# stood one on the other; the later of two within one M5 pitch across and four rows up or
+# down moves a pitch aside before legalization
+set pitch [expr {round(5.4 * $dbu)}]
+set reach [expr {round(1.1 * $dbu)}]
+set core [$block getCoreArea]
+set placed {}
+set apart 0
+foreach inst $upper {
+    lassign [$inst getLocation] x y
+    foreach other $placed {
+        lassign [$other getLocation] other_x other_y
+        if {abs($x - $other_x) < $pitch && abs($y - $other_y) < $reach} {
+            if {$x + $pitch + [[$inst getMaster] getWidth] <= [$core xMax]} {
+                $inst setLocation [expr {$x + $pitch}] $y
+            } else {
+                $inst setLocation [expr {$x - $pitch}] $y
+            }
+            incr apart
+            break
+        }
+    }
+    lappend placed $inst
+}
+puts "post_cts: [llength $upper] upper clock tree buffers padded, $apart moved apart"
 
 detailed_placement
 check_placement -verbose

@@ -46,9 +46,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The rotate selects of the tokenizers drive over 120 gates spread across a lane's channel,
 # whose wires an estimate from places prices at half their extracted delay; once repair has
 # touched such a net it reads it from that estimate, and the routed result missed by 40 ps
-# again. Split into trees, the parts are short and read nearly as routed.
+# again. Split into trees, the parts are short and read nearly as routed. The buffers of
+# such a split are sized on the same estimate: with a slew margin of 10%, two of them drove
+# 64 pins each at up to 325 ps once routed, so slew keeps a quarter of its limit in hand.
 set_max_fanout 64 [current_design]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 15
 # hold buffers keep 30 ps of estimated setup slack: on the west port inputs the routed
 # wires took up to 36 ps more than the estimate that let them in. Hold is repaired before

@@ -52,11 +52,56 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 15
+# A hold miss on a path from an input port gets its buffers at the missing pin, where that
+# pin has setup to spare. Repair put them on the port's net, ahead of the lane's acceptance
+# logic, and two such buffers took lane 2's s_tready below zero setup slack; the nets from
+# the ports through their port buffers are therefore kept from repair.
+set inputs [all_inputs -no_clocks]
+set port_hold 0
+for {set round 0} {$round < 8} {incr round} {
+    # the paths are read out before any other query, which would free them
+    set ends {}
+    foreach path [find_timing_paths -from $inputs -path_delay min -slack_max 5 -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    set pins {}
+    foreach pin $ends {
+        if {[get_property $pin name] in {D SI} && [get_property $pin slack_max] > 60} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
+            -buffer_name eco_hold_pin_$port_hold -net_name eco_hold_pin_net_$port_hold
+        incr port_hold
+    }
+}
+puts "eco: $port_hold hold buffers on pins behind input ports"
+set guarded {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [[$port getNet] getSigType] eq "CLOCK"} continue
+    set net [$port getNet]
+    lappend guarded $net
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[string match BUF* [[$cell getMaster] getName]] && [[$cell findITerm Y] getNet] ne "NULL"} {
+            lappend guarded [[$cell findITerm Y] getNet]
+        }
+    }
+}
+foreach net $guarded {
+    $net setDoNotTouch 1
+}
+
 # hold buffers keep 30 ps of estimated setup slack: on the west port inputs the routed
 # wires took up to 36 ps more than the estimate that let them in. Hold is repaired before
 # routing with its margins, so a small one serves here; with 20 ps the last run added 179
 # buffers and its detailed route did not converge.
 repair_timing_helper -hold -setup_margin 30 -hold_margin 5
+foreach net $guarded {
+    $net setDoNotTouch 0
+}
 
 # only new and resized cells move in legalization: the others are locked around it, so that
 # the router lays anew only the nets that the repair changed

@@ -29,12 +29,13 @@ def main():
     missing = [view for view in args.views if not os.path.isfile(os.path.join(args.built, view))]
     if missing:
         sys.exit(f"release: {' '.join(missing)} not built; run make handoff first")
-    for view in args.views:
-        shutil.copyfile(os.path.join(args.built, view), os.path.join(args.out, view))
-
+    # the checkout is judged before the views land in it, since they change it themselves
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                              capture_output=True, text=True).stdout.strip()
+    for view in args.views:
+        shutil.copyfile(os.path.join(args.built, view), os.path.join(args.out, view))
+
     with open(os.path.join(args.out, "run.txt"), "w") as handle:
         handle.write(f"make handoff-release at commit {commit}{' with uncommitted changes' if changed else ''}\n")
         handle.write(f"final database sha256 {digest(args.odb)}\n")

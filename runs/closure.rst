@@ -112,3 +112,36 @@ the buffers that the ECO's repair had put in to split larger nets (``fanout21643
 ``BUFx2``, and ``fanout21644``, a ``BUFx3``). The repair had sized them on estimated wires with
 a 10% slew margin. The ECO now keeps a 25% margin (commit ``3bba08f``), and the ECO stage and
 everything after it ran again in the same clone.
+
+.. list-table:: ECO stage on the same routed database, by commit
+   :header-rows: 1
+
+   * - commit
+     - repair
+     - detailed route
+     - finish report, slow corner
+   * - ``748fe45``
+     - 31 buffers and 4 resized cells (3 slew, 11 fanout misses), 36 hold buffers on 70
+       endpoints
+     - 1,436 nets; 2,011, 179, 139 and 0 markers
+     - setup +4.3 ps; 39 slew misses (325.3 ps)
+   * - ``3bba08f`` (slew margin 25%)
+     - 39 buffers and 12 resized cells (12 slew, 11 fanout misses), 36 hold buffers
+     - 1,820 nets; 3,207, 231, 191 and 0 markers
+     - setup -0.1 ps (``s_axis_tdata[136]`` to lane 2's ``s_tready``); no slew miss
+   * - ``5f56264`` (port hold at the pins)
+     - as above, then 106 hold buffers at register pins behind input ports and 1 by repair
+     - 2,341 nets; 3,403, 307, 231, 5 and 0 markers
+     - setup +15.9 ps; no slew, capacitance, setup or hold miss
+
+In the second ECO the repair had put two hold buffers on the net of ``s_axis_tdata[136]``,
+one ahead of its port buffer and one behind it, so every load of that input, lane 2's
+acceptance logic among them, came 58 ps later, and ``s_tready`` missed setup in the finish
+report. The hold repair's setup margin of 30 ps had been judged on estimated wires. The ECO
+now buffers a hold miss behind an input port at the register pin, as the clock tree stage
+does, and keeps the nets from the ports through their port buffers out of the repair.
+
+The sign-off run of the second ECO's database, on timing, clocks, electrical, power and IR
+alone, found nothing under the pending rows of hold, slew, port buffers and the VSS drop:
+setup +8.4 ps and hold +5.7 ps at their worst, VSS drop 1.71% and VDD 1.40% at the traffic
+load, every clock item passing.

@@ -3,7 +3,7 @@ Handan-TRM integration
 
 Handan-TRM is delivered to the chip as one hard block, ``handan_trm``, in ASAP7. The chip holds four of them on one register ring, each with its own six AXI4-Stream lanes from the parsers and its own verdict ports to the policy engine. The function, the pipeline and the registers are given in the specification (*Handan-TRM specification*) and the interface manual (*Handan-TRM interface*). This manual gives what the chip needs to place, connect, power and time the block.
 
-Figures in this manual are from the final database of the outline at 1.5:1 (run record *Outline at 1.5:1*), on a die of 365.742 x 244.62 um. That database is the routed one without its ECO stage, because the ECO's detailed route did not converge. Figures marked *second pass* are from the final database of the second sign-off pass (run record *Second sign-off pass*), on a die of 402.732 x 223.29 um, and were not measured again on the new outline.
+Figures in this manual are from the final database of release 1.0, the closure run at 1.5:1 (run record *Closure at 1.5:1*), on a die of 365.742 x 244.62 um. That database passes sign-off in every mode at every corner.
 
 Views
 -----
@@ -134,7 +134,7 @@ A budget is the time that the chip may take outside the block, counted from the 
 
 The budgets are 40% of the period for the TAP and scan ports in every mode, and for every port in shift. ``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are taken at the next rising edge.
 
-In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. The means below are those of the extracted clock trees in the functional mode, with the sign-off's ``BUFx2`` on each clock pin.
+In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. The means below are the sign-off run's mean clock arrivals at the port registers in the functional mode, with the sign-off's ``BUFx2`` on each clock pin.
 
 .. list-table:: Mean clock insertion delay
    :header-rows: 1
@@ -144,17 +144,17 @@ In each mode's SDC the budgets name a reference register near the mean clock arr
      - typical
      - fast
    * - ``clk``
-     - 494.8 ps
-     - 365.4 ps
-     - 288.6 ps
+     - 501.6 ps
+     - 376.2 ps
+     - 303.7 ps
    * - ``ring_clk``
-     - 215.8 ps
-     - 160.3 ps
-     - 127.5 ps
+     - 215.6 ps
+     - 162.9 ps
+     - 132.5 ps
    * - ``tck``
-     - 116.7 ps
-     - 81.4 ps
-     - 61.1 ps
+     - 116.5 ps
+     - 83.1 ps
+     - 64.3 ps
 
 Clocks and resets
 -----------------
@@ -210,7 +210,7 @@ Register ring across the chip
 
 The four matchers form one ring with the chip's ring master. The master drives ``ring_in_*`` of the first matcher, each matcher's ``ring_out_*`` drives ``ring_in_*`` of the next, and the last matcher's ``ring_out_*`` returns to the master. Each ``ring_*_ready`` runs back against its data. A request carries a hop count that each node decrements, so the first matcher after the master answers hop 0, the second hop 1 and so on, and the matchers need no strap pins. Responses travel onward around the ring to the master.
 
-A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of the outline at 1.5:1 and ideal clocks at the block pins, the hops of the chip-style top meet setup with at least 2,630 ps of slack at the slow corner (3,035 ps at typical, 3,259 ps at fast), which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. Their hold slack is at least 439 ps at the slow corner, 320 ps at typical and 247 ps at fast. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
+A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of release 1.0 and ideal clocks at the block pins, the hops of the chip-style top meet setup with at least 2,736 ps of slack at the slow corner (3,122 ps at typical, 3,333 ps at fast), which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. Their hold slack is at least 484 ps at the slow corner, 354 ps at typical and 275 ps at fast. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
 
 Test access
 -----------
@@ -240,7 +240,7 @@ The die of 365.742 x 244.62 um has 7 columns and 5 rows, 35 bumps in all, of whi
      - VSS
      - 15
 
-Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail carries the whole current. The BIST load was run on the database of the outline at 1.5:1. The traffic load and 1.25 times peak were not run again on the new outline, so their figures are from the second pass, whose die had 8 columns and 4 rows of bumps with 16 of each rail.
+Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail carries the whole current.
 
 .. list-table::
    :header-rows: 1
@@ -249,18 +249,18 @@ Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail c
      - power
      - current at 0.7 V
      - static drop, VDD / VSS
-   * - traffic (peak, *second pass*)
-     - 54.92 mW
-     - 78.5 mA
-     - 2.14% / 2.17%
+   * - traffic (peak)
+     - 55.98 mW
+     - 80.0 mA
+     - 1.41% / 1.71%
    * - BIST
-     - 39.28 mW
-     - 56.1 mA
-     - 1.73% / 2.58%
-   * - 1.25 times peak (*second pass*)
-     - 68.65 mW
-     - 98.1 mA
-     - 2.71%
+     - 39.32 mW
+     - 56.2 mA
+     - 1.23% at the worse rail
+   * - 1.25 times peak
+     - 69.98 mW
+     - 100.0 mA
+     - 2.14% at the worse rail
 
 The drop is measured from the bump centres on the M9 straps to the cells, so it is the block's own share of the chip's IR budget. Its limit is 3% of the supply at 1.25 times peak draw (2.4% at peak), and the package, the bumps and the chip's grid above M9 come on top of it. The power rests on the macros' typical-only Liberty and is an estimate.
 
@@ -299,12 +299,7 @@ Each model is written by ``write_timing_model`` from the final database with the
 Limitations
 -----------
 
-No full sign-off run of the database of the outline at 1.5:1 is recorded. These misses are known from the flow, the run record (*Outline at 1.5:1*) and a sign-off run of power and IR drop at the BIST load:
-
-* The flow's finish report gives a setup slack of +13.4 ps and a hold slack of -5.0 ps. The ECO stage, which would have repaired hold, was set aside.
-* 24 pins miss the 320 ps slew limit at the slow corner, every one at the input of a clock buffer.
-* At the BIST load the static drop on VSS is 2.58%, over the 2.4% allowed at peak draw, with the worst point at ``clkbuf_3_5_0_clk_regs`` (226.5, 106.9 um). The traffic load, which is the larger, was not run on this database.
-* Port skew was last measured at the clock tree stage, where the ``clk`` port registers lay up to 63.1 ps off their mean at the slow corner against a limit of 58.8 ps.
+Release 1.0 passes sign-off with nothing pending. Its narrowest margins are port skew at the slow corner, 57.2 ps against 58.8 ps, hold at the fast corner, +5.8 ps, and setup at the slow corner, +24.6 ps (run record *Closure at 1.5:1*).
 
 The views themselves have these limits:
 

@@ -229,9 +229,9 @@ Every chain member is an ASAP7 SDFH cell, which has only the inverted output QN.
 
 A lockup latch (DLLx1) stands wherever a chain passes between the ``clk`` and ``ring_clk`` domains. It is clocked by the cell before it and is transparent while that clock is low, so it delays the bit by half a cycle and adds no shift cycle. In ``scan_chains.json`` each latch gives the bit after which it stands (``after_bit``).
 
-The table gives the chains of the final database of the outline at 1.5:1 (run record *Outline at 1.5:1*). They hold 5,297 cells in chains of 441 or 442, with 8 lockup latches.
+The table gives the chains of the final database of release 1.0 (run record *Closure at 1.5:1*). They hold 5,297 cells in chains of 441 or 442, with 8 lockup latches.
 
-.. list-table:: Chains of the final database of the outline at 1.5:1
+.. list-table:: Chains of the final database of release 1.0
    :header-rows: 1
 
    * - chain
@@ -436,7 +436,7 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
 
 ``make gate-bist`` plays the BIST procedure in Verilator with behavioural cell models, once with good macro models and once with a stuck bit in each macro named by the description. The good run must read every flag 0 in steps 10 and 12. Each faulty run must raise exactly the flag that the description gives for its macro.
 
-.. list-table:: Results on the final database and netlist of the outline at 1.5:1 (run record *Outline at 1.5:1*)
+.. list-table:: Results on the final database and netlist of release 1.0 (run record *Closure at 1.5:1*)
    :header-rows: 1
 
    * - run
@@ -447,13 +447,13 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
      - 12 s
    * - ``make gate-scan``
      - pass: description and netlist agree, 5,416 shift cycles, 52,970 cell values read, none wrong
-     - 304 s
+     - 263 s
    * - ``make gate-xprop``
      - pass
-     - 20 s
+     - 22 s
    * - ``make gate-bist``
      - pass: every flag 0 in the good run, and each stuck bit raises its own flag alone
-     - 127 s
+     - 150 s
    * - ``make test-access-faults``
      - each wrong input fails with the message below
      - 10 min

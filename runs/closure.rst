@@ -145,3 +145,105 @@ The sign-off run of the second ECO's database, on timing, clocks, electrical, po
 alone, found nothing under the pending rows of hold, slew, port buffers and the VSS drop:
 setup +8.4 ps and hold +5.7 ps at their worst, VSS drop 1.71% and VDD 1.40% at the traffic
 load, every clock item passing.
+
+Sign-off
+--------
+
+The hand-off views were built from the third ECO's database and released (``08234db``), and
+``make signoff SIGNOFF_FLAGS=--record`` ran again in the clone at that commit. Every flow stage
+was up to date, so the run built the hand-off views anew, ran the sign-off run and the
+project's own scripts.
+
+.. code-block:: text
+
+   PASS  slack        120 of 120 items passed, 364 s
+   PASS  clocks       55 of 55 items passed, 1253 s
+   PASS  electrical   31 of 31 items passed, 361 s
+   PASS  ir           2 of 2 items passed, 588 s
+   PASS  rebuilt      16 of 16 items passed, 3 s
+   SIGNOFF PASS handan_trm: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check is not applicable in the clone, which has no locked limits beside it; ``signoff
+lock`` passes in the working checkout.
+
+.. list-table:: Worst slack in ps, func, capture, bist and tap alike
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +24.6
+     - +150.3
+     - +216.4
+     - +39.2
+     - +26.3
+     - +7.0
+   * - capture, bist, tap
+     - +24.6
+     - +150.3
+     - +216.4
+     - +39.2
+     - +26.3
+     - +5.8
+   * - shift
+     - +1,710.1
+     - +1,798.0
+     - +1,843.9
+     - +39.2
+     - +26.3
+     - +5.8
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - outline at 1.5:1 (no ECO)
+     - closure at 1.5:1
+   * - setup at SS
+     - +5.7 ps
+     - +24.6 ps
+   * - hold
+     - -11.3 ps at SS, -9.0 ps at FF
+     - +39.2 ps at SS, +5.8 ps at FF
+   * - port skew at SS, TT, FF
+     - 52.7 ps at SS
+     - 57.2, 49.8 and 54.4 ps (limit 58.8 ps)
+   * - clock pin slew at TT
+     - 47.5 ps
+     - 50.1 ps
+   * - slew misses at SS
+     - 24 (clock buffer inputs)
+     - 0
+   * - ports without a buffer
+     - 1 (``scan_in[2]``)
+     - 0
+   * - IR drop at the traffic load
+     - VDD 2.25%, VSS 3.21%
+     - VDD 1.41%, VSS 1.71%
+   * - IR drop at the BIST load
+     - VSS 2.58%
+     - 1.23% (39.32 mW)
+   * - peak IR at 1.25 times the worse load
+     - 4.01%
+     - 2.14%
+   * - power at TT, traffic
+     - 55.87 mW
+     - 55.98 mW (macros 30.95 mW, clock 6.29 mW)
+   * - placed cells
+     - 53,739
+     - 54,472
+   * - longest scan hop
+     - 45.8 um between pins
+     - 46.1 um between pins (routed 54.2 um)
+
+The worst VSS point is now a register in lane 5's channel, 12.0 mV, at the east end of the
+block that the last VSS column (275 um) feeds from one side; the two upper clock buffers of the
+old hot spot stand apart, and the worst VDD point, 9.8 mV, is one of them.
+
+DRC ran on the default draw of windows in the sign-off run and on draws 2, 3, 4 and 5
+(``signoff run ... --only drc --seed N``) of the same GDS, each with 0 markers judged.

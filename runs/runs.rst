@@ -116,3 +116,30 @@ respectively, in the functional mode.
      - 241 (router, not converged)
      - not counted
      - `Outline at 1.5:1 <outline.rst>`_
+   * - closure at 1.5:1, commit ``748fe45`` (grid, clock buffers, scan input buffers, port hold margin, ECO)
+     - ECO, finish report
+     - +4.3 ps
+     - 0
+     - met (finish report)
+     - 0
+     - 0 (router)
+     - not counted
+     - `Closure at 1.5:1 <closure.rst>`_
+   * - the same routed database, ECO of ``3bba08f`` (slew margin)
+     - ECO, finish report
+     - -0.1 ps
+     - -0.1 ps
+     - met (finish report)
+     - 0
+     - 0 (router)
+     - not counted
+     - `Closure at 1.5:1 <closure.rst>`_
+   * - the same routed database, ECO of ``5f56264`` (port hold at the pins); release 1.0
+     - GDS, full sign-off, SIGNOFF PASS
+     - +24.6 ps
+     - 0
+     - +5.8 ps (FF)
+     - 0
+     - 0 (router and deck)
+     - 54,472
+     - `Closure at 1.5:1 <closure.rst>`_

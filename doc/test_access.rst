@@ -444,7 +444,7 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
      - time
    * - ``make test-access``
      - 12 chains of 441 to 442 cells (5,297), 8 lockup latches, BIST run of 20,487 cycles
-     - 12 s
+     - not timed in this run (12 s on the outline at 1.5:1)
    * - ``make gate-scan``
      - pass: description and netlist agree, 5,416 shift cycles, 52,970 cell values read, none wrong
      - 263 s
@@ -456,7 +456,7 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
      - 150 s
    * - ``make test-access-faults``
      - each wrong input fails with the message below
-     - 10 min
+     - not timed in this run (10 min on the outline at 1.5:1)
 
 ``make test-access-faults`` shows that these checks fail on a wrong description. It is run by ``make gate-faults``.
 

@@ -214,6 +214,62 @@ peak-ir-faults:
 	$(PYTHON) scripts/peak_ir.py --load traffic tests/cases/peak_ir/within_limit.json \
 		--load bist tests/cases/peak_ir/within_limit.json
 
+# power by group, by place and by threshold voltage, from the sign-off power runs of the
+# traffic and BIST loads; the breakdown must refuse a load whose instances do not add up
+# to its run's total
+POWER_REPORT := build/power
+POWER_TRAFFIC ?= build/signoff/handan_trm
+POWER_BIST ?= $(SIGNOFF_OUT)/bist-power
+POWER_CELL_LIBS = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_2*.lib*)))
+# the sign-off run's own copy of the macro view, whose read data OpenSTA annotates
+POWER_LIBS = $(POWER_CELL_LIBS) $(abspath $(POWER_TRAFFIC))/power/macro0.lib
+POWER_TABLE = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_LIBS="$(POWER_LIBS)" \
+	openroad -no_init -no_splash -threads 1 -exit scripts/power/power_table.tcl
+POWER_BREAKDOWN = $(PYTHON) scripts/power/breakdown.py
+.PHONY: power-breakdown stage-power
+power-breakdown:
+	mkdir -p $(POWER_REPORT)
+	openroad -python -no_init -exit scripts/power/cell_facts.py --odb $(POWER_TRAFFIC)/layout/final.odb \
+		--lanes $(LANES) --out $(POWER_REPORT)/cells.tsv > $(POWER_REPORT)/cells.log
+	for load in traffic bist; do \
+		run=$$(test $$load = traffic && echo $(POWER_TRAFFIC) || echo $(POWER_BIST)); \
+		POWER_ODB=$$run/layout/final.odb POWER_SPEF=$$run/parasitics/TT.spef \
+			POWER_ACTIVITY=$$run/activity/activity.tcl POWER_OUT=$(abspath $(POWER_REPORT))/$$load \
+			$(POWER_TABLE) > $(POWER_REPORT)/$$load.log || exit 1; \
+		$(POWER_BREAKDOWN) --facts $(POWER_REPORT)/cells.tsv --power $$run/power/instances.tsv \
+			--clock-pins $(POWER_REPORT)/$$load.clock_pins.tsv --activity $$run/activity/activity.tcl \
+			--report $$run/report.json --label $$load > $(POWER_REPORT)/$$load.rst || exit 1; \
+	done
+	! $(POWER_BREAKDOWN) --facts $(POWER_REPORT)/cells.tsv --power $(POWER_TRAFFIC)/power/instances.tsv \
+		--clock-pins $(POWER_REPORT)/traffic.clock_pins.tsv --activity $(POWER_TRAFFIC)/activity/activity.tcl \
+		--report $(POWER_BIST)/report.json --label mismatched > /dev/null 2> $(POWER_REPORT)/mismatched.txt
+	grep -q "not the run's" $(POWER_REPORT)/mismatched.txt
+
+# power of a stage's database before routing, to judge a change before it is routed: the
+# workload's activity on the stage's netlist comes from the sign-off power run on a copy of
+# the configuration that names that database (the run then stops at extraction, because
+# nothing is routed, and its verdict is not read), and the wires are estimated from the
+# placement; on the final database this estimate was within 0.1 mW of the sign-off run's
+STAGE ?= cts
+STAGE_ODB ?= $(FLOW_RESULTS)/4_$(STAGE).odb
+STAGE_WORK = $(POWER_REPORT)/$(STAGE)
+stage-power:
+	rm -rf $(STAGE_WORK) && mkdir -p $(STAGE_WORK)
+	sed -e 's|^odb = .*|odb = "$(abspath $(STAGE_ODB))"|' signoff/handan_trm.toml > $(STAGE_WORK)/stage.toml
+	grep -q '^odb = "$(abspath $(STAGE_ODB))"' $(STAGE_WORK)/stage.toml
+	-signoff run $(STAGE_WORK)/stage.toml --only power -j 4 --out $(STAGE_WORK)/signoff > $(STAGE_WORK)/signoff.log 2>&1
+	grep -q "set_power_pin_activity" $(STAGE_WORK)/signoff/activity/activity.tcl
+	test -s $(STAGE_WORK)/signoff/activity/activity.tcl
+	openroad -python -no_init -exit scripts/power/cell_facts.py --odb $(STAGE_ODB) --lanes $(LANES) \
+		--out $(STAGE_WORK)/cells.tsv > $(STAGE_WORK)/cells.log
+	POWER_ODB=$(abspath $(STAGE_ODB)) POWER_ACTIVITY=$(abspath $(STAGE_WORK))/signoff/activity/activity.tcl \
+		POWER_OUT=$(abspath $(STAGE_WORK))/traffic $(POWER_TABLE) > $(STAGE_WORK)/traffic.log
+	$(POWER_BREAKDOWN) --facts $(STAGE_WORK)/cells.tsv --power $(STAGE_WORK)/traffic.instances.tsv \
+		--clock-pins $(STAGE_WORK)/traffic.clock_pins.tsv --activity $(STAGE_WORK)/signoff/activity/activity.tcl \
+		--report $(STAGE_WORK)/traffic.json --label "$(STAGE), traffic" > $(STAGE_WORK)/traffic.rst
+	head -20 $(STAGE_WORK)/traffic.rst
+
 # hand-off views for chip integration, from the final database: GDS, netlists with and
 # without physical cells, parasitics, abstract LEF, and for every mode its SDC and timing
 # models at the slow, typical and fast corners, one session each; then their checks

@@ -1,0 +1,255 @@
+Power recovery
+==============
+
+Release 1.0 draws 55.98 mW at the typical corner under full-rate traffic and 39.32 mW under
+BIST. Release 1.1 must bring the traffic load to 47.6 mW or less and the part outside the
+macros from 25.03 mW to 22.5 mW or less, in the same footprint and at every other target.
+
+Where the power goes
+--------------------
+
+The tables come from release 1.0's sign-off power runs (commit ``08234db``, the release
+build), split by ``make power-breakdown`` (``scripts/power/``)::
+
+   make power-breakdown POWER_TRAFFIC=RELEASE/build/signoff/handan_trm \
+       POWER_BIST=RELEASE/build/signoff-runs/bist-power POWER_REPORT=build/power/release10
+
+The instance powers are the sign-off run's own (``power/instances.tsv``). A register's power
+at its clock pin is computed again on the same database, parasitics and activity with every
+other pin of the register held still. Clock tree buffers and gates carry the switching power
+of the clock nets, the register clock pin capacitance included. The breakdown refuses a load
+whose instances do not add up to its run's total, and fails as it must on the traffic
+instances against the BIST total.
+
+.. list-table:: Release 1.0, power by group at TT in mW
+   :header-rows: 1
+
+   * - group
+     - traffic: internal
+     - switching
+     - leakage
+     - total
+     - BIST: total
+   * - macros
+     - 27.53
+     - 0.67
+     - 1.55
+     - 29.75
+     - 29.10
+   * - macro allowance of the specification (0.1 mW a macro)
+     -
+     -
+     -
+     - 1.20
+     - 1.20
+   * - clock tree buffers and gates
+     - 3.18
+     - 2.75
+     - 0.00
+     - 5.94
+     - 2.41
+   * - register clock pins
+     - 5.16
+     - 0.00
+     - 0.00
+     - 5.16
+     - 1.33
+   * - registers (the rest)
+     - 0.74
+     - 0.72
+     - 0.00
+     - 1.46
+     - 0.01
+   * - combinational logic
+     - 5.95
+     - 6.19
+     - 0.12
+     - 12.26
+     - 4.91
+   * - port buffers
+     - 0.10
+     - 0.12
+     - 0.00
+     - 0.22
+     - 0.36
+   * - total
+     - 42.67
+     - 10.45
+     - 1.67
+     - 55.98
+     - 39.32
+   * - outside the macros
+     - 15.13
+     - 9.78
+     - 0.12
+     - 25.03
+     - 9.02
+
+Outside the macros, each cell of logic is counted with the register or macro that its output
+reaches first, so the address logic in front of a dictionary macro counts with that macro.
+
+.. list-table:: Release 1.0, traffic power outside the macros by owner at TT in mW
+   :header-rows: 1
+
+   * - owner
+     - cells (all lanes)
+     - a lane
+     - all
+   * - tokenizer (T stage fold and finaliser)
+     - 23,432
+     - 1.62
+     - 9.72
+   * - clock tree
+     - 426
+     -
+     - 5.92
+   * - lane front (west band)
+     - 6,097
+     - 0.51
+     - 3.05
+   * - verdict slots
+     - 6,975
+     - 0.37
+     - 2.21
+   * - dictionary address and collar input
+     - 3,729
+     - 0.26
+     - 1.54
+   * - counters
+     - 3,439
+     - 0.14
+     - 0.83
+   * - lane registers (table read port, pipeline gate)
+     - 1,932
+     - 0.08
+     - 0.47
+   * - automaton, lookup, transition address, collars, pipeline gates
+     - 2,706
+     - 0.10
+     - 0.61
+   * - config hub, ring node, BIST controller, TAP, reset synchronizers
+     - 4,864
+     -
+     - 0.30
+   * - no register downstream (tie and repair cells)
+     - 872
+     -
+     - 0.39
+
+.. list-table:: Release 1.0, traffic power outside the macros by place at TT in mW
+   :header-rows: 1
+
+   * - place
+     - registers
+     - clock tree
+     - logic
+     - port buffers
+     - all
+   * - lane 0 to lane 5 slices (each)
+     - 0.80 to 0.90
+     - 0.58 to 0.88
+     - 1.55 to 1.95
+     - 0.00 to 0.01
+     - 2.93 to 3.65
+   * - north band
+     - 1.21
+     - 1.33
+     - 1.05
+     - 0.00
+     - 3.60
+   * - west band
+     - 0.14
+     - 0.19
+     - 0.75
+     - 0.19
+     - 1.28
+   * - south band
+     - 0.00
+     - 0.04
+     - 0.01
+     - 0.00
+     - 0.06
+   * - east band
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+
+.. list-table:: Release 1.0, leakage by threshold voltage at TT
+   :header-rows: 1
+
+   * - cells
+     - count
+     - traffic (mW)
+     - BIST (mW)
+   * - RVT
+     - 37,691
+     - 0.005
+     - 0.006
+   * - LVT
+     - 8,224
+     - 0.012
+     - 0.013
+   * - SLVT
+     - 8,557
+     - 0.104
+     - 0.155
+   * - macros
+     - 12
+     - 1.547
+     - 1.547
+
+Leakage outside the macros is 0.12 mW, so a threshold voltage swap can save at most about
+0.1 mW, at the SLVT cells.
+
+Each macro's chip enable is high in 28.0% to 28.7% of cycles under the workload, and no macro
+is written, so a macro is read in at most 0.287 of its cycles. Each macro draws 2.44 to
+2.52 mW, of which the Liberty charges about 2.29 mW on the clock pin whether it is read or
+not.
+
+Of the 5,409 registers, 3,942 stand behind a clock gate, but these are the lanes' pipeline
+gates, whose enable is high in every cycle of traffic. The registers whose output changes in
+under 2% of cycles while their clock runs are the verdict slots (751 of 1,998, 0.77 mW at
+their clock pins), the counters (738 of 774, 0.76 mW), the lane's table read register (241,
+0.25 mW), the config hub (184, 0.19 mW) and the ring node (121, 0.04 mW).
+
+The clock tree is 374 ``BUFx24`` buffers and 35 smaller ones. The tree builder's inferred
+buffer list held ``BUFx24`` alone, so every one of its 312 leaves is a ``BUFx24`` driving
+about 17 clock pins, and those buffers draw 5.59 of the tree's 5.94 mW.
+
+The levers chosen from this
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - what it acts on
+     - bound from the breakdown
+   * - a clock gate in front of each macro, enabled by its chip enable
+     - the macros' clock charge on unread edges, and the logic that the model's read data
+       toggles on those edges
+     - about 12 x 2.29 mW x 0.72 = 19.8 mW inside the macros; outside them, the logic fed
+       by the read data (lookup, transition address) is under 0.3 mW
+   * - smaller clock tree buffers at the leaves and lower levels
+     - the tree's internal power and the input capacitance that each level drives
+     - a share of 5.94 mW
+   * - clock gates on registers that seldom load (verdict slots, counters, table read
+       register, config hub)
+     - their clock pin power and the tree below each gate
+     - about 2.0 mW at the clock pins, and the leaf wires behind the gates
+   * - threshold voltage swap
+     - SLVT leakage
+     - about 0.1 mW, so it is not taken
+
+Estimates before routing
+------------------------
+
+A change is judged on its clock tree database by ``make stage-power``. The workload's
+activity comes from the sign-off power run on a copy of the configuration that names the
+stage's database. That run stops at extraction, because nothing is routed, and its verdict
+is not read. The power is then computed with wires estimated from the placement. On release
+1.0's final database the estimate gave 54.76 mW in cells and macros against the sign-off run's
+54.78 mW from extracted parasitics, and on its clock tree database 55.96 mW in all, 25.02 mW
+outside the macros.

@@ -135,3 +135,40 @@ The outline was redrawn at 1.5:1 and 54% (die 365.742 x 244.62 um, channels of 1
 
 Checked and found sound: the outline (89,468 um2 at 1.495:1, 54.0% of the core), the channel's area (each lane's 818 to 941 um2 of cells beside the macros fill 39% to 45% of 2,105 um2 of rows), its 184 macro pins at a 1.8 um pitch on M4, the pin ends that keep the A stage short, the M6 tracks over the macro row (about 2,190 free, of which at most about 600 crossings take 27%), the far lanes' port paths (lane 5's input about 389 um, 15 um shorter than before; lane 0's verdict about 374 um), a resistor-grid estimate of the drop (VDD 0.6% and VSS 1.8% at the traffic load, about 2.5% at 1.25 times the BIST load), the clock's reach (farthest sink about 421 um from the ``clk`` pin, as before) and the pin groups of the north and south edges.
 
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power at full-rate traffic in the footprint of release 1.0, adds spare cells, spreads the scan ports along the south edge and adds early arcs to the timing models. Its plan was read against the requirements, the specification and release 1.0's figures before design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J-1
+     - A clock pin slew bar of 60 ps at every corner cannot close: release 1.0 reads 50.1 ps at TT, but its clock tree stage read 75.7 ps at a macro pin at SS, and port registers over 45 ps at SS are left without a slew buffer to keep port skew (57.2 of 58.8 ps). Holding every figure at or above release 1.0's also contradicted the floors of +15 ps setup at SS and +5 ps hold at FF.
+     - medium
+     - The clock pin slew limit is 60 ps at TT, as the specification sets it, with SS reported. Margins are floors only.
+     - sign-off clocks check of release 1.1's final database, with the SS figure in its run record
+   * - J-2
+     - A spare scan flip-flop with its clock tied and outside the chains leaves an unclocked register pin, so ``check_setup`` and the sign-off constrained check fail in every mode, and a scan cell in no chain fails ``check_floorplan``.
+     - high
+     - Each spare flip-flop is clocked from the nearest leaf with D tied, stitched into a chain and counted in its balance, and named in the specification's scan section. Spare gates are tied and kept out of repair.
+     - ``make early`` and the sign-off constrained check; ``check_floorplan`` chain balance
+   * - J-3
+     - Scan ports placed by the cells that they serve cannot balance the chains: a lane holds about 810 scan cells against 441 a chain, the west band's front registers lie west of slice 0 and about 300 shared cells sit in the north band, so two chains confined to a slice miss the 1% balance by 6% to 8%. Ports placed from a placement would also move the abstract each time the chains are stitched again.
+     - high
+     - The 24 port places are fixed in ``flow/pins.tcl`` from the floorplan, and chains take cells across slice boundaries in the bands, with their first and last cells within 50 um of their ports.
+     - ``check_floorplan`` entry and exit hops and its fault run; the footprint check of the hand-off LEF against release 1.0's
+   * - J-4
+     - A power target on the total alone could be met by the macro model: the macro Liberty charges 1.345 pJ on each clock edge, about 2.29 mW a macro read or not, and with a read in at most 8 of 17 cycles a gate on the macro clock removes about 14.5 mW, 1.7 times the 8.4 mW asked. A macro that stops its own clock when idle would show almost none of it.
+     - medium
+     - The macro clock gate's gain is reported apart, and a second target holds the power outside the macros (25.03 mW to at most 22.5 mW).
+     - run record *Power recovery*
+
+Also taken into the plan: leakage outside the macros is 0.12 mW (run record *Power recovery*), so a threshold voltage swap has little to act on and is judged after routing; the padding around the upper clock buffers is the fix of release 1.0's IR hot spot and stays; the mean clock insertion delays that the integration manual gives the chip change and are restated.

@@ -93,10 +93,46 @@ line_up $ring_names M5 north [between_straps [llength $ring_names] [expr {0.40 *
 set tap_names {tck trst_n tms tdi tdo tdo_en}
 line_up $tap_names M5 north [between_straps [llength $tap_names] [expr {0.62 * $width}]]
 
-# south: clock and reset at the middle, scan inputs to the west of them, outputs to the east
+# south: clock and reset at the middle
 line_up {rst_n clk scan_en} M5 south [between_straps 3 [expr {0.50 * $width}]]
-line_up [bits scan_in 12 0] M5 south [between_straps 12 [expr {0.36 * $width}]]
-line_up [bits scan_out 12 0] M5 south [between_straps 12 [expr {0.64 * $width}]]
+
+# Scan ports under the channels: a lane's chains split its channel by x and start and end
+# at the foot of their part, so each chain's scan_in and scan_out take the two places
+# between the straps under the middle of that part. The places come from the floorplan
+# alone, because the chains are stitched again after every global placement.
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+    incr chains
+}
+if {$chains == 0 || $chains % $lanes != 0} {
+    error "pins: $chains scan chains do not share out over $lanes lanes"
+}
+set per_lane [expr {$chains / $lanes}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign $plan(channel,[expr {$chain / $per_lane}]) channel_x0 channel_x1
+    set middle [expr {$channel_x0 + ($chain % $per_lane + 0.5) * ($channel_x1 - $channel_x0) / $per_lane}]
+    set base [expr {$core_x0 + $mesh_offset + floor(($middle - $core_x0 - $mesh_offset) / $mesh_pitch) * $mesh_pitch}]
+    line_up [list "scan_in\[$chain\]" "scan_out\[$chain\]"] M5 south \
+        [list [expr {$base + $mesh_pitch / 3.0}] [expr {$base + 2.0 * $mesh_pitch / 3.0}]]
+}
+
+# no two south pins overlap
+set south {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] <= round($die_y0 * $dbu)} {
+            lappend south [list [$box xMin] [$box xMax] [$bterm getName]]
+        }
+    }
+}
+set previous {}
+foreach pin [lsort -integer -index 0 $south] {
+    if {$previous ne "" && [lindex $pin 0] <= [lindex $previous 1]} {
+        error "pins: [lindex $pin 2] overlaps [lindex $previous 2] on the south edge"
+    }
+    set previous $pin
+}
 
 # every port must have a place
 foreach bterm [$block getBTerms] {

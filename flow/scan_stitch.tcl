@@ -25,8 +25,22 @@ foreach inst [$block getInsts] {
 }
 close $cells
 
+# scan port places, from the floorplan
+set ports [open $work/ports.txt w]
+for {set index 0} {$index < $chains} {incr index} {
+    foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || [llength [$port getBPins]] == 0} {
+            error "scan_stitch: $name has no place"
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        puts $ports "$name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"
+    }
+}
+close $ports
+
 exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/scan_order.py $work/cells.txt $chains $work/chains.txt \
-    --moves $work/moves.txt >@ stdout
+    --ports $work/ports.txt --lanes $::env(LANES) --moves $work/moves.txt >@ stdout
 set handle [open $work/moves.txt]
 while {[gets $handle line] >= 0} {
     regexp {^(\S+) (\S+) (\S+)$} $line -> name x y
@@ -47,24 +61,10 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# chains take the scan ports in the order of their first cells from west to east
-set ranked {}
-dict for {chain names} $order {
-    set box [[$block findInst [lindex $names 0]] getBBox]
-    lappend ranked [list [$box xMin] $chain]
-}
-set port 0
-foreach entry [lsort -integer -index 0 $ranked] {
-    dict set port_of [lindex $entry 1] $port
-    incr port
-}
-
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set latches 0
 set port_buffers 0
-dict for {chain names} $order {
-    set index [dict get $port_of $chain]
-
+dict for {index names} $order {
     # scan input, behind its port buffer. The placer buffers ports before the stitch, while
     # the scan inputs still have no load, so the buffer is added here beside the port.
     set port [$block findBTerm "scan_in\[$index\]"]

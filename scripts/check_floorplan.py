@@ -97,9 +97,17 @@ def check_outline(block, geometry):
         used += microns(master.getWidth()) * microns(master.getHeight())
     utilization = 100.0 * used / core_area
 
-    # threshold voltages, over the cells that the design uses (taps and fill aside)
-    cells = [inst.getMaster().getName() for inst in block.getInsts()
-             if not inst.getMaster().isBlock() and not re.match(r"^(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
+    # threshold voltages, over the cells that the design uses (taps, fill and spare cells aside)
+    cells = []
+    spares = 0
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if inst.getMaster().isBlock() or re.match(r"^(TAPCELL|FILLER|DECAP)", master):
+            continue
+        if inst.getName().startswith("spare_"):
+            spares += 1
+        else:
+            cells.append(master)
     slvt = sum(1 for name in cells if name.endswith("_ASAP7_75t_SL"))
     if cells and 100.0 * slvt / len(cells) > SLVT_SHARE:
         fail(f"cells: {100.0 * slvt / len(cells):.1f}% of {len(cells)} cells are SLVT, over {SLVT_SHARE:g}%")
@@ -108,7 +116,7 @@ def check_outline(block, geometry):
         fail(f"utilization: {utilization:.1f}% of the core, outside {low:g} to {high:g}%")
     if not cells:
         fail("cells: the database holds no standard cell")
-    return utilization, 100.0 * slvt / max(len(cells), 1), len(cells)
+    return utilization, 100.0 * slvt / max(len(cells), 1), len(cells), spares
 
 
 def check_macros(block, geometry, keep_outs_judged):
@@ -330,7 +338,8 @@ def check_chains(block):
     visited = set()
     lengths = []
     hops = []
-    entries = []
+    ends = []
+    chains = []
     latches = 0
     for index in range(CHAINS):
         port = block.findBTerm(f"scan_in[{index}]")
@@ -342,15 +351,21 @@ def check_chains(block):
         previous = None
         domain = None
         source, source_name = port, port.getName()
+        chain_hops = []
+        entry = exit_ = None
+        chain_latches = 0
         while True:
-            ports = [load.getName() for load in loads
+            ports = [load for load in loads
                      if isinstance(load, odb.dbBTerm) and load.getName().startswith("scan_out")]
             scan_loads = [load for load in loads if isinstance(load, odb.dbITerm) and scan_input(load)]
             where = previous.getName() if previous else f"scan_in[{index}]"
             if ports:
-                if ports != [f"scan_out[{index}]"] or scan_loads:
-                    fail(f"chains: after {where} chain {index} goes on to {', '.join(ports)} "
+                names = [load.getName() for load in ports]
+                if names != [f"scan_out[{index}]"] or scan_loads:
+                    fail(f"chains: after {where} chain {index} goes on to {', '.join(names)} "
                          f"and {len(scan_loads)} scan inputs")
+                else:
+                    exit_ = (manhattan(pin_place(source), pin_place(ports[0])), source_name, names[0], index, None)
                 break
             if len(scan_loads) != 1:
                 fail(f"chains: after {where} chain {index} goes on to {len(scan_loads)} scan inputs")
@@ -359,12 +374,14 @@ def check_chains(block):
             inst = sink.getInst()
             hop = (manhattan(pin_place(source), pin_place(sink)), source_name, inst.getName(), index, sink)
             if source is port:
-                entries.append(hop)
+                entry = hop
             else:
                 hops.append(hop)
+                chain_hops.append(hop[0])
             master = inst.getMaster().getName()
             if master.startswith("DLL"):
                 latches += 1
+                chain_latches += 1
                 source, source_name = inst.findITerm("Q"), inst.getName()
                 loads = through_buffers(source.getNet())
                 continue
@@ -383,6 +400,12 @@ def check_chains(block):
         if members and re.search(r"\.stage1(\\?\[\d+\\?\])?(\$|$)", members[-1].getName()):
             fail(f"chains: chain {index} ends on the synchronizer first stage {members[-1].getName()}")
         lengths.append(len(members))
+        spares = sum(1 for inst in members if inst.getName().startswith("spare_"))
+        chains.append({"chain": index, "cells": len(members), "spares": spares, "latches": chain_latches,
+                       "longest": max(chain_hops, default=0.0), "entry": entry, "exit": exit_})
+        for end in (entry, exit_):
+            if end is not None:
+                ends.append(end)
 
     missing = scan_cells - visited
     if missing:
@@ -402,8 +425,20 @@ def check_chains(block):
     if not hops:
         fail("chains: no hop between scan cells was measured")
         return None
-    entry = max(entries, key=lambda hop: hop[0]) if entries else None
-    return {"lengths": lengths, "longest": hops[0], "entry": entry, "latches": latches, "cells": len(visited)}
+    # the entry from scan_in and the exit to scan_out are held like any other hop
+    for record in chains:
+        if record["entry"] is None:
+            fail(f"chains: chain {record['chain']} has no entry from scan_in[{record['chain']}] to measure")
+        elif record["entry"][0] > HOP_LIMIT:
+            length, source, sink, chain, _ = record["entry"]
+            fail(f"chains: chain {chain} enters {length:.1f} um from {source} to {sink}")
+        if record["exit"] is None:
+            fail(f"chains: chain {record['chain']} has no exit to scan_out[{record['chain']}] to measure")
+        elif record["exit"][0] > HOP_LIMIT:
+            length, source, sink, chain, _ = record["exit"]
+            fail(f"chains: chain {chain} leaves {length:.1f} um from {source} to {sink}")
+    return {"lengths": lengths, "longest": hops[0], "ends": ends, "latches": latches, "cells": len(visited),
+            "chains": chains}
 
 
 def pin_place(pin):
@@ -468,7 +503,7 @@ def main():
     block = db.getChip().getBlock()
     DBU = block.getDbUnitsPerMicron()
 
-    utilization, slvt_share, cell_count = check_outline(block, geometry)
+    utilization, slvt_share, cell_count, spare_count = check_outline(block, geometry)
     check_macros(block, geometry, args.stage != "global-place")
     check_pins(block, geometry)
     check_lane_fronts(block, geometry)
@@ -485,15 +520,24 @@ def main():
                 routed = f", routed {wired:.1f} um"
         print(f"check_floorplan: longest scan hop {length:.1f} um between pins in chain {chain}, "
               f"from {source} to {sink}{routed}")
-        if chains["entry"]:
-            length, source, sink, chain, _ = chains["entry"]
-            print(f"check_floorplan: longest scan entry {length:.1f} um, from {source} to {sink}")
+        if chains["ends"]:
+            length, source, sink, chain, _ = max(chains["ends"], key=lambda end: end[0])
+            print(f"check_floorplan: longest scan entry or exit {length:.1f} um in chain {chain}, "
+                  f"from {source} to {sink}")
+        for record in chains["chains"]:
+            spares = f" ({record['spares']} spare)" if record["spares"] else ""
+            entry = f"{record['entry'][0]:.1f} um" if record["entry"] else "none"
+            exit_ = f"{record['exit'][0]:.1f} um" if record["exit"] else "none"
+            print(f"check_floorplan: chain {record['chain']}: {record['cells']} cells{spares}, "
+                  f"longest hop {record['longest']:.1f} um, entry {entry}, exit {exit_}, "
+                  f"{record['latches']} lockup latches")
 
     for failure in failures:
         print(f"check_floorplan: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"check_floorplan: PASS, utilization {utilization:.1f}%, {cell_count} cells of which {slvt_share:.1f}% SLVT, "
+    print(f"check_floorplan: PASS, utilization {utilization:.1f}%, {cell_count} cells of which {slvt_share:.1f}% SLVT "
+          f"and {spare_count} spare cells, "
           f"{chains['cells']} scan cells in "
           f"{len(chains['lengths'])} chains of {min(chains['lengths'])} to {max(chains['lengths'])}, "
           f"longest hop {chains['longest'][0]:.1f} um, {chains['latches']} lockup latches")

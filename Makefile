@@ -39,7 +39,7 @@ ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/supplies.tcl
 ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
 
 
-.PHONY: synth floorplan global-place place cts grt route eco eco-steps gds early check-flow check-floorplan check-faults hop-fault ci-flow place-report picture
+.PHONY: synth floorplan global-place place cts grt route eco eco-steps gds early check-flow check-floorplan check-faults hop-fault scan-port-fault ci-flow place-report picture
 
 synth:
 	$(FLOW_STAGE) --stage synth --config flow/config.mk --before "# floorplan" --inputs $(SYNTH_INPUTS) \
@@ -130,7 +130,7 @@ check-flow: $(CHECK_AT) $(FLOW_SETTINGS)
 
 # CI stops after global placement: resizing and legalization would take it past 15 minutes
 ci-flow:
-	$(MAKE) --no-print-directory check-flow check-floorplan hop-fault early CHECK_AT=global-place
+	$(MAKE) --no-print-directory check-flow check-floorplan hop-fault scan-port-fault early CHECK_AT=global-place
 
 # the hop check must fail once a chain cell is moved to the far corner of the die
 HOP_FAULT := $(FLOW_WORK)/faults/$(FLOW_VARIANT)/hop_long
@@ -140,6 +140,17 @@ hop-fault: $(CHECK_AT) $(FLOW_SETTINGS)
 	! openroad -python -no_init -exit scripts/check_floorplan.py --odb $(HOP_FAULT).odb \
 		--settings $(FLOW_SETTINGS) --lanes $(LANES) --stage $(CHECK_AT) > $(HOP_FAULT).log
 	grep -qE "FAIL chains: chain [0-9]+ hops [0-9]{3,}\.[0-9] um from" $(HOP_FAULT).log
+
+# the entry and exit checks must fail once the first chain's scan_in and the last chain's
+# scan_out are moved to the far ends of the south edge
+PORT_FAULT := $(FLOW_WORK)/faults/$(FLOW_VARIANT)/scan_port_far
+scan-port-fault: $(CHECK_AT) $(FLOW_SETTINGS)
+	mkdir -p $(dir $(PORT_FAULT))
+	openroad -python -no_init -exit scripts/flow_fault.py --fault scan_port_far --input $(CHECKED_ODB) --output $(PORT_FAULT).odb
+	! openroad -python -no_init -exit scripts/check_floorplan.py --odb $(PORT_FAULT).odb \
+		--settings $(FLOW_SETTINGS) --lanes $(LANES) --stage $(CHECK_AT) > $(PORT_FAULT).log
+	grep -qE "FAIL chains: chain 0 enters [0-9]{3,}\.[0-9] um from scan_in\[0\] to" $(PORT_FAULT).log
+	grep -qE "FAIL chains: chain [0-9]+ leaves [0-9]{3,}\.[0-9] um from .* to scan_out\[[0-9]+\]$$" $(PORT_FAULT).log
 
 check-faults: place $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_faults.py --odb $(PLACED_ODB) --settings $(FLOW_SETTINGS) \
@@ -191,7 +202,7 @@ signoff: gds
 	$(MAKE) --no-print-directory handoff HANDOFF_AFTER= || status=1; \
 	$(SIGNOFF) -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory peak-ir || status=1; \
-	$(MAKE) --no-print-directory check-floorplan hop-fault CHECK_AT=final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan hop-fault scan-port-fault CHECK_AT=final || status=1; \
 	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults handoff-faults || status=1; \
 	exit $$status
 

@@ -47,6 +47,29 @@ def pin_moved(block):
     moved.setPlacementStatus("FIRM")
 
 
+def move_pin(bterm, x):
+    pin = bterm.getBPins()[0]
+    layer = pin.getBoxes()[0].getTechLayer()
+    box = pin.getBBox()
+    width = box.xMax() - box.xMin()
+    odb.dbBPin.destroy(pin)
+    moved = odb.dbBPin_create(bterm)
+    odb.dbBox_create(moved, layer, x, box.yMin(), x + width, box.yMax())
+    moved.setPlacementStatus("FIRM")
+
+
+def scan_port_far(block):
+    """The first chain's scan_in and the last chain's scan_out go to the far ends of the south edge."""
+    die = block.getDieArea()
+    ports = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_out[")]
+    last = max(int(bterm.getName()[len("scan_out["):-1]) for bterm in ports)
+    margin = 10 * block.getDbUnitsPerMicron()
+    scan_in = block.findBTerm("scan_in[0]")
+    scan_out = block.findBTerm(f"scan_out[{last}]")
+    move_pin(scan_in, die.xMax() - margin)
+    move_pin(scan_out, die.xMin() + margin)
+
+
 def chain_broken(block):
     cell = scan_cells(block)[len(scan_cells(block)) // 2]
     cell.findITerm("SI").disconnect()
@@ -87,6 +110,7 @@ FAULTS = {
     "pin_moved": pin_moved,
     "chain_broken": chain_broken,
     "hop_long": hop_long,
+    "scan_port_far": scan_port_far,
     "keep_out": keep_out,
     "supply_open": supply_open,
 }

@@ -229,7 +229,45 @@ Every chain member is an ASAP7 SDFH cell, which has only the inverted output QN.
 
 A lockup latch (DLLx1) stands wherever a chain passes between the ``clk`` and ``ring_clk`` domains. It is clocked by the cell before it and is transparent while that clock is low, so it delays the bit by half a cycle and adds no shift cycle. In ``scan_chains.json`` each latch gives the bit after which it stands (``after_bit``).
 
-The table gives the chains of the final database of release 1.0 (run record *Closure at 1.5:1*). They hold 5,297 cells in chains of 441 or 442, with 8 lockup latches.
+Ports and order
+~~~~~~~~~~~~~~~
+
+Every chain has a ``scan_in`` and a ``scan_out`` of its own, side by side on M5 between two straps of the supply mesh on the south edge, with ``scan_in`` to the west. Chains 2k and 2k+1 share lane k's channel, split by x, and the ports of each lie under the middle of its part, so the ports run from west to east in chain order, four under each channel. Their places are given in *Handan-TRM integration* (Pins). They follow from the floorplan alone and stay where they are when the chains are stitched again after a new placement.
+
+A chain starts at the foot of its part of the channel next to its ``scan_in``, runs up into the north band and comes back down to end next to its ``scan_out``. The west band belongs to lane 0 and the east band to lane 5. A lane that holds more or fewer scan cells than its two chains exchanges the difference with its neighbour where their cells lie nearest, and the north band tops each chain up to its length. The ``ring_clk`` cells are kept in one chain where the counts allow, which needs two lockup latches. The stitch moves a chain's end cell straight down towards its port when the placer has left none of the chain's cells within 44 um.
+
+``check_floorplan`` holds the entry from ``scan_in`` to the first cell and the exit from the last cell to ``scan_out`` to 50 um, as it holds every hop between cells, by Manhattan distance between pins. ``make scan-port-fault`` shows it failing when ``scan_in[0]`` and ``scan_out[11]`` are moved to the far ends of the south edge.
+
+The flow with these ports has been run to detailed placement and no further. ``make gate-scan`` on the netlist of that placement (``make gate-placed-netlist``) passes, with the 117 ``ring_clk`` cells in chain 8 behind its two lockup latches. Routing, the final database and the other gate-level runs have not been repeated.
+
+.. list-table:: Chains as ``check_floorplan`` measures them
+   :header-rows: 1
+
+   * - database
+     - cells a chain
+     - longest hop
+     - longest entry or exit
+     - lockup latches
+   * - release 1.0, final
+     - 441 to 442
+     - 46.1 um
+     - 344.7 um
+     - 8
+   * - release 1.1, global placement
+     - 441 to 442
+     - 43.8 um
+     - 44.6 um
+     - 2
+   * - release 1.1, detailed placement
+     - 441 to 442
+     - 45.8 um
+     - 45.3 um
+     - 2
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 had its ``scan_in`` ports in one group at 0.36 of the south edge and its ``scan_out`` ports in another at 0.64, and its chains were ordered across the whole width, so its entries and exits reached 345 um. The table gives the chains of its final database (run record *Closure at 1.5:1*). They hold 5,297 cells in chains of 441 or 442, with 8 lockup latches.
 
 .. list-table:: Chains of the final database of release 1.0
    :header-rows: 1
@@ -486,4 +524,4 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
    * - ``make test-access-faults``
      - the generator and the three runs on the wrong inputs above
 
-Not checked: the capture protocol is not simulated, and the simulations have no cell delays beyond 10 ps on each register, so shift timing rests on the shift mode's timing run. The BIST run length is checked only to within the 256-cycle margins of steps 8 and 10. No SVF or STIL file is written.
+Not checked: the routed length of the scan hops, entries and exits is reported for the longest hop only and is not held. The capture protocol is not simulated, and the simulations have no cell delays beyond 10 ps on each register, so shift timing rests on the shift mode's timing run. The BIST run length is checked only to within the 256-cycle margins of steps 8 and 10. No SVF or STIL file is written.

@@ -253,3 +253,42 @@ is not read. The power is then computed with wires estimated from the placement.
 1.0's final database the estimate gave 54.76 mW in cells and macros against the sign-off run's
 54.78 mW from extracted parasitics, and on its clock tree database 55.96 mW in all, 25.02 mW
 outside the macros.
+
+Lever: smaller clock tree buffers
+---------------------------------
+
+The tree builder was given ``BUFx8`` for its sink clusters, ``BUFx16f`` for the tree and
+``BUFx24`` at the root (``CTS_ARGS``), and the clock tree stage ran again on release 1.0's
+placement. A buffer list alone changed nothing, because the builder still took ``BUFx24`` as
+root and sink buffer.
+
+.. list-table:: Clock tree stage on release 1.0's placement, estimate at TT under traffic
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 tree
+     - smaller buffers
+   * - leaves
+     - 312 ``BUFx24``, about 17 pins each
+     - 565 ``BUFx8``, about 9 pins each
+   * - clock tree power (internal, switching)
+     - 6.07 mW (3.20, 2.87)
+     - 5.55 mW (2.60, 2.96)
+   * - outside the macros
+     - 25.02 mW
+     - 24.63 mW
+   * - setup and hold at SS after the stage's repair
+     - +7.9 ps, +27.8 ps
+     - +22.1 ps, +44.8 ps
+   * - port registers over 58.8 ps from the mean at SS
+     - 13 (worst 62.2 ps)
+     - 97 (worst 64.6 ps, lane 3's verdict port registers)
+   * - worst register clock pin slew at TT
+     - 62.4 ps
+     - 211.5 ps (``u_config_hub.selected_lane[2]``, hung on an upper tree net)
+
+The gain is 0.39 mW. The internal power fell by 0.60 mW, but the 253 more leaves and their
+wires took back 0.09 mW of switching, since the switching power of the tree is set mostly
+by the register clock pins and the wire to them. Against that gain the tree broke the clock
+pin slew limit at one register and moved lane 3's verdict port registers late, so the
+lever is not taken. The tree stays as in release 1.0.

@@ -292,3 +292,60 @@ wires took back 0.09 mW of switching, since the switching power of the tree is s
 by the register clock pins and the wire to them. Against that gain the tree broke the clock
 pin slew limit at one register and moved lane 3's verdict port registers late, so the
 lever is not taken. The tree stays as in release 1.0.
+
+Lever: a clock gate on each macro
+---------------------------------
+
+Each macro wrapper puts a ``clock_gate`` in front of the macro's clock pin, enabled by the
+chip enable that leaves the collar (the lane's read or table access, or BIST's own enable),
+with ``scan_en`` as its test enable. In test mode the collar holds the chip enable low, so
+the gate is shut in capture and open in shift. The gate's clock pin is taken off the clock
+net before the tree is built and hung on its nearest leaf afterwards, and each macro clock pin
+gets a ``BUFx4f`` after its gate, because the ``ICGx1`` alone gave 290 ps of slew at SS.
+
+.. list-table:: Clock tree stage, estimate at TT under traffic (synthesis and every stage run
+   again with the gates)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - macro gates
+   * - macros
+     - 29.74 mW
+     - 9.43 mW
+   * - clock tree buffers and gates
+     - 6.07 mW
+     - 5.90 mW
+   * - combinational logic
+     - 12.12 mW
+     - 11.49 mW
+   * - outside the macros
+     - 25.02 mW
+     - 24.16 mW
+   * - total
+     - 55.96 mW
+     - 34.79 mW
+   * - setup at SS, func (worst T, A and B stages)
+     - +7.9 ps (26.6, 103.6, 128.7 ps)
+     - +16.4 ps (49.1, 101.0, 47.5 ps)
+   * - hold at FF
+     - +5.3 ps
+     - -7.0 ps (``s_axis_tkeep[30]`` into lane 3's front, left to later repair)
+   * - gate enable setup at SS
+     -
+     - +268.1 ps in func, +273.9 ps in bist, +150.7 ps in tap; no path in capture or shift
+   * - macro clock after its lane's register mean
+     - +25 to +147 ps
+     - +64 to +222 ps
+
+The gate removes 20.3 mW inside the macros and 0.86 mW outside them, most of it in the logic
+that the model's read data toggled on unread edges (the dictionary address logic 0.25 mW,
+the automaton 0.11 mW, the table read port 0.16 mW) and 0.17 mW in the tree. The gain inside
+the macros rests on the macro model: its Liberty charges about 1.35 pJ on every clock edge,
+read or not, and its simulation model changes its read data on every unread edge. A macro
+that already stops its own clock when its enable is low would show almost none of this gain,
+so release 1.1's target outside the macros does not count on it.
+
+The B stage (transition read data into the verdict slot) pays for the later macro clock and
+falls from 128.7 to 47.5 ps at this stage. The gates of lanes 4 and 5 stand 15 and 32 um
+from their macro pins.

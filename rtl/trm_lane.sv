@@ -256,6 +256,7 @@ module trm_lane (
 
   sram_2048x39 u_dictionary_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (dictionary_ram_enable),
     .write_enable (dictionary_ram_write),
     .address      (dictionary_ram_address),
@@ -304,6 +305,7 @@ module trm_lane (
 
   sram_2048x39 u_transition_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (transition_ram_enable),
     .write_enable (transition_ram_write),
     .address      (transition_ram_address),

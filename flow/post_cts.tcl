@@ -35,8 +35,8 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# macro clock pins join the register tree of their clock: a pin beside a leaf takes that
-# leaf, and a pin far from every leaf gets a buffer of its own beside it, so that its clock
+# macro clock gates join the register tree of their clock: a gate beside a leaf takes that
+# leaf, and a gate far from every leaf gets a buffer of its own beside it, so that its clock
 # neither comes early nor crawls over a long wire. That buffer is fed by a repeater beside
 # the leaf buffer, on the leaf's input: hung straight on that input, the long wire slowed
 # the edge of a net that already feeds several leaves to 366 ps.
@@ -44,15 +44,15 @@ set near_leaf 30.0
 set leaves [dict create]
 set added 0
 set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-foreach entry $::macro_clock_pins {
-    lassign $entry name root
+foreach entry $::macro_gates {
+    lassign $entry name macro root
     if {![dict exists $leaves $root]} {
         dict set leaves $root [tree_leaves $root]
         if {![llength [dict get $leaves $root]]} {
             error "post_cts: the tree of $root has no leaf that clocks flip-flops"
         }
     }
-    set pin [[$block findInst $name] findITerm clk]
+    set pin [[$block findInst $name] findITerm CLK]
     lassign [$pin getAvgXY] found x y
     set best ""
     foreach net [dict get $leaves $root] {
@@ -105,17 +105,16 @@ proc buffer_clock_pin {pin name} {
     $buffer setPlacementStatus PLACED
 }
 
-# the T stage ends at the dictionary macros, whose leaves on the register tree arrived up
-# to 40 ps before the lane registers behind the lane clock gates, while the A stage after
-# them kept over 150 ps; a buffer moves each dictionary clock about 55 ps later
-set delayed 0
-foreach entry $::macro_clock_pins {
-    set name [lindex $entry 0]
-    if {![string match *u_dictionary_ram* $name]} continue
-    buffer_clock_pin [[$block findInst $name] findITerm clk] clkdelay_dictionary_$delayed
-    incr delayed
+# The gate cell is too weak for the macro's clock pin (25 fF): alone it took about 190 ps
+# and gave 290 ps of slew at SS. A buffer beside each macro clock pin takes that load. Gate
+# and buffer clock a macro about 100 ps after its leaf at SS, later than the delay buffer
+# that each dictionary had before the gates (55 ps), so no dictionary needs one now.
+set buffered 0
+foreach entry $::macro_gates {
+    buffer_clock_pin [[$block findInst [lindex $entry 1]] findITerm clk] clkmacro_$buffered
+    incr buffered
 }
-puts "post_cts: $delayed dictionary macro clocks delayed"
+puts "post_cts: $buffered macro clock pins buffered after their gates"
 
 # the tree builder clones clock gates into the west band, and a clone's test enable stays on
 # the original's scan_en leaf in its slice; it moves to the nearest leaf
@@ -173,9 +172,10 @@ puts "post_cts: $sharpened register clock pins over 45 ps of slew get a buffer, 
 if {$sharpened} {
     estimate_parasitics -placement
 }
-foreach entry $::macro_clock_pins {
-    set pin [get_pins "[lindex $entry 0]/clk"]
-    puts "post_cts: [lindex $entry 0] clock arrives at [get_property $pin arrival_max_rise] ps"
+foreach entry $::macro_gates {
+    set macro [lindex $entry 1]
+    set pin [get_pins "$macro/clk"]
+    puts "post_cts: $macro clock arrives at [get_property $pin arrival_max_rise] ps"
 }
 report_clock_skew -digits 1
 
@@ -221,14 +221,18 @@ puts "post_cts: $added hold buffers on missing pins"
 
 # the tree's upper buffers draw the most current of any cell; two of them side by side in a
 # channel dropped VSS by 22 mV where most of the block dropped 8, so each keeps about one
-# M5 pitch of rail to itself
+# M5 pitch of rail to itself. A macro clock gate hangs on a leaf and does not make its
+# buffer an upper one.
+set macro_gate_names [lmap entry $::macro_gates { lindex $entry 0 }]
 set upper {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set load [$iterm getInst]
+        if {[$load getName] in $macro_gate_names} continue
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
             lappend upper $inst
             break
         }

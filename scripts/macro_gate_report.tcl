@@ -3,7 +3,7 @@
 # SIGNOFF_MODE=func openroad -no_init -exit scripts/macro_gate_report.tcl
 # setup is read at the slow corner and hold at the fast one; a pin's arrival is the latest
 # of the two corners, which is the slow one
-foreach key {REPORT_ODB REPORT_SETTINGS REPORT_OUT DESIGN_FLOW_DIR SIGNOFF_MODE} {
+foreach key {REPORT_ODB REPORT_SETTINGS REPORT_OUT DESIGN_FLOW_DIR FLOW_HOME SIGNOFF_MODE} {
     if {![info exists ::env($key)]} {
         puts "macro_gate_report: $key is not set"
         exit 2

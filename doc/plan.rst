@@ -182,16 +182,40 @@ Clocks
      - 20 ns
      - ``jtag_tap``, with ``tdo`` and ``tdo_en`` launched on the falling edge
 
-The three clocks are mutually asynchronous. Every crossing goes through a ``sync_2ff`` or ``reset_sync`` wrapper, or is held data qualified by a synchronized handshake, and keeps a bounded delay in the constraints. The macros' clock pins are on the lanes' register clock tree, not on a separate macro tree, because the T stage leaves no room for a macro clock that arrives early.
+The three clocks are mutually asynchronous. Every crossing goes through a ``sync_2ff`` or ``reset_sync`` wrapper, or is held data qualified by a synchronized handshake, and keeps a bounded delay in the constraints. Each macro is clocked through a clock gate of its own, and the gates hang on the lanes' register clock tree, not on a separate macro tree, because the T stage leaves no room for a macro clock that arrives early.
 
-Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars and macros run on the ungated clock.
+Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars run on the ungated clock.
+
+Each ``sram_2048x39`` puts a ``clock_gate`` in front of its macro's clock pin. Its enable is the chip enable as it leaves the collar, and its test enable is ``scan_en``. The macro's Liberty charges about 1.35 pJ on every clock edge whether the macro is read or not, and under full-rate traffic a macro is enabled in about 28% of cycles, so the gate removes most of the macro's clock power. An edge reaches the macro only in a cycle in which it is read or written, so between accesses its read data holds the last word read. The design uses read data only in the cycle after a read.
+
+.. list-table:: Macro clock gate by mode
+   :header-rows: 1
+
+   * - mode
+     - chip enable
+     - gate
+   * - ``func``
+     - the lane's lookup, or a table command
+     - open in each cycle of an access
+   * - ``shift``
+     - held low by the test mode
+     - open in every cycle (``scan_en`` 1), with no access
+   * - ``capture``
+     - held low by the test mode
+     - shut, so the macro is not clocked
+   * - ``bist``
+     - the BIST controller's enable
+     - open in every cycle of the march except its settling element
+   * - ``tap``
+     - as the TAP sets the test mode and the collar select
+     - as in the mode that those settings give
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge, and the flow's tree builder balances the ungated register tree against the lanes' gated trees from there. The macros' clock pins leave the clock net before the tree is built and then join the register tree at their nearest leaf, and each dictionary macro is clocked one buffer later, which gives the T stage about 55 ps.
+``clk`` enters at the middle of the south edge, and the flow's tree builder balances the ungated register tree against the lanes' gated trees from there. The tree builder would put the macro clock gates on the early tree of the lane clock gates, which reaches them 200 to 300 ps before the lane registers, so their clock pins leave the clock net before the tree is built and then join the register tree at their nearest leaf. The gate cell alone cannot drive the macro's clock pin (25 fF) with an edge under 60 ps, so a buffer beside each macro clock pin is fed from its gate. Gate and buffer clock each macro about 100 ps after its leaf at the slow corner. That is later than the 55 ps buffer that delayed each dictionary before the gates were added, so the dictionaries need no delay buffer of their own. The transition macros are clocked as late, which the B stage pays for.
 
-The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own beside it on the same leaf net, so that register is clocked one buffer later than its leaf. Port registers are left on their leaves. A macro clock pin more than 30 um from every leaf gets a buffer beside it, fed by a repeater beside the nearest leaf buffer on that buffer's input net. Fed straight from those nets, the long wires of the macro and slew buffers slowed the edges of nets that already fed several leaves to up to 366 ps. The buffers that drive other buffers or clock gates keep about 2 um of free row on each side, and one of two such buffers within 5.4 um across and four rows up or down moves 5.4 um aside, because two of them one above the other in a channel made the worst point of the VSS drop (22.5 mV, where one of them moved 6 um aside gave 14.8 mV).
+The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own beside it on the same leaf net, so that register is clocked one buffer later than its leaf. Port registers are left on their leaves. A macro clock gate more than 30 um from every leaf gets a buffer beside it, fed by a repeater beside the nearest leaf buffer on that buffer's input net. Fed straight from those nets, the long wires of the macro and slew buffers slowed the edges of nets that already fed several leaves to up to 366 ps. The buffers that drive other buffers or clock gates keep about 2 um of free row on each side, and one of two such buffers within 5.4 um across and four rows up or down moves 5.4 um aside, because two of them one above the other in a channel made the worst point of the VSS drop (22.5 mV, where one of them moved 6 um aside gave 14.8 mV).
 
 Sign-off holds the port registers of each clock within 5% of the period (58.8 ps for ``clk``) of their mean at every corner, and every register clock pin under 60 ps of slew at the typical corner.
 
@@ -261,7 +285,7 @@ Modes
      - 20 ns
      - ``scan_en`` 0, test and BIST controls free
 
-The test mode is bit 0 of the TAP's TEST_CTRL register, carried to the block through ``u_test_mode_buffer``. It is treated as static, because it changes only while the core clocks are stopped. In test mode the macros' chip enables are held low, so scan cannot corrupt the tables, and BIST cannot start. The collar select is carried from ``mbist_controller`` through ``u_bist_select_buffer``.
+The test mode is bit 0 of the TAP's TEST_CTRL register, carried to the block through ``u_test_mode_buffer``. It is treated as static, because it changes only while the core clocks are stopped. In test mode the macros' chip enables are held low, so scan cannot corrupt the tables, and BIST cannot start. The macro clock gates are then shut in capture and opened by ``scan_en`` in shift. The collar select is carried from ``mbist_controller`` through ``u_bist_select_buffer``.
 
 Test
 ----
@@ -269,7 +293,7 @@ Test
 Scan
 ~~~~
 
-Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them. The placer buffers the ports before the chains exist, so the stitch gives each ``scan_in`` a buffer of its own beside the port.
+Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. The macro clock gates are among them, and in shift the macros are clocked with their chip enables low. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them. The placer buffers the ports before the chains exist, so the stitch gives each ``scan_in`` a buffer of its own beside the port.
 
 ``scan_en`` reaches about 5,200 pins, the SE pin of every scan flip-flop and the test enable of every clock gate, through a buffer tree that is built after detailed placement in place of the one that repair made. It has a branch for each lane's slice and for each band that holds scan flip-flops. Leaves of at most 24 pins stand at the centre of their pins, levels of at most six buffers lead up to one driver a branch, and the branch drivers join in threes up to the port buffer. Each buffer is sized for its pins and its wire. The nets stay open to repair, which finds nothing to mend on them, because the tree builder connects a clock gate that it clones to the enable net of the original. Such a clone's test enable then moves to the nearest leaf.
 
@@ -280,7 +304,7 @@ Memory BIST
 
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``
 
-with all-zero and all-one words. A run takes 10 x 2048 operations, about 20,500 cycles or 24 us. Each ``bist_collar`` compares the read data with the expected word one cycle after each read and keeps a sticky fail flag. The TAP starts a run through a synchronized request and reads the running, done and refused bits and the fail flags back through synchronizers.
+with all-zero and all-one words. A run takes 10 x 2048 operations, about 20,500 cycles or 24 us. Each ``bist_collar`` compares the read data with the expected word one cycle after each read and keeps a sticky fail flag. The controller's enable passes through the collar to the macro's clock gate, so every macro is clocked in each cycle of the march, as in the peak-draw case. The TAP starts a run through a synchronized request and reads the running, done and refused bits and the fail flags back through synchronizers.
 
 A run starts only while every lane is disabled and idle and no table command is in progress; otherwise it is refused. While it runs, lane enables, table commands, seed writes and the clear of TABLES_INVALID are refused. A passing run leaves both tables all zero, and a failing one leaves them undefined. Either way the run sets TABLES_INVALID, and lanes cannot be enabled until software has loaded the tables and cleared it.
 
@@ -331,7 +355,7 @@ Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M
 Power
 -----
 
-Peak draw is the worse of full-rate traffic and BIST on every macro at speed. The macro's Liberty already charges about 2.42 mW at 850 MHz on its clock pin, whether it is accessed or not, so the sign-off power run adds 0.1 mW a macro to reach 2.5 mW. The static drop limit of 3% at 1.25 times peak draw becomes 2.4% of the supply on each rail at the measured peak. Power and drop are read for both loads: the traffic load over the steady state of the testbench's workload run, and the BIST load over the march of its BIST run. Because the static drop is linear in the load currents, the drop at 1.25 times a load is 1.25 times the drop read at that load, and the worse of the two must stay under 3%.
+Peak draw is the worse of full-rate traffic and BIST on every macro at speed. The macro's Liberty already charges about 2.42 mW at 850 MHz on its clock pin when it is clocked in every cycle, as under BIST, so the sign-off power run adds 0.1 mW a macro to reach 2.5 mW. The static drop limit of 3% at 1.25 times peak draw becomes 2.4% of the supply on each rail at the measured peak. Power and drop are read for both loads: the traffic load over the steady state of the testbench's workload run, and the BIST load over the march of its BIST run. Because the static drop is linear in the load currents, the drop at 1.25 times a load is 1.25 times the drop read at that load, and the worse of the two must stay under 3%.
 
 Sizes and margins
 -----------------

@@ -215,7 +215,7 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge, and the flow's tree builder balances the ungated register tree against the lanes' gated trees from there. The tree builder would put the macro clock gates on the early tree of the lane clock gates, which reaches them 200 to 300 ps before the lane registers, so their clock pins leave the clock net before the tree is built and then join the register tree at their nearest leaf. The gate cell alone cannot drive the macro's clock pin (25 fF) with an edge under 60 ps, so a buffer beside each macro clock pin is fed from its gate. Gate and buffer clock each macro about 100 ps after its leaf at the slow corner. That is later than the 55 ps buffer that delayed each dictionary before the gates were added, so the dictionaries need no delay buffer of their own. The transition macros are clocked as late, which the B stage pays for.
 
-The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own beside it on the same leaf net, so that register is clocked one buffer later than its leaf. Port registers are left on their leaves. A macro clock gate more than 30 um from every leaf gets a buffer beside it, fed by a repeater beside the nearest leaf buffer on that buffer's input net. Fed straight from those nets, the long wires of the macro and slew buffers slowed the edges of nets that already fed several leaves to up to 366 ps. The buffers that drive other buffers or clock gates keep about 2 um of free row on each side, and one of two such buffers within 5.4 um across and four rows up or down moves 5.4 um aside, because two of them one above the other in a channel made the worst point of the VSS drop (22.5 mV, where one of them moved 6 um aside gave 14.8 mV).
+The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own beside it on the same leaf net, so that register is clocked one buffer later than its leaf. Port registers are left on their leaves. A macro clock gate more than 30 um from every leaf is fed by a repeater beside the nearest leaf buffer, on that buffer's input net. Fed straight from those nets, the long wires of the macro and slew buffers slowed the edges of nets that already fed several leaves to up to 366 ps. The gate's clock pin is small enough for the repeater to drive over the whole distance, so the gate needs no buffer of its own beside it. The buffers that drive other buffers or clock gates keep about 2 um of free row on each side, and one of two such buffers within 5.4 um across and four rows up or down moves 5.4 um aside, because two of them one above the other in a channel made the worst point of the VSS drop (22.5 mV, where one of them moved 6 um aside gave 14.8 mV).
 
 Sign-off holds the port registers of each clock within 5% of the period (58.8 ps for ``clk``) of their mean at every corner, and every register clock pin under 60 ps of slew at the typical corner.
 

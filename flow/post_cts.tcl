@@ -36,10 +36,11 @@ proc tree_leaves {root} {
 }
 
 # macro clock gates join the register tree of their clock: a gate beside a leaf takes that
-# leaf, and a gate far from every leaf gets a buffer of its own beside it, so that its clock
-# neither comes early nor crawls over a long wire. That buffer is fed by a repeater beside
-# the leaf buffer, on the leaf's input: hung straight on that input, the long wire slowed
-# the edge of a net that already feeds several leaves to 366 ps.
+# leaf, and a gate far from every leaf is fed by a repeater beside the leaf buffer, on the
+# leaf's input, so that its clock does not come early. Hung straight on that input, the long
+# wire of a macro pin slowed the edge of a net that already feeds several leaves to 366 ps.
+# The gate's clock pin (2 fF) needs no buffer of its own at the far end, as the macro pin
+# (25 fF) did, and the B stage keeps that buffer's delay.
 set near_leaf 30.0
 set leaves [dict create]
 set added 0
@@ -78,15 +79,8 @@ foreach entry $::macro_gates {
     set leaf_place [$leaf_buffer getLocation]
     $repeater setLocation [lindex $leaf_place 0] [lindex $leaf_place 1]
     $repeater setPlacementStatus PLACED
-    set buffer [odb::dbInst_create $block $macro_master clkbuf_macro_$added]
-    set net [odb::dbNet_create $block clknet_macro_$added]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s on %s, fed beside %s of %.1f um away" $name [$buffer getName] [$leaf_buffer getName] $distance]
+    $pin connect $feed
+    puts [format "post_cts: %s on %s beside %s, %.1f um away" $name [$repeater getName] [$leaf_buffer getName] $distance]
     incr added
 }
 

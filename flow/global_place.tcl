@@ -1,4 +1,5 @@
 source $::env(DESIGN_FLOW_DIR)/test_buffers.tcl
+source $::env(DESIGN_FLOW_DIR)/spare_cells.tcl
 source $::env(DESIGN_FLOW_DIR)/scan_stitch.tcl
 
 # the lane regions have steered global placement; the detailed placer would keep

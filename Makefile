@@ -141,6 +141,32 @@ hop-fault: $(CHECK_AT) $(FLOW_SETTINGS)
 		--settings $(FLOW_SETTINGS) --lanes $(LANES) --stage $(CHECK_AT) > $(HOP_FAULT).log
 	grep -qE "FAIL chains: chain [0-9]+ hops [0-9]{3,}\.[0-9] um from" $(HOP_FAULT).log
 
+# hand-off list of the spare cells, from the final database or with SPARE_AT=place or cts from
+# an earlier one, against the list that placement wrote as it created them
+SPARE_AT ?= final
+SPARE_ODB = $(FLOW_RESULTS)/$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst final,6_final,$(SPARE_AT)))).odb
+SPARE_MANIFEST := $(FLOW_WORK)/objects/asap7/handan_trm/$(FLOW_VARIANT)/spare_cells.txt
+SPARE_LIST := build/spares/spare_cells.txt
+.PHONY: spare-list spare-list-fault
+spare-list: $(SPARE_AT)
+	openroad -python -no_init -exit scripts/handoff/spare_list.py --odb $(SPARE_ODB) --manifest $(SPARE_MANIFEST) \
+		--lanes $(LANES) --out $(SPARE_LIST)
+
+# the spare list must fail once a spare gate is resized and once one loses its tie
+SPARE_FAULT := $(FLOW_WORK)/faults/$(FLOW_VARIANT)/spare
+spare-list-fault: $(SPARE_AT)
+	mkdir -p $(dir $(SPARE_FAULT))
+	openroad -python -no_init -exit scripts/flow_fault.py --fault spare_resized --input $(SPARE_ODB) \
+		--output $(SPARE_FAULT)_resized.odb
+	! openroad -python -no_init -exit scripts/handoff/spare_list.py --odb $(SPARE_FAULT)_resized.odb \
+		--manifest $(SPARE_MANIFEST) --lanes $(LANES) --out $(SPARE_FAULT)_resized.txt > $(SPARE_FAULT)_resized.log
+	grep -q "FAIL spare_.* was created as NAND2x1_ASAP7_75t_R and is now NAND2x2_ASAP7_75t_R" $(SPARE_FAULT)_resized.log
+	openroad -python -no_init -exit scripts/flow_fault.py --fault spare_untied --input $(SPARE_ODB) \
+		--output $(SPARE_FAULT)_untied.odb
+	! openroad -python -no_init -exit scripts/handoff/spare_list.py --odb $(SPARE_FAULT)_untied.odb \
+		--manifest $(SPARE_MANIFEST) --lanes $(LANES) --out $(SPARE_FAULT)_untied.txt > $(SPARE_FAULT)_untied.log
+	grep -q "FAIL spare_.*_nor_0 input A is not tied" $(SPARE_FAULT)_untied.log
+
 check-faults: place $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_faults.py --odb $(PLACED_ODB) --settings $(FLOW_SETTINGS) \
 		--lanes $(LANES) --work $(FLOW_WORK)/faults/$(FLOW_VARIANT)

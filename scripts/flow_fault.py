@@ -81,6 +81,31 @@ def supply_open(block):
     sys.exit("flow_fault: no buffer to cut")
 
 
+def spare(block, master):
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if inst.getName().startswith("spare_") and inst.getMaster().getName() == master:
+            return inst
+    sys.exit(f"flow_fault: no spare {master}")
+
+
+def spare_resized(block):
+    gate = spare(block, "NAND2x1_ASAP7_75t_R")
+    gate.setDoNotTouch(False)
+    gate.swapMaster(block.getDataBase().findMaster("NAND2x2_ASAP7_75t_R"))
+    gate.setDoNotTouch(True)
+
+
+def spare_untied(block):
+    gate = spare(block, "NOR2x1_ASAP7_75t_R")
+    pin = gate.findITerm("A")
+    net = pin.getNet()
+    gate.setDoNotTouch(False)
+    net.setDoNotTouch(False)
+    pin.disconnect()
+    net.setDoNotTouch(True)
+    gate.setDoNotTouch(True)
+
+
 FAULTS = {
     "macro_turned": macro_turned,
     "macro_overlap": macro_overlap,
@@ -89,6 +114,8 @@ FAULTS = {
     "hop_long": hop_long,
     "keep_out": keep_out,
     "supply_open": supply_open,
+    "spare_resized": spare_resized,
+    "spare_untied": spare_untied,
 }
 
 

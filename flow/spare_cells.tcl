@@ -1,3 +1,4 @@
+source $::env(DESIGN_FLOW_DIR)/scan_clock.tcl
 array set plan [exec $::env(PYTHON_EXE) $::env(DESIGN_FLOW_DIR)/plan.py --lanes $::env(LANES) tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,16 +32,30 @@ for {set row 0} {$row < 2} {incr row} {
     }
 }
 
-# design area and scan cell places before any spare exists
+proc region_of {x y} {
+    upvar 1 west_edge west_edge east_edge east_edge row_bottom row_bottom row_top row_top plan plan
+    if {$x < $west_edge} { return west }
+    if {$x >= $east_edge} { return east }
+    if {$y >= $row_top} { return north }
+    if {$y < $row_bottom} { return south }
+    for {set lane 0} {$lane < $plan(lanes)} {incr lane} {
+        if {$x < [lindex $plan(slice,$lane) 1]} { return lane_$lane }
+    }
+    return east
+}
+
+# design area, and the places of the scan cells on clk by region, before any spare exists
 set design_area 0.0
-set scan_places {}
+set scan_places [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match SDFH* [$master getName]]} {
+    if {[string match SDFH* [$master getName]] && [clock_root $inst] eq "clk"} {
         set box [$inst getBBox]
-        lappend scan_places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        dict lappend scan_places [region_of $x $y] [list $x $y]
     }
 }
 
@@ -55,10 +70,14 @@ if {$clock_net eq "NULL" || $scan_enable_net in {"" NULL}} {
     error "spare_cells: no clk net or no scan_en port buffer to hang the spare flip-flops on"
 }
 
-# Each group's gates take their inputs from the group's tie cell. The scan chains must
-# enter and leave a spare flip-flop within the 50 um hop limit, and the stitch pulls a scan
-# cell more than 30 um from all others next to its nearest, so a group gets its flip-flop
-# only where a scan cell lies within 20 um of the site.
+# Every group has a tie cell for its inputs. A spare flip-flop must stand among the scan
+# cells of its region, or a chain can't reach it within the 50 um hop limit, and a lonely
+# spare also changes which design registers the stitch moves and where chain 0 starts (a
+# spare in the south band kept u_config_hub.restart from being moved, and it missed setup by
+# 98 ps after the tree). So a group whose site lies within 20 um of a scan cell of its own
+# region moves beside that cell and takes a flip-flop. Only cells on clk count, since one on
+# ring_clk would take two more lockup latches. The south and east bands hold no scan cell, so
+# their groups are gates alone.
 set gates {
     nand NAND2x1_ASAP7_75t_R 3
     nor NOR2x1_ASAP7_75t_R 3
@@ -85,12 +104,23 @@ foreach site $sites {
     set prefix spare_${region}_$group
 
     set nearest Inf
-    foreach {x y} $scan_places {
-        set nearest [expr {min($nearest, abs($x - $site_x) + abs($y - $site_y))}]
+    if {[dict exists $scan_places $region]} {
+        foreach place [dict get $scan_places $region] {
+            lassign $place x y
+            set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set scan_x $x
+                set scan_y $y
+            }
+        }
     }
     set cells {}
     if {$nearest <= $flop_reach} {
         lappend cells flop_0 $flop_master
+        set side [expr {$site_x >= $scan_x ? 1 : -1}]
+        set site_x [expr {$scan_x + $side * (1.0 + $row_width / 2)}]
+        set site_y $scan_y
     }
     foreach {kind name count} $gates {
         set master [$db findMaster $name]

@@ -295,6 +295,11 @@ Scan
 
 Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. The macro clock gates are among them, and in shift the macros are clocked with their chip enables low. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them. The placer buffers the ports before the chains exist, so the stitch gives each ``scan_in`` a buffer of its own beside the port.
 
+Spare cells
+^^^^^^^^^^^
+
+Spare cells let a later fix be made in metal alone. They are placed after global placement, before the chains are stitched, in 58 groups over the six lane channels and the west, east, north and south bands (four in each channel, six in each of the west, east and south bands, 16 in the north band). A group holds three ``NAND2x1``, three ``NOR2x1``, two ``INVx2``, one ``BUFx2``, one ``AO22x1`` (the multiplexer, with a spare inverter for its select) and a ``TIELOx1`` that ties every input. Their outputs are left open, and the gates and tie nets are do-not-touch, so repair never uses, sizes or removes them. A group that lies within 20 um of a scan cell of its own region on ``clk`` also holds a spare flip-flop, an ``SDFHx1`` beside that cell with D tied low, its clock on ``clk`` (the tree builder gives it the nearest leaf) and SE on ``scan_en``. The spare flip-flops are stitched into the chains like every other scan cell and count in their balance. The south and east bands hold no scan cell, so their groups have gates alone. Every spare instance name starts with ``spare_`` (``spare_REGION_GROUP_KIND_INDEX``), and the size and SLVT figures count the spares apart from the design's cells. ``make spare-list`` lists every spare with its cell, place and connections from the final database for the hand-off, and fails if a spare was removed, resized, untied or moved out of its region.
+
 ``scan_en`` reaches about 5,200 pins, the SE pin of every scan flip-flop and the test enable of every clock gate, through a buffer tree that is built after detailed placement in place of the one that repair made. It has a branch for each lane's slice and for each band that holds scan flip-flops. Leaves of at most 24 pins stand at the centre of their pins, levels of at most six buffers lead up to one driver a branch, and the branch drivers join in threes up to the port buffer. Each buffer is sized for its pins and its wire. The nets stay open to repair, which finds nothing to mend on them, because the tree builder connects a clock gate that it clones to the enable net of the original. Such a clone's test enable then moves to the nearest leaf.
 
 Memory BIST

@@ -215,8 +215,8 @@ peak-ir-faults:
 		--load bist tests/cases/peak_ir/within_limit.json
 
 # hand-off views for chip integration, from the final database: GDS, netlists with and
-# without physical cells, parasitics, abstract LEF, and for every mode its SDC and timing
-# models at the slow, typical and fast corners, one session each; then their checks
+# without physical cells, parasitics, abstract LEF, and for every mode its SDC and late and
+# early timing models at the slow, typical and fast corners, one session each; then their checks
 HANDOFF_DIR := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift capture bist tap
@@ -230,6 +230,7 @@ HANDOFF_TOLERANCE_PS := 0.5
 
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/handan_trm_%.sdc)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/handan_trm_$(mode)_%.lib))
+HANDOFF_EARLY_LIBS := $(HANDOFF_LIBS:%.lib=%_early.lib)
 HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_$(mode)_%.tsv))
 HANDOFF_ENV = HANDOFF_SETTINGS=$(HANDOFF_DIR)/settings.txt HANDOFF_ODB=$(FINAL_ODB) \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/handan_trm.spef CONSTRAINTS_DIR=$(CURDIR)/constraints PROJECT_DIR=$(CURDIR)
@@ -249,7 +250,8 @@ handoff: $(HANDOFF_AFTER)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-checks
 	ls $(HANDOFF_DIR)
 
-handoff-views: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_DIR)/handan_trm.gds
+handoff-views: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_DIR)/handan_trm.lef \
+	$(HANDOFF_DIR)/handan_trm.gds
 
 handoff-checks: handoff-check-lef handoff-check-models handoff-check-top
 
@@ -276,11 +278,12 @@ $(HANDOFF_DIR)/handan_trm_%.sdc: $(HANDOFF_DIR)/handan_trm.spef
 	! grep -n "^source\|/opt/" $@
 
 define handoff_model
-$(HANDOFF_DIR)/handan_trm_%_$(1).lib: $(HANDOFF_DIR)/handan_trm_%.sdc
+$(HANDOFF_DIR)/handan_trm_%_$(1).lib $(HANDOFF_DIR)/handan_trm_%_$(1)_early.lib: $(HANDOFF_DIR)/handan_trm_%.sdc
 	$(HANDOFF_ENV) HANDOFF_MODE=$$* HANDOFF_CORNERS=$(1) HANDOFF_SDC=$$< HANDOFF_OUT=$(HANDOFF_WORK)/$$*_$(1) \
 		$(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/logs/model_$$*_$(1).log 2>&1
 	$(PYTHON) scripts/handoff/fold_derates.py --raw $(HANDOFF_WORK)/$$*_$(1).raw.lib \
-		--figures $(HANDOFF_WORK)/$$*_$(1).derated.tsv --sdc $$< --out $$@
+		--figures $(HANDOFF_WORK)/$$*_$(1).derated.tsv --sdc $$< \
+		--out $(HANDOFF_DIR)/handan_trm_$$*_$(1).lib --early-out $(HANDOFF_DIR)/handan_trm_$$*_$(1)_early.lib
 
 # the flat reference reads the delivered netlist, parasitics and SDC, not the database
 $(HANDOFF_WORK)/flat_%_$(1).tsv: $(HANDOFF_DIR)/handan_trm_%.sdc $(HANDOFF_DIR)/handan_trm.lef
@@ -300,18 +303,23 @@ handoff-check-lef: $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_WORK)/layout.json $(H
 	$(PYTHON) scripts/handoff/check_lef.py --lef $< --layout $(HANDOFF_WORK)/layout.json \
 		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES)
 
-HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--case $(mode)_$(corner) \
-	$(HANDOFF_DIR)/handan_trm_$(mode)_$(corner).lib $(HANDOFF_WORK)/flat_$(mode)_$(corner).tsv $(HANDOFF_DIR)/handan_trm_$(mode).sdc))
-HANDOFF_REQUIRED = $(foreach corner,$(HANDOFF_CORNERS),$(foreach group,stream ring-in tap-in verdicts tready ring-out tdo,\
-	func_$(corner):$(group)) shift_$(corner):scan-in shift_$(corner):scan-out)
-handoff-check-models: $(HANDOFF_LIBS) $(HANDOFF_FLAT)
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	--case $(mode)_$(corner) $(HANDOFF_DIR)/handan_trm_$(mode)_$(corner).lib \
+	$(HANDOFF_WORK)/flat_$(mode)_$(corner).tsv $(HANDOFF_DIR)/handan_trm_$(mode).sdc \
+	--early $(mode)_$(corner)_early $(HANDOFF_DIR)/handan_trm_$(mode)_$(corner)_early.lib \
+	$(HANDOFF_WORK)/flat_$(mode)_$(corner).tsv $(HANDOFF_DIR)/handan_trm_$(mode).sdc))
+HANDOFF_REQUIRED = $(foreach corner,$(HANDOFF_CORNERS),$(foreach case,$(corner) $(corner)_early,\
+	$(foreach group,stream ring-in tap-in verdicts tready ring-out tdo clock-tree,func_$(case):$(group)) \
+	shift_$(case):scan-in shift_$(case):scan-out shift_$(case):clock-tree))
+handoff-check-models: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_FLAT)
 	$(PYTHON) scripts/handoff/check_models.py $(HANDOFF_CASES) --tolerance $(HANDOFF_TOLERANCE_PS) --percent 0 \
 		--require $(HANDOFF_REQUIRED)
 
-handoff-check-top: $(HANDOFF_LIBS) $(HANDOFF_DIR)/handan_trm.lef
+handoff-check-top: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_DIR)/handan_trm.lef
 	for corner in $(HANDOFF_CORNERS); do \
 		rm -f $(HANDOFF_WORK)/top_$$corner.txt*; \
-		HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_$$corner.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+		HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_$$corner.lib \
+		HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/handan_trm_func_$${corner}_early.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
 		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/chip_top.v \
 		HANDOFF_TOP_SDC=$(HANDOFF_TOP)/chip_top.sdc HANDOFF_OUT=$(HANDOFF_WORK)/top_$$corner.txt \
 		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_DIR)/logs/top_$$corner.log 2>&1 || exit 1; \
@@ -341,8 +349,20 @@ handoff-faults:
 		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
 		--percent 0 > $(HANDOFF_FAULTS)/wrong_corner.txt
 	grep -q "FAIL: func_fast_as_slow" $(HANDOFF_FAULTS)/wrong_corner.txt
+	! $(PYTHON) scripts/handoff/check_models.py --early func_slow_late_as_early $(HANDOFF_DIR)/handan_trm_func_slow.lib \
+		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
+		--percent 0 > $(HANDOFF_FAULTS)/late_as_early.txt
+	grep -q "func_slow_late_as_early: output ring_out_.*model .* flat" $(HANDOFF_FAULTS)/late_as_early.txt
+	grep -q "FAIL: func_slow_late_as_early" $(HANDOFF_FAULTS)/late_as_early.txt
+	$(PYTHON) scripts/handoff/plant.py raw-latency $(HANDOFF_DIR)/handan_trm_func_slow.lib \
+		$(HANDOFF_FAULTS)/raw_latency.lib --raw $(HANDOFF_WORK)/func_slow.raw.lib
+	! $(PYTHON) scripts/handoff/check_models.py --case func_slow_raw_latency $(HANDOFF_FAULTS)/raw_latency.lib \
+		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
+		--percent 0 > $(HANDOFF_FAULTS)/raw_latency.txt
+	grep -q "func_slow_raw_latency: tree_max clk rise clk rise" $(HANDOFF_FAULTS)/raw_latency.txt
 	grep -v "set_input_delay .*ring_in_valid" $(HANDOFF_TOP)/chip_top.sdc > $(HANDOFF_FAULTS)/chip_top_open.sdc
-	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/handan_trm_func_slow_early.lib \
+		HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
 		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/chip_top.v \
 		HANDOFF_TOP_SDC=$(HANDOFF_FAULTS)/chip_top_open.sdc HANDOFF_OUT=$(HANDOFF_FAULTS)/top_open.txt \
 		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_FAULTS)/top_open.log 2>&1 \
@@ -350,16 +370,26 @@ handoff-faults:
 		> $(HANDOFF_FAULTS)/top_open_check.txt
 	grep -q "ring_in_valid" $(HANDOFF_FAULTS)/top_open_check.txt
 	sed 's/handan_trm u_matcher3/handan_trm_old u_matcher3/' $(HANDOFF_TOP)/chip_top.v > $(HANDOFF_FAULTS)/chip_top_unlinked.v
-	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/handan_trm_func_slow_early.lib \
+		HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
 		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_FAULTS)/chip_top_unlinked.v \
 		HANDOFF_TOP_SDC=$(HANDOFF_TOP)/chip_top.sdc HANDOFF_OUT=$(HANDOFF_FAULTS)/top_unlinked.txt \
 		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_FAULTS)/top_unlinked.log 2>&1 \
 		|| ! $(PYTHON) scripts/handoff/check_top.py --report $(HANDOFF_FAULTS)/top_unlinked.txt --corner slow \
 		> $(HANDOFF_FAULTS)/top_unlinked_check.txt
 	grep -q "handan_trm_old\|u_matcher3" $(HANDOFF_FAULTS)/top_unlinked.log $(HANDOFF_FAULTS)/top_unlinked_check.txt
+	grep -v "^set_propagated_clock" $(HANDOFF_TOP)/chip_top.sdc > $(HANDOFF_FAULTS)/chip_top_ideal.sdc
+	HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/handan_trm_func_slow_early.lib \
+		HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \
+		HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/chip_top.v \
+		HANDOFF_TOP_SDC=$(HANDOFF_FAULTS)/chip_top_ideal.sdc HANDOFF_OUT=$(HANDOFF_FAULTS)/top_ideal.txt \
+		$(HANDOFF_OPENROAD) scripts/handoff/chip_top.tcl > $(HANDOFF_FAULTS)/top_ideal.log 2>&1
+	! $(PYTHON) scripts/handoff/check_top.py --report $(HANDOFF_FAULTS)/top_ideal.txt --corner slow \
+		> $(HANDOFF_FAULTS)/top_ideal_check.txt
+	grep -q "clock ring_clk is ideal" $(HANDOFF_FAULTS)/top_ideal_check.txt
 
-# refreshes the committed abstract and timing models from a passing make handoff
+# refreshes the committed abstract and the late and early timing models from a passing make handoff
 handoff-release:
 	test -s $(HANDOFF_DIR)/handan_trm.lef
 	$(PYTHON) scripts/handoff/release.py --built $(HANDOFF_DIR) --odb $(FINAL_ODB) --gds $(FLOW_RESULTS)/6_final.gds \
-		--out $(HANDOFF_RELEASE) $(HANDOFF_LIBS:$(HANDOFF_DIR)/%=%) handan_trm.lef
+		--out $(HANDOFF_RELEASE) $(HANDOFF_LIBS:$(HANDOFF_DIR)/%=%) $(HANDOFF_EARLY_LIBS:$(HANDOFF_DIR)/%=%) handan_trm.lef

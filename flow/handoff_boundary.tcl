@@ -1,7 +1,8 @@
 # Boundary figures of the loaded design at its one corner, in ps, as the timing models
 # give them: setup and hold at each input for each capturing clock edge (the data delay
-# from the port less the capture clock's latency, plus the library's check), and the
-# clock to output at each output for each launching clock edge.
+# from the port less the capture clock's latency, plus the library's check), the latest and
+# the earliest clock to output at each output for each launching clock edge, and the
+# clock-tree latency of each clock port.
 proc write_boundary {file} {
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -41,19 +42,58 @@ proc write_boundary {file} {
 
     foreach port [all_outputs] {
         set name [get_full_name $port]
-        foreach transition {rise fall} {
-            set path_ends [find_timing_paths -${transition}_to $port -path_delay max -unconstrained \
-                -group_path_count 4 -endpoint_path_count 4]
-            foreach path_end $path_ends {
-                if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [[$path_end path] tag] -> clock_name mark]} continue
-                set clock [sta::find_clock $clock_name]
-                set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-                set key [list output $name $transition [get_full_name [lindex [$clock sources] 0]] $clock_edge]
-                set value [expr {[$path_end data_arrival_time] - [$clock time $clock_edge]}]
-                if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
-                    dict set figures $key $value
+        foreach {side kind} {max output min early_output} {
+            foreach transition {rise fall} {
+                set path_ends [find_timing_paths -${transition}_to $port -path_delay $side -unconstrained \
+                    -group_path_count 4 -endpoint_path_count 4]
+                foreach path_end $path_ends {
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [[$path_end path] tag] -> clock_name mark]} continue
+                    set clock [sta::find_clock $clock_name]
+                    set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set key [list $kind $name $transition [get_full_name [lindex [$clock sources] 0]] $clock_edge]
+                    set value [expr {[$path_end data_arrival_time] - [$clock time $clock_edge]}]
+                    if {![dict exists $figures $key]
+                        || ($side eq "max" && $value > [dict get $figures $key])
+                        || ($side eq "min" && $value < [dict get $figures $key])} {
+                        dict set figures $key $value
+                    }
                 }
             }
+        }
+    }
+
+    # The clock-tree latency comes from report_clock_latency, which picks the earliest and
+    # the latest register clock pin as write_timing_model does, but with the derates.
+    sta::redirect_string_begin
+    report_clock_latency -include_internal_latency -digits 4
+    set report [sta::redirect_string_end]
+    set scale [sta::unit_scale time]
+    set clock_port ""
+    set source_edge ""
+    foreach line [split $report \n] {
+        if {[regexp {^Clock (\S+)$} $line -> clock_name]} {
+            set clock_port [get_full_name [lindex [[sta::find_clock $clock_name] sources] 0]]
+            set source_edge ""
+            continue
+        }
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source_edge end_edge]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+            if {[regexp {latency} $line] && ![regexp {(source|network|internal clock) latency} $line]} {
+                error "write_boundary: unread clock latency line: $line"
+            }
+            continue
+        }
+        if {$clock_port eq "" || $source_edge eq ""} {
+            error "write_boundary: clock latency without its clock and edges: $line"
+        }
+        dict set figures [list tree_min $clock_port $end_edge $clock_port $source_edge] [expr {$early * $scale}]
+        dict set figures [list tree_max $clock_port $end_edge $clock_port $source_edge] [expr {$late * $scale}]
+        set source_edge ""
+    }
+    foreach clock [all_clocks] {
+        set port [get_full_name [lindex [$clock sources] 0]]
+        if {![dict exists $figures [list tree_max $port rise $port rise]]} {
+            error "write_boundary: report_clock_latency gives no latency of [get_full_name $clock]"
         }
     }
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Each timing model's boundary figures against the flat timing of its mode and corner:
-setup and hold at every input, and clock to output at every output at its sign-off load."""
+setup and hold at every input, clock to output at every output at its sign-off load (the
+latest in a late model, the earliest in an early one), and the clock-tree latency."""
 import argparse
 import os
 import re
@@ -19,6 +20,7 @@ GROUPS = [
     ("ring-out", "output", r"ring_out_(data\[\d+\]|first|valid)|ring_in_ready"),
     ("tdo", "output", r"tdo|tdo_en"),
     ("scan-out", "output", r"scan_out\[\d+\]"),
+    ("clock-tree", "tree_min tree_max", r"clk|ring_clk|tck"),
 ]
 
 
@@ -26,7 +28,7 @@ def model_figures(model, loads):
     figures = {}
     for arc in model.arcs():
         if arc.kind is None:
-            continue
+            raise LibertyError(f"{arc.pin}: no check for timing_type {arc.timing_type}")
         for transition, table in arc.tables().items():
             values, span = table_values(table)
             if arc.kind == "output":
@@ -35,8 +37,19 @@ def model_figures(model, loads):
                 value = interpolate(table_index(table), values, model.capacitance(arc.pin) + loads[arc.pin])
             else:
                 value = values[0]
-            figures[(arc.kind, arc.pin, transition, arc.clock, arc.edge)] = value
+            figures[arc.key(transition)] = value
     return figures
+
+
+def expected(flat, early):
+    chosen = {}
+    for key, value in flat.items():
+        if key[0] == "early_output":
+            if early:
+                chosen[("output",) + key[1:]] = value
+        elif key[0] != "output" or not early:
+            chosen[key] = value
+    return chosen
 
 
 def compare(name, model, flat, tolerance, percent):
@@ -65,19 +78,24 @@ def compare(name, model, flat, tolerance, percent):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", nargs=4, action="append", required=True, metavar=("NAME", "LIB", "FLAT", "SDC"),
-                        help="a model, the flat figures of its mode and corner and the mode's SDC")
+    parser.add_argument("--case", nargs=4, action="append", default=[], metavar=("NAME", "LIB", "FLAT", "SDC"),
+                        help="a late model, the flat figures of its mode and corner and the mode's SDC")
+    parser.add_argument("--early", nargs=4, action="append", default=[], metavar=("NAME", "LIB", "FLAT", "SDC"),
+                        help="an early model, the flat figures of its mode and corner and the mode's SDC")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--percent", type=float, required=True, help="of the flat figure, where larger")
     parser.add_argument("--require", nargs="*", default=[], metavar="NAME:GROUP",
                         help="a group of ports that must be compared in that case")
     args = parser.parse_args()
 
+    if not args.case and not args.early:
+        parser.error("no model to check")
     failed = False
-    for name, lib, flat_path, sdc in args.case:
+    cases = [(case, False) for case in args.case] + [(case, True) for case in args.early]
+    for (name, lib, flat_path, sdc), early in cases:
         try:
             model = model_figures(Model(lib), read_loads(sdc))
-            flat = read_figures(flat_path)
+            flat = expected(read_figures(flat_path), early)
         except (LibertyError, OSError, ValueError) as error:
             print(f"check_models: FAIL: {name}: {error}")
             failed = True

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Judge a run of the chip-style test top: every instance linked to its timing model,
-check_setup clean (no unconstrained endpoint, no input without a delay, no loop), and the
-ring hops between the matchers timed and met."""
+"""Judge a run of the chip-style test top: every instance linked to its timing models,
+every clock propagated, check_setup clean (no unconstrained endpoint, no input without a
+delay, no loop), and the ring hops between the matchers timed and met."""
 import argparse
 import os
 import sys
@@ -29,6 +29,8 @@ def main():
                 errors.append(f"instance {words[1]} has no timing model")
             elif words[0] == "linked":
                 linked = int(words[1])
+            elif words[0] == "ideal":
+                errors.append(f"clock {words[1]} is ideal, so the models' clock-tree latency moves the block pins")
             elif words[0] == "hop" and len(words) == 5:
                 hops[(int(words[1]), words[2], words[3])] = None if words[4] == "none" else float(words[4])
             elif words[0] == "ports":

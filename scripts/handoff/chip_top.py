@@ -66,6 +66,11 @@ create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The clocks are propagated, so that they reach every block pin at once. With ideal clocks
+# the timer puts the edge at the blocks' registers instead and moves each clock pin early by
+# the model's clock-tree latency (macro clock tree delay), which hides the block's own skew.
+set_propagated_clock [all_clocks]
+
 # the models carry the block's own derates, so the top adds none on them
 
 # functional traffic: the tester holds scan_en low

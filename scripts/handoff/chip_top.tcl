@@ -1,7 +1,8 @@
-# the chip-style test top on the abstract and one timing model, in openroad
+# the chip-style test top on the abstract and the late and early timing models, in openroad
 read_lef $::env(HANDOFF_TECH_LEF)
 read_lef $::env(HANDOFF_LEF)
-read_liberty $::env(HANDOFF_LIB)
+read_liberty -max $::env(HANDOFF_LIB)
+read_liberty -min $::env(HANDOFF_EARLY_LIB)
 read_verilog $::env(HANDOFF_TOP_NETLIST)
 link_design chip_top
 read_sdc $::env(HANDOFF_TOP_SDC)
@@ -19,6 +20,11 @@ foreach instance [get_cells *] {
     }
 }
 puts $handle "linked $linked"
+
+# clocks that the timer would take to the blocks' registers instead of their pins
+foreach clock [all_clocks] {
+    if {![$clock is_propagated]} { puts $handle "ideal [get_full_name $clock]" }
+}
 close $handle
 
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops \

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Fold the on-chip variation derates into a timing model from write_timing_model, which
-leaves them out: every setup and hold figure takes the value measured with the derates,
-and every clock-to-output table moves by the difference at the port's sign-off load."""
+leaves them out: every setup, hold and clock-tree latency figure takes the value measured
+with the derates, and every clock-to-output table moves by the difference at the port's
+sign-off load. The early model is the same but for its clock-to-output tables, which move
+to the earliest clock to output instead of the latest."""
 import argparse
 import os
 import re
@@ -10,8 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from liberty import LibertyError, Model, fail, interpolate, read_figures, read_loads, table_index, table_values  # noqa: E402
 
-CHECKS = ("setup", "hold")
-PASSED = ("min_clock_tree_path", "max_clock_tree_path")
+SCALARS = ("setup", "hold", "tree_min", "tree_max")
 
 
 def mend(text):
@@ -19,25 +20,26 @@ def mend(text):
     return re.sub(r"^(\s*area : [\d.]+)[ \t]*$", r"\1;", text, count=1, flags=re.M)
 
 
-def fold(model, figures, loads):
+def fold(model, figures, loads, early):
+    output_kind = "early_output" if early else "output"
     edits = []
     used = set()
     missing = []
     for arc in model.arcs():
         if arc.kind is None:
-            if arc.timing_type in PASSED:
-                continue
             raise LibertyError(f"{arc.pin}: no fold for timing_type {arc.timing_type}")
         for transition, table in arc.tables().items():
-            key = (arc.kind, arc.pin, transition, arc.clock, arc.edge)
+            key = arc.key(transition)
+            if arc.kind == "output":
+                key = (output_kind,) + key[1:]
             if key not in figures:
                 missing.append(" ".join(key))
                 continue
             used.add(key)
             values, span = table_values(table)
-            if arc.kind in CHECKS:
+            if arc.kind in SCALARS:
                 if len(values) != 1:
-                    raise LibertyError(f"{arc.pin} {arc.timing_type}: a check table with {len(values)} values")
+                    raise LibertyError(f"{arc.pin} {arc.timing_type}: a scalar table with {len(values)} values")
                 folded = [figures[key]]
             else:
                 if arc.pin not in loads:
@@ -46,8 +48,37 @@ def fold(model, figures, loads):
                 shift = figures[key] - interpolate(table_index(table), values, load)
                 folded = [value + shift for value in values]
             edits.append((span, '"' + ",".join(f"{value:.5f}" for value in folded) + '"'))
-    unused = sorted(" ".join(key) for key in figures if key not in used)
+    kinds = set(SCALARS) | {output_kind}
+    unused = sorted(" ".join(key) for key in figures if key[0] in kinds and key not in used)
     return edits, missing, unused
+
+
+def write(model, figures, loads, early, path):
+    edits, missing, unused = fold(model, figures, loads, early)
+    if missing or unused:
+        for key in missing[:20]:
+            print(f"fold_derates: model arc without a measured figure: {key}", file=sys.stderr)
+        for key in unused[:20]:
+            print(f"fold_derates: measured figure without a model arc: {key}", file=sys.stderr)
+        fail(f"fold_derates: {len(missing)} arcs unmeasured, {len(unused)} figures unused in {model.path}")
+
+    comment = model.library.attributes.get("comment")
+    if not comment:
+        fail(f"fold_derates: {model.path} has no comment attribute")
+    note = "derates folded in, earliest clock to output" if early else "derates folded in"
+    edits.append((comment[0][1], f'"written by flow/handoff.tcl with write_timing_model and '
+                                 f'scripts/handoff/fold_derates.py, {note}"'))
+    text = model.text
+    for (start, end), value in sorted(edits, reverse=True):
+        text = text[:start] + value + text[end:]
+    if early:
+        text, count = re.subn(r"^library \((\w+)\)", r"library (\1_early)", text, count=1, flags=re.M)
+        if count != 1:
+            fail(f"fold_derates: no library name in {model.path}")
+    with open(path + ".part", "w") as handle:
+        handle.write(text)
+    os.replace(path + ".part", path)
+    print(f"fold_derates: {path}: {len(edits) - 1} tables folded")
 
 
 def main():
@@ -55,35 +86,20 @@ def main():
     parser.add_argument("--raw", required=True)
     parser.add_argument("--figures", required=True, help="boundary figures measured with the derates")
     parser.add_argument("--sdc", required=True, help="the mode's hand-off SDC, for the port loads")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="the late model")
+    parser.add_argument("--early-out", required=True, help="the early model")
     args = parser.parse_args()
 
     try:
         with open(args.raw) as handle:
             text = mend(handle.read())
         model = Model(args.raw, text)
-        edits, missing, unused = fold(model, read_figures(args.figures), read_loads(args.sdc))
+        figures = read_figures(args.figures)
+        loads = read_loads(args.sdc)
+        write(model, figures, loads, False, args.out)
+        write(model, figures, loads, True, args.early_out)
     except (LibertyError, OSError, ValueError) as error:
         fail(f"fold_derates: {error}")
-    if missing or unused:
-        for key in missing[:20]:
-            print(f"fold_derates: model arc without a measured figure: {key}", file=sys.stderr)
-        for key in unused[:20]:
-            print(f"fold_derates: measured figure without a model arc: {key}", file=sys.stderr)
-        fail(f"fold_derates: {len(missing)} arcs unmeasured, {len(unused)} figures unused in {args.raw}")
-
-    comment = model.library.attributes.get("comment")
-    if not comment:
-        fail(f"fold_derates: {args.raw} has no comment attribute")
-    edits.append((comment[0][1], '"written by flow/handoff.tcl with write_timing_model and scripts/handoff/fold_derates.py, '
-                                 'derates folded in"'))
-    text = model.text
-    for (start, end), value in sorted(edits, reverse=True):
-        text = text[:start] + value + text[end:]
-    with open(args.out + ".part", "w") as handle:
-        handle.write(text)
-    os.replace(args.out + ".part", args.out)
-    print(f"fold_derates: {args.out}: {len(edits) - 1} tables folded")
 
 
 if __name__ == "__main__":

@@ -105,7 +105,8 @@ def numbers(args):
 
 
 class Arc:
-    """One timing group of a pin: kind is setup, hold or output, edge the clock's."""
+    """One timing group of a pin: kind is setup, hold, output, tree_min or tree_max (the
+    clock-tree latency of a clock pin), edge the clock's."""
 
     def __init__(self, pin, group):
         self.pin = pin
@@ -114,12 +115,33 @@ class Arc:
         self.clock = group.attribute("related_pin") if "related_pin" in group.attributes else None
         found = re.fullmatch(r"(setup|hold)_(rising|falling)|(rising|falling)_edge", kind)
         self.kind = None
+        self.inverting = False
         if found and self.clock is None:
             raise LibertyError(f"{pin} {kind}: no related_pin")
         if found:
             self.kind = found.group(1) or "output"
             self.edge = "rise" if (found.group(2) or found.group(3)) == "rising" else "fall"
+        tree = re.fullmatch(r"(min|max)_clock_tree_path", kind)
+        if tree:
+            self.kind = "tree_" + tree.group(1)
+            self.clock = pin
+            sense = group.attribute("timing_sense")
+            if sense not in ("positive_unate", "negative_unate"):
+                raise LibertyError(f"{pin} {kind}: timing_sense {sense}")
+            self.inverting = sense == "negative_unate"
         self.timing_type = kind
+
+    def source_edge(self, transition):
+        """The clock edge of a table: its own for a check or an output, and for a latency
+        arc the edge at the clock pin that gives this transition at the registers."""
+        if not self.kind.startswith("tree"):
+            return self.edge
+        if self.inverting:
+            return "fall" if transition == "rise" else "rise"
+        return transition
+
+    def key(self, transition):
+        return (self.kind, self.pin, transition, self.clock, self.source_edge(transition))
 
     def tables(self):
         names = ("rise_constraint", "fall_constraint") if self.kind in ("setup", "hold") else ("cell_rise", "cell_fall")

@@ -239,9 +239,12 @@ HANDOFF_STA := sta -no_init -no_splash -threads 2 -exit
 HANDOFF_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_TOP := tests/cases/chip_top
+# release 1.0's abstract, which release 1.1 keeps but for the scan ports
+HANDOFF_FOOTPRINT := tests/cases/footprint/handan_trm_1.0.txt
+HANDOFF_FOOTPRINT_COMMIT := 08234db
 
-.PHONY: handoff handoff-views handoff-checks handoff-check-lef handoff-check-models handoff-check-top \
-	handoff-faults handoff-release handoff-top-case
+.PHONY: handoff handoff-views handoff-checks handoff-check-lef handoff-check-footprint handoff-check-models \
+	handoff-check-top handoff-faults handoff-release handoff-top-case handoff-footprint-case
 # a mode's SDC session holds all three corners (2.7 GB), so two of them run at a time
 handoff: $(HANDOFF_AFTER)
 	rm -rf $(HANDOFF_DIR)
@@ -253,7 +256,7 @@ handoff: $(HANDOFF_AFTER)
 handoff-views: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_DIR)/handan_trm.lef \
 	$(HANDOFF_DIR)/handan_trm.gds
 
-handoff-checks: handoff-check-lef handoff-check-models handoff-check-top
+handoff-checks: handoff-check-lef handoff-check-footprint handoff-check-models handoff-check-top
 
 $(HANDOFF_DIR)/settings.txt:
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_WORK)
@@ -303,6 +306,9 @@ handoff-check-lef: $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_WORK)/layout.json $(H
 	$(PYTHON) scripts/handoff/check_lef.py --lef $< --layout $(HANDOFF_WORK)/layout.json \
 		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES)
 
+handoff-check-footprint: $(HANDOFF_DIR)/handan_trm.lef
+	$(PYTHON) scripts/handoff/footprint.py --lef $< --reference $(HANDOFF_FOOTPRINT)
+
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	--case $(mode)_$(corner) $(HANDOFF_DIR)/handan_trm_$(mode)_$(corner).lib \
 	$(HANDOFF_WORK)/flat_$(mode)_$(corner).tsv $(HANDOFF_DIR)/handan_trm_$(mode).sdc \
@@ -329,6 +335,14 @@ handoff-check-top: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_DIR)/handan_t
 handoff-top-case:
 	$(PYTHON) scripts/handoff/chip_top.py --lanes $(LANES) --out $(HANDOFF_TOP)
 
+handoff-footprint-case:
+	mkdir -p build
+	git show $(HANDOFF_FOOTPRINT_COMMIT):handoff/handan_trm.lef > build/footprint_reference.lef
+	$(PYTHON) scripts/handoff/footprint.py --lef build/footprint_reference.lef \
+		--source "handoff/handan_trm.lef of release 1.0 (commit $(HANDOFF_FOOTPRINT_COMMIT)) by make handoff-footprint-case" \
+		> $(HANDOFF_FOOTPRINT).part
+	mv $(HANDOFF_FOOTPRINT).part $(HANDOFF_FOOTPRINT)
+
 # each check must fail on its own broken input, and for that reason
 HANDOFF_FAULTS := $(HANDOFF_DIR)/faults
 handoff-faults:
@@ -337,6 +351,13 @@ handoff-faults:
 	! $(PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_FAULTS)/moved_pin.lef --layout $(HANDOFF_WORK)/layout.json \
 		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES) > $(HANDOFF_FAULTS)/moved_pin.txt
 	grep -q "LEF shapes .* against the database" $(HANDOFF_FAULTS)/moved_pin.txt
+	! $(PYTHON) scripts/handoff/footprint.py --lef $(HANDOFF_FAULTS)/moved_pin.lef --reference $(HANDOFF_FOOTPRINT) \
+		> $(HANDOFF_FAULTS)/moved_pin_footprint.txt
+	grep -q "check_footprint: pin .*: shapes .* reference" $(HANDOFF_FAULTS)/moved_pin_footprint.txt
+	$(PYTHON) scripts/handoff/plant.py moved-scan-port $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_FAULTS)/moved_scan_port.lef
+	$(PYTHON) scripts/handoff/footprint.py --lef $(HANDOFF_FAULTS)/moved_scan_port.lef --reference $(HANDOFF_FOOTPRINT) \
+		> $(HANDOFF_FAULTS)/moved_scan_port.txt
+	grep -q "PASS: .* [1-9][0-9]* of 24 scan ports moved" $(HANDOFF_FAULTS)/moved_scan_port.txt
 	$(PYTHON) scripts/handoff/plant.py moved-strap $(HANDOFF_DIR)/handan_trm.lef $(HANDOFF_FAULTS)/moved_strap.lef
 	! $(PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_FAULTS)/moved_strap.lef --layout $(HANDOFF_WORK)/layout.json \
 		--gds $(HANDOFF_WORK)/gds.json --lanes $(LANES) > $(HANDOFF_FAULTS)/moved_strap.txt

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Broken copies of the hand-off views for make handoff-faults: the first signal pin moved
-by 0.5 um, the first VSS strap moved onto the next bump column, or a timing model with the
-clock-tree latency of its raw model."""
+by 0.5 um, the first scan input moved 10 um along its edge, the first VSS strap moved onto
+the next bump column, or a timing model with the clock-tree latency of its raw model."""
 import argparse
 import os
 import re
@@ -12,6 +12,7 @@ from liberty import LibertyError, Model, table_values  # noqa: E402
 
 LEF_FAULTS = {
     "moved-pin": (r"(PIN (?!VDD|VSS)\S+.*?RECT\s+)([-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+)", 0.5),
+    "moved-scan-port": (r"(PIN scan_in\[0\].*?RECT\s+)([-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+)", 10.0),
     "moved-strap": (r"(PIN VSS.*?LAYER M9 ;\s+RECT\s+)([-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+)", 50.0),
 }
 

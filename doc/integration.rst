@@ -8,7 +8,7 @@ Figures in this manual are from the final database of release 1.0, the closure r
 Views
 -----
 
-``make handoff`` writes every view from the final database of a run into ``build/handoff/`` and checks them. The abstract LEF and the timing models are committed in ``handoff/`` by ``make handoff-release``, and ``handoff/run.txt`` names the database they come from.
+``make handoff`` writes every view from the final database of a run into ``build/handoff/`` and checks them. The abstract LEF and the late and early timing models are committed in ``handoff/`` by ``make handoff-release``, and ``handoff/run.txt`` names the database they come from.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +31,12 @@ Views
    * - parasitics
      - ``handan_trm.spef``
      - flat chip timing at every corner
-   * - timing models
+   * - timing models, late
      - ``handan_trm_MODE_CORNER.lib``
-     - chip timing with the block as one cell, for each mode at the slow, typical and fast corner
+     - chip setup timing with the block as one cell, for each mode at the slow, typical and fast corner
+   * - timing models, early
+     - ``handan_trm_MODE_CORNER_early.lib``
+     - chip hold timing with the block as one cell, read beside the late model of the same mode and corner
    * - constraints
      - ``handan_trm_MODE.sdc``
      - the block's own constraints of each mode, for flat timing with the netlist and parasitics
@@ -210,7 +213,25 @@ Register ring across the chip
 
 The four matchers form one ring with the chip's ring master. The master drives ``ring_in_*`` of the first matcher, each matcher's ``ring_out_*`` drives ``ring_in_*`` of the next, and the last matcher's ``ring_out_*`` returns to the master. Each ``ring_*_ready`` runs back against its data. A request carries a hop count that each node decrements, so the first matcher after the master answers hop 0, the second hop 1 and so on, and the matchers need no strap pins. Responses travel onward around the ring to the master.
 
-A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. With the models of release 1.0 and ideal clocks at the block pins, the hops of the chip-style top meet setup with at least 2,736 ps of slack at the slow corner (3,122 ps at typical, 3,333 ps at fast), which is what remains for the wire between the blocks and the ``ring_clk`` skew between them. Their hold slack is at least 484 ps at the slow corner, 354 ps at typical and 275 ps at fast. The models carry the late clock-to-output only (see `Limitations`_), so hold at the ring hops must be signed off on the netlists and parasitics of the neighbouring blocks.
+A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. The chip-style top times the hops with the late and early models and with ``ring_clk`` reaching every block pin at the same time. On the models of release 1.0's database, the hops leave the following slack for the wire between the blocks and the ``ring_clk`` skew between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack
+     - hold slack
+   * - slow
+     - 2,639 ps
+     - 323 ps
+   * - typical
+     - 3,041 ps
+     - 226 ps
+   * - fast
+     - 3,264 ps
+     - 169 ps
+
+The hold slack comes from the early models. The figures that release 1.0 gave (hold 484, 354 and 275 ps, setup 2,736 ps at the slow corner) were read with ideal clocks and the late models alone. The ideal clocks hid the spread of each block's ``ring_clk`` tree, 97 ps on setup and hold at the slow corner, and the late models left out the 64 ps by which the earliest clock-to-output of the worst ring output lies below the latest (see `Timing with the models`_).
 
 Test access
 -----------
@@ -289,12 +310,56 @@ The block is placed in R0 only. Its M9 straps run through the bump columns and i
 
 The LEF obstructs every layer from M1 to M9 over the whole block, so the chip routes nothing across it and reaches the block only at its edge pins and at the bumps. The block has no keep-out of its own beyond its outline, and its rows stop 1.08 um inside the edge. The chip must leave each pin's edge free for the pin's access on its layer.
 
+Footprint
+---------
+
+Release 1.1 keeps the abstract of release 1.0, so a chip floorplan made for release 1.0 takes the block unchanged. The die, every signal pin with its direction, layer and shape, and the VDD and VSS pins with their M9 straps stay as they are. The 24 scan ports (``scan_in[0]`` to ``scan_in[11]`` and ``scan_out[0]`` to ``scan_out[11]``) are the exception. Each keeps its name, direction, layer and edge, and may move along the south edge to lie near the chain that it serves, so the scan port places in `Pins`_ hold for release 1.0 only.
+
+``make handoff`` compares the built LEF with a footprint of release 1.0's abstract and fails on any other difference in size, pins or supply pins. The footprint (``tests/cases/footprint/handan_trm_1.0.txt``, one line a pin shape) is generated by ``make handoff-footprint-case`` from the abstract committed at release 1.0 (commit ``08234db``). It leaves out the obstructions, which are checked against the GDS instead.
+
 Timing with the models
 ----------------------
 
-Each model is written by ``write_timing_model`` from the final database with the mode's SDC and one corner loaded, so that no corner takes another's clock-to-output. The SDC leaves out the sign-off's driving cell, which would otherwise go into every arc. ``write_timing_model`` drops the SDC's derates, so each setup and hold figure is replaced by the one measured with them, and each clock-to-output table is moved by the difference at the sign-off load. The models therefore carry the block's 5% on-chip variation and the macros' 10%, and the chip must not derate the block's instances again.
+Each mode and corner has two models of the one cell ``handan_trm``, a late one for setup and an early one for hold. The chip reads both for each corner, the late one with ``-max`` and the early one with ``-min``:
 
-``make handoff`` compares every setup, hold and clock-to-output figure of the fifteen models with the flat timing of the delivered netlist, parasitics and SDC, at 10 fF on each output, and they must agree within 0.5 ps. It also reads the chip-style top in ``tests/cases/chip_top`` (four matchers on one ring, every other port brought out) with the LEF and the func models at every corner, and requires every instance linked, ``check_setup`` clean and every ring hop met.
+.. code-block:: tcl
+
+   read_liberty -corner slow -max handan_trm_func_slow.lib
+   read_liberty -corner slow -min handan_trm_func_slow_early.lib
+
+A late model read alone gives the timer its latest clock-to-output for hold as well, so output hold and the hold of ring hops would come out optimistic. The two models differ only in their clock-to-output tables. In the functional mode the early clock-to-output lies 43 to 147 ps below the late one at the slow corner, 31 to 108 ps at typical and 23 to 85 ps at fast, and 58 to 73 ps on the ring outputs at the slow corner.
+
+Both models of a corner are written from one ``write_timing_model`` run on the final database with the mode's SDC and that corner alone loaded, so that no corner takes another's clock-to-output. The SDC leaves out the sign-off's driving cell, which would otherwise go into every arc. ``write_timing_model`` drops the SDC's derates and gives the latest clock-to-output only, so the boundary is measured in the same session with the derates and folded into the models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - late model
+     - early model
+   * - setup and hold at each input
+     - measured with the derates
+     - as the late model
+   * - clock to output at each output
+     - latest, table moved to it at the sign-off load
+     - earliest, table moved to it at the sign-off load
+   * - clock-tree latency of each clock pin
+     - earliest and latest register, measured with the derates
+     - as the late model
+
+The models therefore carry the block's 5% on-chip variation and the macros' 10%, and the chip must not derate the block's instances again. The output transition tables are those of ``write_timing_model`` in both models.
+
+Clock-tree latency
+~~~~~~~~~~~~~~~~~~
+
+Each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which give the clock arrival at the block's earliest and latest register with the early and late derates (``clk`` at the slow corner, 387.1 and 676.4 ps on a rising edge). Every setup, hold and clock-to-output arc already counts from the clock pin, with the block's own tree included.
+
+The chip must time the block with propagated clocks, so that the clock edge is taken at the block's pins. With an ideal clock the timer takes the edge to be at the block's registers instead, and moves each clock pin early by a latency arc (``macro clock tree delay`` in its reports). It takes the latest register's figure where a setup path starts or a hold path ends, and the earliest register's where a setup path ends or a hold path starts. That hides the spread between the two, 120 ps on ``ring_clk`` and 289 ps on ``clk`` at the slow corner, on setup and on hold alike. With propagated clocks the arcs serve only the latency report (``report_clock_latency -include_internal_latency``) and a clock tree tool that balances the block on them. The figure to balance the block's clock pins to is the mean insertion delay in `Budgets`_, because the max arc is that of the latest register with the 5% late derate (676.4 ps on ``clk`` at the slow corner against a mean of 501.6 ps).
+
+Checks
+~~~~~~
+
+``make handoff`` compares every setup, hold, clock-to-output and clock-tree latency figure of the thirty models with the flat timing of the delivered netlist, parasitics and SDC, the latest clock-to-output for a late model and the earliest for an early one, at 10 fF on each output. They must agree within 0.5 ps. It also reads the chip-style top in ``tests/cases/chip_top`` (four matchers on one ring, every other port brought out, every clock propagated) with the LEF and the late and early func models at every corner. It requires every instance linked, every clock propagated, ``check_setup`` clean and every ring hop met. The top's port delays are the budgets counted from the clock at the block pins, without the mean insertion delay, so its port paths are constrained but not judged.
 
 Limitations
 -----------
@@ -303,8 +368,7 @@ Release 1.0 passes sign-off with nothing pending. Its narrowest margins are port
 
 The views themselves have these limits:
 
-* A model carries the late clock-to-output only, which the timer also uses for hold, so the output hold that a model gives is optimistic. Output hold and the hold of ring hops must be taken from the netlist and parasitics.
-* The clock-tree latency arcs of the models (``min_clock_tree_path``, ``max_clock_tree_path``) are left without derates.
+* Read with ideal clocks, the models' clock-tree latency arcs hide the block's own skew (see `Clock-tree latency`_).
 * The mode SDCs name internal pins (reference registers, the outputs of ``u_test_mode_buffer`` and ``u_bist_select_buffer``), so they are read with the netlist and not with a model.
 * Each model has the supply pins VDD and VSS as inputs without arcs.
 * The LEF obstructs the cut layers only through the metal layers around them.

@@ -381,6 +381,10 @@ handoff-faults:
 		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
 		--percent 0 > $(HANDOFF_FAULTS)/raw_latency.txt
 	grep -q "func_slow_raw_latency: tree_max clk rise clk rise" $(HANDOFF_FAULTS)/raw_latency.txt
+	! $(PYTHON) scripts/handoff/check_models.py --early func_slow_early $(HANDOFF_DIR)/handan_trm_func_slow_early.lib \
+		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
+		--percent 0 --require func_slow_erly:verdicts > $(HANDOFF_FAULTS)/require_typo.txt
+	grep -q "FAIL: func_slow_erly:verdicts names no case" $(HANDOFF_FAULTS)/require_typo.txt
 	grep -v "set_input_delay .*ring_in_valid" $(HANDOFF_TOP)/chip_top.sdc > $(HANDOFF_FAULTS)/chip_top_open.sdc
 	! HANDOFF_LIB=$(HANDOFF_DIR)/handan_trm_func_slow.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/handan_trm_func_slow_early.lib \
 		HANDOFF_LEF=$(HANDOFF_DIR)/handan_trm.lef \

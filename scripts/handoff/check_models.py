@@ -92,6 +92,11 @@ def main():
         parser.error("no model to check")
     failed = False
     cases = [(case, False) for case in args.case] + [(case, True) for case in args.early]
+    names = {case[0] for case, early in cases}
+    for requirement in args.require:
+        if requirement.split(":", 1)[0] not in names:
+            print(f"check_models: FAIL: {requirement} names no case")
+            failed = True
     for (name, lib, flat_path, sdc), early in cases:
         try:
             model = model_figures(Model(lib), read_loads(sdc))

@@ -354,7 +354,7 @@ Clock-tree latency
 
 Each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which give the clock arrival at the block's earliest and latest register with the early and late derates (``clk`` at the slow corner, 387.1 and 676.4 ps on a rising edge). Every setup, hold and clock-to-output arc already counts from the clock pin, with the block's own tree included.
 
-The chip must time the block with propagated clocks, so that the clock edge is taken at the block's pins. With an ideal clock the timer takes the edge to be at the block's registers instead, and moves each clock pin early by a latency arc (``macro clock tree delay`` in its reports). It takes the latest register's figure where a setup path starts or a hold path ends, and the earliest register's where a setup path ends or a hold path starts. That hides the spread between the two, 120 ps on ``ring_clk`` and 289 ps on ``clk`` at the slow corner, on setup and on hold alike. With propagated clocks the arcs serve only the latency report (``report_clock_latency -include_internal_latency``) and a clock tree tool that balances the block on them. The figure to balance the block's clock pins to is the mean insertion delay in `Budgets`_, because the max arc is that of the latest register with the 5% late derate (676.4 ps on ``clk`` at the slow corner against a mean of 501.6 ps).
+The chip must time the block with propagated clocks, so that the clock edge is taken at the block's pins. Before the chip's clock tree is built, a clock propagated from its source without buffers reaches every block pin at the same time, as in the chip-style top. With an ideal clock the timer takes the edge to be at the block's registers instead, and moves each clock pin early by a latency arc (``macro clock tree delay`` in its reports). It takes the latest register's figure where a setup path starts or a hold path ends, and the earliest register's where a setup path ends or a hold path starts. That hides the spread between the two, 120 ps on ``ring_clk`` and 289 ps on ``clk`` at the slow corner, on setup and on hold alike. With propagated clocks the arcs serve only the latency report (``report_clock_latency -include_internal_latency``) and a clock tree tool that balances the block on them. The figure to balance the block's clock pins to is the mean insertion delay in `Budgets`_, because the max arc is that of the latest register with the 5% late derate (676.4 ps on ``clk`` at the slow corner against a mean of 501.6 ps).
 
 Checks
 ~~~~~~

@@ -28,7 +28,7 @@ ALONE = 30.0
 
 # a group of at most this many cells, farther than this from the rest of its chain, is a stray
 STRAY = 25.0
-STRAY_GROUP = 3
+STRAY_GROUP = 20
 
 # The first and last cells of a chain must lie within the hop limit of its ports after
 # legalization, so an end cell farther than this is moved straight towards the edge.

@@ -1,6 +1,7 @@
 module lane_verdict (
   input  logic        clk,
   input  logic        reset_early,
+  input  logic        scan_en,
 
   input  logic        name_accepted,
   input  logic [15:0] name_tag,
@@ -63,23 +64,57 @@ module lane_verdict (
     end
   end
 
-  always_ff @(posedge clk) begin
-    name_tags[0]  <= name_tag;
-    name_done[0]  <= 1'b0;
-    name_match[0] <= 1'b0;
-    name_rule[0]  <= 11'd0;
+  // a stage loads only while the stage before holds a name, because the data of a stage
+  // without a valid name are never read and a result only ever targets a valid name
+  logic [STAGES-1:0] stage_load;
+
+  always_comb begin
+    stage_load[0] = name_accepted;
     for (int k = 1; k < STAGES; k++) begin
-      name_tags[k] <= name_tags[k-1];
-      if (target[k-1]) begin
-        name_done[k]  <= 1'b1;
-        name_match[k] <= result_match;
-        name_rule[k]  <= result_rule;
-      end else begin
-        name_done[k]  <= name_done[k-1];
-        name_match[k] <= name_match[k-1];
-        name_rule[k]  <= name_rule[k-1];
+      stage_load[k] = name_valid[k-1];
+    end
+  end
+
+  for (genvar k = 0; k < STAGES; k++) begin : gen_stage
+    logic        stage_clk;
+    logic [15:0] tag;
+    logic        done;
+    logic        match;
+    logic [10:0] rule;
+
+    clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (stage_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    if (k == 0) begin : gen_first
+      always_ff @(posedge stage_clk) begin
+        tag   <= name_tag;
+        done  <= 1'b0;
+        match <= 1'b0;
+        rule  <= 11'd0;
+      end
+    end else begin : gen_next
+      always_ff @(posedge stage_clk) begin
+        tag <= name_tags[k-1];
+        if (target[k-1]) begin
+          done  <= 1'b1;
+          match <= result_match;
+          rule  <= result_rule;
+        end else begin
+          done  <= name_done[k-1];
+          match <= name_match[k-1];
+          rule  <= name_rule[k-1];
+        end
       end
     end
+
+    assign name_tags[k]  = tag;
+    assign name_done[k]  = done;
+    assign name_match[k] = match;
+    assign name_rule[k]  = rule;
   end
 
   // east ports

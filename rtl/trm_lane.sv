@@ -188,6 +188,7 @@ module trm_lane (
   lane_verdict u_verdict (
     .clk           (lane_clk),
     .reset_early   (reset_early),
+    .scan_en       (scan_en),
     .name_accepted (beat_new & beat_last),
     .name_tag      (beat_tag),
     .result_valid  (result_valid),

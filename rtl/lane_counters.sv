@@ -1,6 +1,7 @@
 module lane_counters (
   input  logic        clk,
   input  logic        reset_early,
+  input  logic        scan_en,
 
   input  logic        name_given,
   input  logic        name_matched,
@@ -29,25 +30,69 @@ module lane_counters (
   logic [31:0] match_count;
   logic [31:0] stall_count;
 
-  always_ff @(posedge clk) begin
+  // counter clocks
+  logic name_clk;
+  logic token_clk;
+  logic match_clk;
+  logic stall_clk;
+
+  clock_gate u_name_gate (
+    .clk       (clk),
+    .enable    (name_given | reset),
+    .scan_en   (scan_en),
+    .gated_clk (name_clk)
+  );
+
+  clock_gate u_token_gate (
+    .clk       (clk),
+    .enable    (token_stepped | reset),
+    .scan_en   (scan_en),
+    .gated_clk (token_clk)
+  );
+
+  clock_gate u_match_gate (
+    .clk       (clk),
+    .enable    (name_matched | reset),
+    .scan_en   (scan_en),
+    .gated_clk (match_clk)
+  );
+
+  clock_gate u_stall_gate (
+    .clk       (clk),
+    .enable    (stall_seen | reset),
+    .scan_en   (scan_en),
+    .gated_clk (stall_clk)
+  );
+
+  always_ff @(posedge name_clk) begin
     if (reset) begin
-      name_count  <= 32'd0;
+      name_count <= 32'd0;
+    end else begin
+      name_count <= name_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge token_clk) begin
+    if (reset) begin
       token_count <= 32'd0;
+    end else begin
+      token_count <= token_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge match_clk) begin
+    if (reset) begin
       match_count <= 32'd0;
+    end else begin
+      match_count <= match_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge stall_clk) begin
+    if (reset) begin
       stall_count <= 32'd0;
     end else begin
-      if (name_given) begin
-        name_count <= name_count + 32'd1;
-      end
-      if (token_stepped) begin
-        token_count <= token_count + 32'd1;
-      end
-      if (name_matched) begin
-        match_count <= match_count + 32'd1;
-      end
-      if (stall_seen) begin
-        stall_count <= stall_count + 32'd1;
-      end
+      stall_count <= stall_count + 32'd1;
     end
   end
 

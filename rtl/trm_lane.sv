@@ -208,6 +208,7 @@ module trm_lane (
   lane_counters u_counters (
     .clk            (clk),
     .reset_early    (reset_early),
+    .scan_en        (scan_en),
     .name_given     (verdict_valid),
     .name_matched   (verdict_valid & verdict_match),
     .token_stepped  (step_token),

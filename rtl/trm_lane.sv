@@ -324,10 +324,17 @@ module trm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_read_pending) begin
-      table_read_data <= table_read_select ? transition_data : dictionary_data;
-    end
+  logic table_read_clk;
+
+  clock_gate u_table_read_gate (
+    .clk       (clk),
+    .enable    (table_read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (table_read_clk)
+  );
+
+  always_ff @(posedge table_read_clk) begin
+    table_read_data <= table_read_select ? transition_data : dictionary_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module config_hub #(
 ) (
   input  logic                 clk,
   input  logic                 reset_early,
+  input  logic                 scan_en,
 
   input  logic                 access_request,
   input  logic [15:0]          access_address,
@@ -330,30 +331,76 @@ module config_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start && write_lane_enable) begin
-      restart <= access_write_data[16+:LANES];
-    end
-    if (start && write_dict_seed) begin
-      dict_seed <= access_write_data;
-    end
-    if (start && write_trans_seed) begin
-      trans_seed <= access_write_data[10:0];
-    end
+  // register write clocks
+  logic restart_clk;
+  logic dict_seed_clk;
+  logic trans_seed_clk;
+  logic selection_clk;
+  logic table_data_clk;
+
+  clock_gate u_restart_gate (
+    .clk       (clk),
+    .enable    (start & write_lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (restart_clk)
+  );
+
+  clock_gate u_dict_seed_gate (
+    .clk       (clk),
+    .enable    (start & write_dict_seed),
+    .scan_en   (scan_en),
+    .gated_clk (dict_seed_clk)
+  );
+
+  clock_gate u_trans_seed_gate (
+    .clk       (clk),
+    .enable    (start & write_trans_seed),
+    .scan_en   (scan_en),
+    .gated_clk (trans_seed_clk)
+  );
+
+  clock_gate u_selection_gate (
+    .clk       (clk),
+    .enable    ((start & write_table_index) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (selection_clk)
+  );
+
+  clock_gate u_table_data_gate (
+    .clk       (clk),
+    .enable    ((start & (write_table_low | write_table_high)) | (read_done & ~reset_early) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (table_data_clk)
+  );
+
+  always_ff @(posedge restart_clk) begin
+    restart <= access_write_data[16+:LANES];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dict_seed_clk) begin
+    dict_seed <= access_write_data;
+  end
+
+  always_ff @(posedge trans_seed_clk) begin
+    trans_seed <= access_write_data[10:0];
+  end
+
+  always_ff @(posedge selection_clk) begin
     if (reset) begin
       selected_entry <= 11'd0;
       selected_table <= 1'b0;
       selected_lane  <= 3'd0;
-      table_data     <= 39'd0;
     end else begin
-      if (start && write_table_index) begin
-        selected_entry <= access_write_data[10:0];
-        selected_table <= access_write_data[12];
-        selected_lane  <= access_write_data[18:16];
-      end
+      selected_entry <= access_write_data[10:0];
+      selected_table <= access_write_data[12];
+      selected_lane  <= access_write_data[18:16];
+    end
+  end
+
+  always_ff @(posedge table_data_clk) begin
+    if (reset) begin
+      table_data <= 39'd0;
+    end else begin
       if (start && write_table_low) begin
         table_data[31:0] <= access_write_data;
       end else if (read_done && !reset_early) begin
@@ -415,12 +462,22 @@ module config_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic table_index_clk;
+
+  clock_gate u_table_index_gate (
+    .clk       (clk),
+    .enable    (command_write | command_read | command_clear | clearing),
+    .scan_en   (scan_en),
+    .gated_clk (table_index_clk)
+  );
+
+  // no command can start while a clear runs, so an open clock without a command is a clear step
+  always_ff @(posedge table_index_clk) begin
     if (command_write || command_read) begin
       table_index <= selected_entry;
     end else if (command_clear) begin
       table_index <= 11'd0;
-    end else if (clearing) begin
+    end else begin
       table_index <= table_index + 11'd1;
     end
   end

@@ -141,6 +141,7 @@ module handan_trm #(
   ) u_config_hub (
     .clk                     (clk),
     .reset_early             (core_reset),
+    .scan_en                 (scan_en),
     .access_request          (access_request),
     .access_address          (access_address),
     .access_write            (access_write),

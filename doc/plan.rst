@@ -186,6 +186,41 @@ The three clocks are mutually asynchronous. Every crossing goes through a ``sync
 
 Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars and macros run on the ungated clock.
 
+Registers that load seldom sit behind a ``clock_gate`` of their own, which opens only in a cycle in which they load. Each enable comes from registers, or from the hub's decode of a held register access, so it settles early in the cycle. The verdict slots take their gates from the lane's gated clock, and the others from ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - the gate opens when
+   * - ``lane_verdict``
+     - stage 0 tag
+     - the last beat of a name is taken (``beat_new`` and ``beat_last``)
+   * - ``lane_verdict``
+     - stage k tag, done, match and rule, for k from 1 to 10
+     - stage k-1 holds a valid name
+   * - ``lane_counters``
+     - each 32-bit counter
+     - the counter increments, or the core reset
+   * - ``trm_lane``
+     - ``table_read_data``
+     - ``table_read_pending``
+   * - ``config_hub``
+     - ``dict_seed``, ``trans_seed``, the restart bits
+     - a write of DICT_SEED, TRANS_SEED or LANE_ENABLE
+   * - ``config_hub``
+     - entry, table and lane of TABLE_INDEX
+     - a write of TABLE_INDEX, or the core reset
+   * - ``config_hub``
+     - TABLE_DATA
+     - a write of TABLE_DATA_LOW or TABLE_DATA_HIGH, the end of a table read, or the core reset
+   * - ``config_hub``
+     - ``table_index`` to the macros
+     - a table command, or a step of a clear
+
+A verdict stage without a valid name keeps stale data, which is never read, because a stage's data are used only with its valid bit and a result is given only to a valid stage that waits for one. Port registers are never behind such a gate, since a gate in a port register's clock path moves its arrival against the port skew limit. The verdict port registers therefore stay on the lane clock, and the stall register of ``lane_counters``, which samples the west port, stays on ``clk``.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -1,5 +1,6 @@
 module lane_verdict (
   input  logic        clk,
+  input  logic        lane_clk,
   input  logic        reset_early,
   input  logic        scan_en,
 
@@ -23,7 +24,7 @@ module lane_verdict (
 
   logic reset;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     reset <= reset_early;
   end
 
@@ -51,7 +52,7 @@ module lane_verdict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       for (int k = 0; k < STAGES; k++) begin
         name_valid[k] <= 1'b0;
@@ -65,7 +66,10 @@ module lane_verdict (
   end
 
   // a stage loads only while the stage before holds a name, because the data of a stage
-  // without a valid name are never read and a result only ever targets a valid name
+  // without a valid name are never read and a result only ever targets a valid name. The
+  // stage gates take the ungated clock, because behind the lane gate their extra level made
+  // the tree builder's latency balancing clock the port registers about 170 ps later. A valid
+  // name in the stage before keeps the lane gate open, so the stages load at the same edges.
   logic [STAGES-1:0] stage_load;
 
   always_comb begin
@@ -118,7 +122,7 @@ module lane_verdict (
   end
 
   // east ports
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset_early) begin
       verdict_valid <= 1'b0;
     end else begin
@@ -126,7 +130,7 @@ module lane_verdict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       verdict_tag   <= 16'd0;
       verdict_match <= 1'b0;

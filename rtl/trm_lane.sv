@@ -186,7 +186,8 @@ module trm_lane (
   logic verdict_active;
 
   lane_verdict u_verdict (
-    .clk           (lane_clk),
+    .clk           (clk),
+    .lane_clk      (lane_clk),
     .reset_early   (reset_early),
     .scan_en       (scan_en),
     .name_accepted (beat_new & beat_last),

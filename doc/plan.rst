@@ -186,7 +186,7 @@ The three clocks are mutually asynchronous. Every crossing goes through a ``sync
 
 Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars and macros run on the ungated clock.
 
-Registers that load seldom sit behind a ``clock_gate`` of their own, which opens only in a cycle in which they load. Each enable comes from registers, or from the hub's decode of a held register access, so it settles early in the cycle. Every such gate takes ``clk``, the verdict slots' gates too, because a second gate level behind the lane's gate made the tree builder clock every other register later to match. A valid name in the stage before keeps the lane's gate open, so a verdict stage loads at the same edges either way.
+Registers that load seldom sit behind a ``clock_gate`` of their own, which opens only in a cycle in which they load. Each enable is formed from registers by a gate or two, so it settles early in the cycle. Every such gate takes ``clk``, the verdict slots' gates too, because a second gate level behind the lane's gate made the tree builder clock every other register later to match. A valid name in the stage before keeps the lane's gate open, so a verdict stage loads at the same edges either way.
 
 .. list-table::
    :header-rows: 1
@@ -207,17 +207,16 @@ Registers that load seldom sit behind a ``clock_gate`` of their own, which opens
      - ``table_read_data``
      - ``table_read_pending``
    * - ``config_hub``
-     - ``dict_seed``, ``trans_seed``, the restart bits
-     - a write of DICT_SEED, TRANS_SEED or LANE_ENABLE
+     - ``dict_seed``, ``trans_seed``
+     - a write of DICT_SEED or TRANS_SEED has started
    * - ``config_hub``
      - entry, table and lane of TABLE_INDEX
-     - a write of TABLE_INDEX, or the core reset
+     - a write of TABLE_INDEX has started, or the core reset
    * - ``config_hub``
      - TABLE_DATA
-     - a write of TABLE_DATA_LOW or TABLE_DATA_HIGH, the end of a table read, or the core reset
-   * - ``config_hub``
-     - ``table_index`` to the macros
-     - a table command, or a step of a clear
+     - a write of TABLE_DATA_LOW or TABLE_DATA_HIGH has started, a table read ends, or the core reset
+
+The hub's seed and table registers are written one edge after the access starts, from a registered write strobe, so that their gates open on a register. No port can see the delay, because nothing reads these registers in that cycle, and the ring node sees the acknowledge only through its synchronizer and holds the write data until then. The restart bits and the macros' ``table_index`` are used at the edge after their access starts, so they stay on ``clk``.
 
 A verdict stage without a valid name keeps stale data, which is never read, because a stage's data are used only with its valid bit and a result is given only to a valid stage that waits for one. Port registers are never behind such a gate, since a gate in a port register's clock path moves its arrival against the port skew limit. The verdict port registers therefore stay on the lane clock, and the stall register of ``lane_counters``, which samples the west port, stays on ``clk``.
 

@@ -70,8 +70,11 @@ module config_hub #(
     HUB_TABLE
   } hub_t;
 
+  // the register gates open on this copy of the reset, marked keep so that it stays a register of
+  // its own; merged with the other copies it reached the gate enables through the whole reset tree
   logic reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= reset_early;
   end
@@ -331,51 +334,61 @@ module config_hub #(
     end
   end
 
-  // register write clocks
-  logic restart_clk;
+  always_ff @(posedge clk) begin
+    if (start && write_lane_enable) begin
+      restart <= access_write_data[16+:LANES];
+    end
+  end
+
+  // seed and table register writes land one edge after the access starts, so that each gate
+  // opens on a register. Nothing reads them in that cycle, and the ring node sees the
+  // acknowledge only through its synchronizer, so the write data are still held.
+  logic dict_seed_write;
+  logic trans_seed_write;
+  logic index_write;
+  logic data_low_write;
+  logic data_high_write;
+
+  always_ff @(posedge clk) begin
+    dict_seed_write  <= start & write_dict_seed;
+    trans_seed_write <= start & write_trans_seed;
+    index_write      <= start & write_table_index;
+    data_low_write   <= start & write_table_low;
+    data_high_write  <= start & write_table_high;
+  end
+
   logic dict_seed_clk;
   logic trans_seed_clk;
   logic selection_clk;
   logic table_data_clk;
 
-  clock_gate u_restart_gate (
-    .clk       (clk),
-    .enable    (start & write_lane_enable),
-    .scan_en   (scan_en),
-    .gated_clk (restart_clk)
-  );
-
   clock_gate u_dict_seed_gate (
     .clk       (clk),
-    .enable    (start & write_dict_seed),
+    .enable    (dict_seed_write),
     .scan_en   (scan_en),
     .gated_clk (dict_seed_clk)
   );
 
   clock_gate u_trans_seed_gate (
     .clk       (clk),
-    .enable    (start & write_trans_seed),
+    .enable    (trans_seed_write),
     .scan_en   (scan_en),
     .gated_clk (trans_seed_clk)
   );
 
   clock_gate u_selection_gate (
     .clk       (clk),
-    .enable    ((start & write_table_index) | reset),
+    .enable    (index_write | reset),
     .scan_en   (scan_en),
     .gated_clk (selection_clk)
   );
 
   clock_gate u_table_data_gate (
     .clk       (clk),
-    .enable    ((start & (write_table_low | write_table_high)) | (read_done & ~reset_early) | reset),
+    .enable    (data_low_write | data_high_write | read_done | reset),
     .scan_en   (scan_en),
     .gated_clk (table_data_clk)
   );
-
-  always_ff @(posedge restart_clk) begin
-    restart <= access_write_data[16+:LANES];
-  end
 
   always_ff @(posedge dict_seed_clk) begin
     dict_seed <= access_write_data;
@@ -401,12 +414,12 @@ module config_hub #(
     if (reset) begin
       table_data <= 39'd0;
     end else begin
-      if (start && write_table_low) begin
+      if (data_low_write) begin
         table_data[31:0] <= access_write_data;
       end else if (read_done && !reset_early) begin
         table_data[31:0] <= entry_read[31:0];
       end
-      if (start && write_table_high) begin
+      if (data_high_write) begin
         table_data[38:32] <= access_write_data[6:0];
       end else if (read_done && !reset_early) begin
         table_data[38:32] <= entry_read[38:32];
@@ -462,22 +475,12 @@ module config_hub #(
     end
   end
 
-  logic table_index_clk;
-
-  clock_gate u_table_index_gate (
-    .clk       (clk),
-    .enable    (command_write | command_read | command_clear | clearing),
-    .scan_en   (scan_en),
-    .gated_clk (table_index_clk)
-  );
-
-  // no command can start while a clear runs, so an open clock without a command is a clear step
-  always_ff @(posedge table_index_clk) begin
+  always_ff @(posedge clk) begin
     if (command_write || command_read) begin
       table_index <= selected_entry;
     end else if (command_clear) begin
       table_index <= 11'd0;
-    end else begin
+    end else if (clearing) begin
       table_index <= table_index + 11'd1;
     end
   end

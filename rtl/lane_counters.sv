@@ -12,8 +12,11 @@ module lane_counters (
   output logic [31:0] counter_value
 );
 
+  // the counter gates open on this copy of the reset, marked keep so that it stays a register of
+  // its own; merged with the other copies it reached the gate enables through the whole reset tree
   logic reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= reset_early;
   end

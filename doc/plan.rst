@@ -186,7 +186,7 @@ The three clocks are mutually asynchronous. Every crossing goes through a ``sync
 
 Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars and macros run on the ungated clock.
 
-Registers that load seldom sit behind a ``clock_gate`` of their own, which opens only in a cycle in which they load. Each enable is formed from registers by a gate or two, so it settles early in the cycle. Every such gate takes ``clk``, the verdict slots' gates too, because a second gate level behind the lane's gate made the tree builder clock every other register later to match. A valid name in the stage before keeps the lane's gate open, so a verdict stage loads at the same edges either way.
+Registers that load seldom sit behind a ``clock_gate`` of their own, which opens only in a cycle in which they load. Each enable is formed from registers through a few gates, so it settles early in the cycle. Every such gate takes ``clk``, the verdict slots' gates too, because a second gate level behind the lane's gate made the tree builder clock every other register later to match. A valid name in the stage before keeps the lane's gate open, so a verdict stage loads at the same edges either way.
 
 .. list-table::
    :header-rows: 1

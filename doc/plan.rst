@@ -210,6 +210,40 @@ Each ``sram_2048x39`` puts a ``clock_gate`` in front of its macro's clock pin. I
      - as the TAP sets the test mode and the collar select
      - as in the mode that those settings give
 
+Registers that load seldom sit behind a ``clock_gate`` of their own, which opens only in a cycle in which they load. Each enable is formed from registers through a few gates, so it settles early in the cycle. Every such gate takes ``clk``, the verdict slots' gates too, because a second gate level behind the lane's gate made the tree builder clock every other register later to match. A valid name in the stage before keeps the lane's gate open, so a verdict stage loads at the same edges either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - the gate opens when
+   * - ``lane_verdict``
+     - stage 0 tag
+     - the last beat of a name is taken (``beat_new`` and ``beat_last``)
+   * - ``lane_verdict``
+     - stage k tag, done, match and rule, for k from 1 to 10
+     - stage k-1 holds a valid name
+   * - ``lane_counters``
+     - each 32-bit counter
+     - the counter increments, or the core reset
+   * - ``trm_lane``
+     - ``table_read_data``
+     - ``table_read_pending``
+   * - ``config_hub``
+     - ``dict_seed``, ``trans_seed``
+     - a write of DICT_SEED or TRANS_SEED has started
+   * - ``config_hub``
+     - entry, table and lane of TABLE_INDEX
+     - a write of TABLE_INDEX has started, or the core reset
+   * - ``config_hub``
+     - TABLE_DATA
+     - a write of TABLE_DATA_LOW or TABLE_DATA_HIGH has started, a table read ends, or the core reset
+
+The hub's seed and table registers are written one edge after the access starts, from a registered write strobe, so that their gates open on a register. No port can see the delay, because nothing reads these registers in that cycle, and the ring node sees the acknowledge only through its synchronizer and holds the write data until then. The restart bits and the macros' ``table_index`` are used at the edge after their access starts, so they stay on ``clk``.
+
+A verdict stage without a valid name keeps stale data, which is never read, because a stage's data are used only with its valid bit and a result is given only to a valid stage that waits for one. Port registers are never behind such a gate, since a gate in a port register's clock path moves its arrival against the port skew limit. The verdict port registers therefore stay on the lane clock, and the stall register of ``lane_counters``, which samples the west port, stays on ``clk``.
+
 Clock tree
 ~~~~~~~~~~
 

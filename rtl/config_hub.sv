@@ -3,6 +3,7 @@ module config_hub #(
 ) (
   input  logic                 clk,
   input  logic                 reset_early,
+  input  logic                 scan_en,
 
   input  logic                 access_request,
   input  logic [15:0]          access_address,
@@ -69,8 +70,11 @@ module config_hub #(
     HUB_TABLE
   } hub_t;
 
+  // the register gates open on this copy of the reset, marked keep so that it stays a register of
+  // its own; merged with the other copies it reached the gate enables through the whole reset tree
   logic reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= reset_early;
   end
@@ -334,32 +338,88 @@ module config_hub #(
     if (start && write_lane_enable) begin
       restart <= access_write_data[16+:LANES];
     end
-    if (start && write_dict_seed) begin
-      dict_seed <= access_write_data;
-    end
-    if (start && write_trans_seed) begin
-      trans_seed <= access_write_data[10:0];
-    end
   end
 
+  // seed and table register writes land one edge after the access starts, so that each gate
+  // opens on a register. Nothing reads them in that cycle, and the ring node sees the
+  // acknowledge only through its synchronizer, so the write data are still held.
+  logic dict_seed_write;
+  logic trans_seed_write;
+  logic index_write;
+  logic data_low_write;
+  logic data_high_write;
+
   always_ff @(posedge clk) begin
+    dict_seed_write  <= start & write_dict_seed;
+    trans_seed_write <= start & write_trans_seed;
+    index_write      <= start & write_table_index;
+    data_low_write   <= start & write_table_low;
+    data_high_write  <= start & write_table_high;
+  end
+
+  logic dict_seed_clk;
+  logic trans_seed_clk;
+  logic selection_clk;
+  logic table_data_clk;
+
+  clock_gate u_dict_seed_gate (
+    .clk       (clk),
+    .enable    (dict_seed_write),
+    .scan_en   (scan_en),
+    .gated_clk (dict_seed_clk)
+  );
+
+  clock_gate u_trans_seed_gate (
+    .clk       (clk),
+    .enable    (trans_seed_write),
+    .scan_en   (scan_en),
+    .gated_clk (trans_seed_clk)
+  );
+
+  clock_gate u_selection_gate (
+    .clk       (clk),
+    .enable    (index_write | reset),
+    .scan_en   (scan_en),
+    .gated_clk (selection_clk)
+  );
+
+  clock_gate u_table_data_gate (
+    .clk       (clk),
+    .enable    (data_low_write | data_high_write | read_done | reset),
+    .scan_en   (scan_en),
+    .gated_clk (table_data_clk)
+  );
+
+  always_ff @(posedge dict_seed_clk) begin
+    dict_seed <= access_write_data;
+  end
+
+  always_ff @(posedge trans_seed_clk) begin
+    trans_seed <= access_write_data[10:0];
+  end
+
+  always_ff @(posedge selection_clk) begin
     if (reset) begin
       selected_entry <= 11'd0;
       selected_table <= 1'b0;
       selected_lane  <= 3'd0;
-      table_data     <= 39'd0;
     end else begin
-      if (start && write_table_index) begin
-        selected_entry <= access_write_data[10:0];
-        selected_table <= access_write_data[12];
-        selected_lane  <= access_write_data[18:16];
-      end
-      if (start && write_table_low) begin
+      selected_entry <= access_write_data[10:0];
+      selected_table <= access_write_data[12];
+      selected_lane  <= access_write_data[18:16];
+    end
+  end
+
+  always_ff @(posedge table_data_clk) begin
+    if (reset) begin
+      table_data <= 39'd0;
+    end else begin
+      if (data_low_write) begin
         table_data[31:0] <= access_write_data;
       end else if (read_done && !reset_early) begin
         table_data[31:0] <= entry_read[31:0];
       end
-      if (start && write_table_high) begin
+      if (data_high_write) begin
         table_data[38:32] <= access_write_data[6:0];
       end else if (read_done && !reset_early) begin
         table_data[38:32] <= entry_read[38:32];

@@ -186,8 +186,10 @@ module trm_lane (
   logic verdict_active;
 
   lane_verdict u_verdict (
-    .clk           (lane_clk),
+    .clk           (clk),
+    .lane_clk      (lane_clk),
     .reset_early   (reset_early),
+    .scan_en       (scan_en),
     .name_accepted (beat_new & beat_last),
     .name_tag      (beat_tag),
     .result_valid  (result_valid),
@@ -207,6 +209,7 @@ module trm_lane (
   lane_counters u_counters (
     .clk            (clk),
     .reset_early    (reset_early),
+    .scan_en        (scan_en),
     .name_given     (verdict_valid),
     .name_matched   (verdict_valid & verdict_match),
     .token_stepped  (step_token),
@@ -324,10 +327,17 @@ module trm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_read_pending) begin
-      table_read_data <= table_read_select ? transition_data : dictionary_data;
-    end
+  logic table_read_clk;
+
+  clock_gate u_table_read_gate (
+    .clk       (clk),
+    .enable    (table_read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (table_read_clk)
+  );
+
+  always_ff @(posedge table_read_clk) begin
+    table_read_data <= table_read_select ? transition_data : dictionary_data;
   end
 
 endmodule

@@ -349,3 +349,63 @@ so release 1.1's target outside the macros does not count on it.
 The B stage (transition read data into the verdict slot) pays for the later macro clock and
 falls from 128.7 to 47.5 ps at this stage. The gates of lanes 4 and 5 stand 15 and 32 um
 from their macro pins.
+
+Lever: clock gates on registers that seldom load
+------------------------------------------------
+
+Each verdict stage's data registers, each 32-bit counter, the lane's table read register
+and the config hub's seed and table registers stand behind a ``clock_gate`` of their own,
+enabled by the condition under which they load: a stage when the stage before holds a valid
+name (stage 0 when a last beat is taken), a counter on its increment or its reset, the table
+read register on ``table_read_pending``, and a hub group on a registered write strobe, so
+that every gate opens on a register. Port registers stay ungated. The verdict stage gates
+take ``clk``, because behind the lane's pipeline gate they pushed the port registers' mean to
+811.8 ps. The hub's seed and table writes land one edge later than before, which no port can
+see, since the ring node sees the acknowledge only through its synchronizer (argued, and the
+bench passes). The gates are fed from ``clk`` at the clock tree stage of the branch's own run,
+without the macro gates.
+
+.. list-table:: Clock tree stage, estimate at TT under traffic
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - register gates
+   * - register clock pins
+     - 5.16 mW
+     - 2.51 mW
+   * - clock tree buffers and gates
+     - 6.07 mW
+     - 4.93 mW
+   * - outside the macros
+     - 25.02 mW
+     - 21.20 mW
+   * - total
+     - 55.96 mW
+     - 52.11 mW
+   * - registers behind a gate that opens in under a third of cycles
+     - 0 of 5,409
+     - 2,342 of 5,422 (enable duty: verdict stages 0.062, token counters 0.282, name counters 0.062, match counters 0.009, stall counters, table read and hub 0.000)
+   * - setup at SS after the stage's repair
+     - +7.9 ps
+     - -61.1 ps (TNS -131.1 ps)
+   * - worst register clock pin slew at TT
+     - 62.4 ps
+     - 237.2 ps
+   * - port registers, worst from the mean at SS
+     - 62.2 ps, 13 over 58.8 ps
+     - 74.6 ps, 9 over
+
+The gates take 3.82 mW off the power outside the macros, 2.65 mW at the register clock pins
+and 1.14 mW in the tree below them. The clock tree stage does not close with them yet. Only
+158 sink groups are left on the ungated tree (1,248 in release 1.0), so the tree builder's
+balancing added 47 delay buffers. ``u_core_reset.stage2`` is then clocked at 784 ps (607 ps in
+release 1.0), and the reset path to the enables of the lane pipeline gates' clones in lanes 4
+and 5 misses by 61.1 and 3.7 ps. The ungated registers left far apart on that sparse tree
+(the BIST controller, the lanes' ``gate_enable``, the collar fail flags, the counters' reset
+copies) reach 237 ps of clock pin slew, which the slew buffers after the tree do not reach.
+Gated registers at the ends of the chains are port registers of ``scan_in`` and
+``scan_out``, and their gates move their arrivals off the mean. Each of these needs work in
+the clock tree scripts (the gates taken off the net before the tree and hung on the leaf
+nearest their registers, as the macro gates are; slew buffers after the last change to the
+tree; chain ends taken from ungated registers) before a routed run.

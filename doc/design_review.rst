@@ -171,4 +171,36 @@ Release 1.1 recovers power at full-rate traffic in the footprint of release 1.0,
      - The macro clock gate's gain is reported apart, and a second target holds the power outside the macros (25.03 mW to at most 22.5 mW).
      - run record *Power recovery*
 
+The design that release 1.1 then made (the macro clock gates and their enables in every mode, the clock gates on seldom-loading registers, the spare cells, the scan ports and the chain order, and a smaller clock tree that was tried) was reviewed in the same way before its routed run, against the requirements, the specification and the branches' databases at the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11-1
+     - With the macro gates, lane 0's transition macro was clocked 248 ps after the mean of its lane's flip-flops, because its gate, more than 30 um from every leaf, was fed through a repeater and a buffer of its own before the gate and a buffer after it. The B stage from ``rd_out[23]`` to ``u_verdict.verdict_rule[4]`` then had 36.8 ps at SS at the clock tree stage, against 128.7 ps in release 1.0, which lost 24.7 ps on that path by sign-off.
+     - medium
+     - A gate far from every leaf is fed straight by the repeater beside the leaf buffer, with no buffer of its own ahead of the gate.
+     - ``scripts/macro_gate_report.tcl`` (B stage) at the clock tree stage; setup at SS in the sign-off run
+   * - R11-2
+     - With every seldom-loading register group behind a gate of its own (108 gates against 6), the clock tree stage ended at -1110.8 ps: the ungated tree came about 250 ps later than in release 1.0 (``u_core_reset.stage2`` at 903 ps), the lane gates' enables from ``reset_early`` had 627.5 ps of setup skew, and ``post_cts.tcl`` stopped with ODB-0373 on the do-not-touch net ``bist_running``.
+     - high
+     - See the run record *Power recovery*, register clock gates.
+     - the clock tree stage must complete with setup at SS of at least 0, and the ungated groups within about 20 ps of release 1.0 (``scripts/tree_report.tcl``)
+   * - R11-3
+     - With the smaller clock tree (``BUFx8`` leaves), ``u_config_hub.selected_lane[2]`` hung on an upper tree net 67 um from its ``BUFx16f`` driver with 211.5 ps of clock pin slew at TT against the 60 ps limit, and 97 port registers stood more than 58.8 ps from the mean at SS (13 in release 1.0).
+     - high
+     - The smaller tree is not taken (run record *Power recovery*); the tree stays as in release 1.0.
+     - sign-off clocks check
+   * - R11-4
+     - The test access manual refers to the integration manual's pin table for the scan port places, which still gave release 1.0's places.
+     - low
+     - The pin table gives release 1.1's 24 scan port places.
+     - the footprint check of the hand-off LEF
+
 Also taken into the plan: leakage outside the macros is 0.12 mW (run record *Power recovery*), so a threshold voltage swap has little to act on and is judged after routing; the padding around the upper clock buffers is the fix of release 1.0's IR hot spot and stays; the mean clock insertion delays that the integration manual gives the chip change and are restated.

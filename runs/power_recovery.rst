@@ -385,7 +385,7 @@ without the macro gates.
      - 52.11 mW
    * - registers behind a gate that opens in under a third of cycles
      - 0 of 5,409
-     - 2,342 of 5,422 (enable duty: verdict stages 0.062, token counters 0.282, name counters 0.062, match counters 0.009, stall counters, table read and hub 0.000)
+     - 2,860 of 5,422, behind 100 gates (enable duty: verdict stages 0.062, token counters 0.282, name counters 0.062, match counters 0.009, stall counters, table read and hub 0.000)
    * - setup at SS after the stage's repair
      - +7.9 ps
      - -61.1 ps (TNS -131.1 ps)

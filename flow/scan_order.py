@@ -30,9 +30,14 @@ ALONE = 30.0
 STRAY = 25.0
 STRAY_GROUP = 20
 
+# hops longer than this are taken for crossings of the macro row or of an empty stretch
+CROSSING = 40.0
+
 # The first and last cells of a chain must lie within the hop limit of its ports after
 # legalization, so an end cell farther than this is moved straight towards the edge.
 END_REACH = 44.0
+# room left for legalization when a crossing between clusters is mended
+LEGALIZATION = 4.0
 
 
 def manhattan(a, b):
@@ -166,10 +171,10 @@ def untangle(order, points, limit):
     def hop(index):
         return manhattan(points[order[index]], points[order[index + 1]])
 
-    def near(unit):
+    def near(unit, reach):
         x, y = points[unit]
         column, row = int(x // BIN), int(y // BIN)
-        return [other for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+        return [other for dx in range(-reach, reach + 1) for dy in range(-reach, reach + 1)
                 for other in bins.get((column + dx, row + dy), ()) if other != unit]
 
     for _ in range(20):
@@ -181,7 +186,10 @@ def untangle(order, points, limit):
                 continue
             a, b = order[index], order[index + 1]
             best = None
-            for c in near(a) + near(b):
+            # a hop near the limit, such as one across the two macros between lanes, looks
+            # for its partners as far away as the limit itself
+            reach = 1 if hop(index) < CROSSING else int(HOP_LIMIT // BIN)
+            for c in near(a, reach) + near(b, reach):
                 other = position[c]
                 if other + 1 >= len(order) or other in (index - 1, index, index + 1):
                     continue
@@ -446,6 +454,20 @@ def main():
             moved[units[end]] = points[end]
             print(f"scan_order: {units[end]} lay {distance:.1f} um from its chain's port, "
                   f"moved {abs(y - points[end][1]):.1f} um towards it")
+        # A hop still out of reach, where a chain crosses between two lanes' clusters, has
+        # its later cell moved straight up or down towards the earlier one, as the end
+        # cells are moved towards their ports.
+        for a, b in zip(members, members[1:]):
+            distance = manhattan(points[a], points[b])
+            across = abs(points[a][0] - points[b][0])
+            if distance <= END_REACH or across >= HOP_LIMIT - LEGALIZATION:
+                continue
+            x, y = points[b]
+            step = max(END_REACH - across, 0.0)
+            points[b] = (x, points[a][1] + (step if y > points[a][1] else -step))
+            moved[units[b]] = points[b]
+            print(f"scan_order: {units[b]} lay {distance:.1f} um from the cell before it in chain {chain}, "
+                  f"moved {abs(y - points[b][1]):.1f} um towards it")
         chains.append(members)
 
     if args.moves:

@@ -409,3 +409,113 @@ Gated registers at the ends of the chains are port registers of ``scan_in`` and
 the clock tree scripts (the gates taken off the net before the tree and hung on the leaf
 nearest their registers, as the macro gates are; slew buffers after the last change to the
 tree; chain ends taken from ungated registers) before a routed run.
+
+Every lever together
+--------------------
+
+The macro gates, the register gates, the spare cells and the new scan ports and chain order
+ran together from synthesis to the clock tree stage (flow inputs of commit ``77f015d``,
+8 threads). The smaller clock tree is not among them.
+
+.. list-table:: Power at TT under traffic, estimate at the clock tree stage, in mW
+   :header-rows: 1
+
+   * - group
+     - release 1.0, sign-off
+     - release 1.0, clock tree stage
+     - every lever, clock tree stage
+   * - macros
+     - 29.75
+     - 29.74
+     - 9.43
+   * - clock tree buffers and gates
+     - 5.94
+     - 6.07
+     - 4.93
+   * - register clock pins
+     - 5.16
+     - 5.16
+     - 2.56
+   * - registers (the rest)
+     - 1.46
+     - 1.44
+     - 1.55
+   * - combinational logic
+     - 12.26
+     - 12.12
+     - 10.86
+   * - port buffers
+     - 0.22
+     - 0.22
+     - 0.22
+   * - macro allowance
+     - 1.20
+     - 1.20
+     - 1.20
+   * - total (target 47.6)
+     - 55.98
+     - 55.96
+     - 30.75
+   * - outside the macros (target 22.5)
+     - 25.03
+     - 25.02
+     - 20.12
+
+.. list-table:: Gain of each lever at the clock tree stage, from release 1.0's 55.96 mW (25.02 mW outside the macros)
+   :header-rows: 1
+
+   * - lever, run alone
+     - inside the macros
+     - outside the macros
+   * - macro clock gates
+     - -20.31 mW
+     - -0.86 mW
+   * - register clock gates
+     - -0.03 mW
+     - -3.82 mW
+   * - spare cells (38 to 35 clocked flip-flops), in the run with the macro gates
+     -
+     - +0.10 mW
+   * - smaller clock tree (not taken)
+     -
+     - -0.39 mW
+
+Both power targets are met at this stage by the estimate, 30.75 mW against 47.6 mW and
+20.12 mW outside the macros against 22.5 mW, and the second holds without the macro gates
+(21.20 mW with the register gates alone). These are estimates before routing, which added
+0.02 mW to release 1.0 between its clock tree stage and sign-off.
+
+The stage does not close. ``check_floorplan`` passes on the placed database (chains of 445 to
+446 cells with 35 spare flip-flops among them, longest hop 45.8 um, entries and exits at most
+45.0 um, 2 lockup latches, 18.4% SLVT, 53.9% utilization), but the tree does not:
+
+.. code-block:: text
+
+   slow setup WNS -36.3 ps, TNS -104.4 ps            (scripts/tree_report.tcl, SS, func)
+   clone_1_gen_lane[5].u_lane.u_clock_gate.u_cell/ENA  -36.3 (VIOLATED)
+   clone_1_gen_lane[3].u_lane.u_clock_gate.u_cell/ENA  -26.1 (VIOLATED)
+   gen_lane[1].u_lane.u_front.s_tready$_SDFF_PN0_/D    -18.5 (VIOLATED)
+   u_core_reset  2 pins  836.0  857.4  878.9         (clock arrival: least, mean, most)
+   clk  1087 registers, mean 706.4 ps, worst 101.3 ps from it, 36 over 58.8 ps
+     gen_lane[4].u_lane.u_verdict.gen_stage[7].tag[12]$_DFF_P_/CLK   807.8 ps (+101.3)
+   clock pin slew at most 270.7 ps, at spare_north_7_flop_0/CLK  (TT)
+
+The flow's own log of the stage reads setup -43.1 ps (TNS -230.8 ps) and hold -1.6 ps, with
+4,192 hold buffers from the repair and 522 more at pins. Three causes are seen:
+
+- The register gates leave the tree builder a sparse ungated tree and many small gated
+  trees (three to five buffers for 29 to 32 pins each), and its balancing takes the lane
+  registers about 100 ps later than in release 1.0. ``u_core_reset`` comes later still,
+  and the path from it to the enables of the lane pipeline gates' clones misses. West port
+  registers such as ``s_tready`` lie early against the later mean.
+- The chain ends are port registers of ``scan_in`` and ``scan_out``, and the chain order now
+  takes gated verdict registers at the south ends of the channels as chain ends. Their gates
+  put them up to 101.3 ps after the port register mean at SS.
+- Spare flip-flops and ungated registers alone on a leaf far from it reach 270.7 ps of clock
+  pin slew at TT, after the slew buffers of ``post_cts.tcl`` have run.
+
+The work that follows: hang the register gates after the tree as the macro gates are (their
+clock pins off the net before the tree, each on the leaf or a repeater beside the leaf
+nearest its registers, with a buffer after a gate that drives a leaf's worth of pins), take
+chain ends from ungated registers or spare flip-flops, and run the slew buffers after the
+last change to the tree. Only then is the design ready for a routed run.

@@ -157,7 +157,8 @@ scan-port-fault: $(CHECK_AT) $(FLOW_SETTINGS)
 SPARE_AT ?= final
 SPARE_ODB = $(FLOW_RESULTS)/$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst final,6_final,$(SPARE_AT)))).odb
 SPARE_MANIFEST := $(FLOW_WORK)/objects/asap7/handan_trm/$(FLOW_VARIANT)/spare_cells.txt
-SPARE_LIST := build/spares/spare_cells.txt
+# written beside the hand-off views, which make handoff-release commits with it
+SPARE_LIST = $(HANDOFF_DIR)/spare_cells.txt
 .PHONY: spare-list spare-list-fault
 spare-list: $(SPARE_AT)
 	openroad -python -no_init -exit scripts/handoff/spare_list.py --odb $(SPARE_ODB) --manifest $(SPARE_MANIFEST) \
@@ -230,6 +231,7 @@ signoff: gds
 	$(MAKE) --no-print-directory peak-ir || status=1; \
 	$(MAKE) --no-print-directory check-floorplan hop-fault scan-port-fault CHECK_AT=final || status=1; \
 	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults handoff-faults || status=1; \
+	$(MAKE) --no-print-directory spare-list spare-list-fault power-breakdown || status=1; \
 	exit $$status
 
 # power and IR under the march on every macro, the other half of peak draw; the traffic
@@ -510,4 +512,5 @@ handoff-faults:
 handoff-release:
 	test -s $(HANDOFF_DIR)/handan_trm.lef
 	$(PYTHON) scripts/handoff/release.py --built $(HANDOFF_DIR) --odb $(FINAL_ODB) --gds $(FLOW_RESULTS)/6_final.gds \
-		--out $(HANDOFF_RELEASE) $(HANDOFF_LIBS:$(HANDOFF_DIR)/%=%) $(HANDOFF_EARLY_LIBS:$(HANDOFF_DIR)/%=%) handan_trm.lef
+		--out $(HANDOFF_RELEASE) $(HANDOFF_LIBS:$(HANDOFF_DIR)/%=%) $(HANDOFF_EARLY_LIBS:$(HANDOFF_DIR)/%=%) handan_trm.lef \
+		spare_cells.txt

@@ -473,9 +473,9 @@ ran together from synthesis to the clock tree stage (flow inputs of commit ``77f
    * - register clock gates
      - -0.03 mW
      - -3.82 mW
-   * - spare cells (38 to 35 clocked flip-flops), in the run with the macro gates
+   * - spare cells and the new chain order, in the run with the macro gates
      -
-     - +0.10 mW
+     - +0.30 mW, of which 0.10 mW in the spare cells themselves
    * - smaller clock tree (not taken)
      -
      - -0.39 mW

@@ -8,30 +8,33 @@ Handan-TRM is the token regex matcher of a DNS and URL filtering chip. Six AXI4-
 Targets
 -------
 
-Release 1.0 takes its figures from commit `08234db` and the closure run (`runs/closure.rst`), `make signoff SIGNOFF_FLAGS=--record` in a clean clone of this repository. The flow's stages ran there first at commit `748fe45`, and the ECO stage and the stages after it ran again at `3bba08f` and `5f56264` as the ECO was mended. The hand-off views were released from that database (commit `08234db`), and `make signoff` at `08234db` then found every flow stage up to date, built and checked the hand-off views again, and ran the sign-off run and the project's own scripts. The sign-off run gives **SIGNOFF PASS** with nothing pending, and `signoff run signoff/handan_trm.toml --release` passes on the same build. DRC draws 2 to 5 (`--seed`) ran on the same GDS.
+Release 1.0 is signed off and takes its figures from commit `08234db` and the closure run (`runs/closure.rst`), `make signoff SIGNOFF_FLAGS=--record` in a clean clone of this repository. The flow's stages ran there first at commit `748fe45`, and the ECO stage and the stages after it ran again at `3bba08f` and `5f56264` as the ECO was mended. The hand-off views were released from that database (commit `08234db`), and `make signoff` at `08234db` then found every flow stage up to date, built and checked the hand-off views again, and ran the sign-off run and the project's own scripts. The sign-off run gives **SIGNOFF PASS** with nothing pending, and `signoff run signoff/handan_trm.toml --release` passes on the same build. A `make signoff` of commit `efc7f9f` (documents only after `08234db`) from a clean clone with an empty `build/` gave the same figures. To rebuild release 1.0, clone the repository, check out `08234db`, and run `make signoff` with an empty `build/`.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +24.6 ps at SS in func, capture, bist and tap, +150.3 ps at TT, +216.4 ps at FF; shift +1,710 ps | sign-off, slack |
-| hold | every mode, SS to FF | met: +39.2 ps at SS, +26.3 ps at TT, +5.8 ps at FF (+7.0 ps in func) | sign-off, slack |
-| uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | sign-off, sdc |
-| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC, sign-off sdc check 49 of 49; port skew 57.2 ps at SS, 49.8 ps at TT, 54.4 ps at FF (limit 58.8 ps) | sign-off, sdc and clocks |
-| clock pin slew | 60 ps at TT | 50.1 ps | sign-off, clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; every port has a buffer | sign-off, electrical |
-| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | sign-off, bench |
-| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | sign-off, bench and goals |
-| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | sign-off, size; `check_floorplan` |
-| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | sign-off, goals and placement |
-| SLVT share | at most 25% of cells | 15.7% | `check_floorplan` |
-| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); scan input entries are not held | `check_floorplan` |
-| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
-| four-state run | no control output unknown after reset | none unknown, six lanes | `make gate` |
-| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | sign-off, ir; `make peak-ir` |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5, LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | sign-off |
-| clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | sign-off, crossings |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | sign-off, coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off, mutants |
-| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | `make handoff`; sign-off, rebuilt |
+Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is in progress and **not built to GDS**. Its figures below are estimates at the clock tree stage from RELEASE11_COMMIT, with the run named; the run record is *Power recovery* (`runs/power_recovery.rst`).
+
+| target | specification | release 1.0 (`08234db`) | release 1.1 (in progress) | run |
+| --- | --- | --- | --- | --- |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +24.6 ps at SS in func, capture, bist and tap, +150.3 ps at TT, +216.4 ps at FF; shift +1,710 ps | not routed; RELEASE11_SETUP | sign-off, slack |
+| hold | every mode, SS to FF | met: +39.2 ps at SS, +26.3 ps at TT, +5.8 ps at FF (+7.0 ps in func) | not routed; RELEASE11_HOLD | sign-off, slack |
+| uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | SDC unchanged | sign-off, sdc |
+| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC; port skew 57.2 ps at SS, 49.8 ps at TT, 54.4 ps at FF (limit 58.8 ps) | RELEASE11_SKEW | sign-off, sdc and clocks |
+| clock pin slew | 60 ps at TT | 50.1 ps | RELEASE11_SLEW | sign-off, clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; every port has a buffer | not routed | sign-off, electrical |
+| traffic power at TT | release 1.1: at most 47.6 mW, and at most 22.5 mW outside the macros | 55.98 mW, 25.03 mW outside the macros | RELEASE11_POWER | sign-off, power; `make stage-power` before routing |
+| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | RELEASE11_BENCH | sign-off, bench |
+| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | RELEASE11_THROUGHPUT | sign-off, bench and goals |
+| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | RELEASE11_CELLS | sign-off, size; `check_floorplan` |
+| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | same die and pins but the 24 scan ports; RELEASE11_UTIL | sign-off, goals and placement; footprint check |
+| SLVT share | at most 25% of cells | 15.7% | RELEASE11_SLVT | `check_floorplan` |
+| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); entries from `scan_in` up to 344.7 um, not held | RELEASE11_CHAINS | `check_floorplan` |
+| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | no final netlist | `make gate` |
+| four-state run | no control output unknown after reset | none unknown, six lanes | no final netlist | `make gate` |
+| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | not routed | sign-off, ir; `make peak-ir` |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5, LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | not routed | sign-off |
+| clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | not run | sign-off, crossings |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | RELEASE11_COVERAGE | sign-off, coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | RELEASE11_MUTANTS | sign-off, mutants |
+| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | the flow now writes an early model beside each late one (30 models), derates the clock-tree latency arcs and checks the LEF against release 1.0's footprint; run on release 1.0's database only, and `handoff/` still holds release 1.0's views | `make handoff`; sign-off, rebuilt |
 
 Status
 ------
@@ -40,19 +43,21 @@ The specification, model, RTL, testbench, constraints, the flow to GDS, the hand
 
 The block is **signed off** and released as 1.0. The closure run mended what the outline at 1.5:1 had left open (run record *Closure at 1.5:1*): the grid has five M9 straps a bump column and wider M8 rows, the upper clock buffers stand apart, the macro and slew buffers of the clock tree hang no long wire on an upper tree net, every scan input has a port buffer, paths from input ports keep 50 ps of hold margin before routing, and the ECO stage repairs hold behind input ports at the register pins and routes to zero markers.
 
-Power and IR drop rest on the macros' typical-only Liberty and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check is given in the table.
+Release 1.1 is under way on `main` and is not signed off. Its changes so far, each judged at the clock tree stage (run record *Power recovery*): a clock gate in front of each macro, enabled by its chip enable; clock gates on the verdict slots, the counters, the table read register and the config hub's seed and table registers; 58 groups of spare cells over every channel and band, with spare flip-flops in the chains; the 24 scan ports placed from the floorplan under the lane channels, with each chain ordered from its `scan_in` to its `scan_out`; and early arcs, derated clock-tree latency arcs and a footprint check against release 1.0's abstract in the hand-off views. A smaller clock tree was tried and not taken. The clock tree stage does not close yet with the register gates (see below), so no routed run has been made.
+
+Power and IR drop rest on the macros' typical-only Liberty and are estimates. The macro clock gate's gain inside the macros rests on the macro model, which charges every clock edge and changes its read data on every unread edge; a macro that stops its own clock when idle would show almost none of it. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check is given in the table.
 
 Known weaknesses:
 
-- Two mutants survive. A transition macro's chip enable stuck at 1 only adds reads that nothing uses, so no port shows it. Bit 19 of a TOKENS counter needs 524,288 token ends on one lane, beyond the bench's time budget. Both are listed in `tb/README.rst`.
-- One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle). With a core reset of at least its minimum length it cannot be reached in a simulation without delays; `tb/README.rst` gives the cycle count, and only a simulation with delays could cover it.
+- Release 1.0's mutants: a transition macro's chip enable stuck at 1 only adds reads that nothing uses, so no port shows it, and bit 19 of a TOKENS counter needs 524,288 token ends on one lane, beyond the bench's time budget. Both are listed in `tb/README.rst`. With the macro clock gates, a third survives: the transition macro gate's clock inverted, which makes the macro sample on the falling edge, when its inputs are already stable in a simulation without delays; only timing analysis shows it. The testbench is held as released, so it stays a listed miss.
+- One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle). With a core reset of at least its minimum length it cannot be reached in a simulation without delays; `tb/README.rst` gives the cycle count.
 - Tokens longer than 8 bytes can share a fold and so alias under every seed, as the specification states. The dictionary's capacity of 192 tokens holds for random tokens; some structured token sets need far more seeds, or none within the search bound.
-- Port skew passes at SS with 1.6 ps to spare. The band clock buffers correct only ungated registers, and the worst port register (`gen_lane[1].u_lane.u_front.in_name`) is gated and 57.2 ps early.
-- Hold at FF passes with 5.8 ps, and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.
-- `check_floorplan` holds hops between scan cells to 50 um by Manhattan distance between pins. The routed length of a hop and the entry from each `scan_in` port to its chain's first cell are reported and not held.
-- Only one floorplan at 1.5:1 has been taken to a routed sign-off run. It closed, so no second or third was drawn.
-- The closure run reused its clone's build: each stage ran where its inputs' content had changed since the clone's first `make signoff` at `748fe45`. No single `make signoff` has run from an empty `build/` to SIGNOFF PASS.
-- The timing models carry only the late clock-to-output, so output hold and the hold of ring hops between matchers must come from the netlist and parasitics (*Handan-TRM integration*, Limitations). `write_timing_model` drops the SDC's derates, which `make handoff` folds back in from measured figures; the models' clock-tree latency arcs stay without them.
+- Release 1.0 passes port skew at SS with 1.6 ps to spare, hold at FF with 5.8 ps and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.
+- Release 1.0's closure run reused its clone's build; no single `make signoff` ran from an empty `build/` to SIGNOFF PASS for it, though one of `efc7f9f` later gave the same figures.
+- Release 1.0's timing models carry only the late clock-to-output, and its integration manual's ring-hop slacks were read with ideal clocks, under which the models' clock-tree latency arcs hide the block's own skew (97 ps on `ring_clk` at SS). The flow now writes early models and times the chip-style top with propagated clocks (hold 322.9 / 226.1 / 168.5 ps at SS / TT / FF on release 1.0's database, against the 483.5 / 353.8 / 274.9 ps given before); the committed views are still release 1.0's.
+- Release 1.1's clock tree stage with the register gates: only 158 sink groups remain on the ungated tree, the tree builder's balancing pushes the ungated registers about 180 ps later, the reset path to the lane gates' enables misses setup, isolated ungated registers reach up to 237 ps of clock pin slew, and gated registers at chain ends, which are port registers of the scan ports, move off the port mean. The clock tree scripts must take the new gates into account before a routed run.
+- Release 1.1's chain order moves a few end cells and crossing cells a few micrometres towards their ports or neighbours (16 to 20 at global placement), and crossings between lanes 3 and 4 and between lanes 0 and 1 come within about 5 um of the hop limit. Their timing is judged only at the clock tree stage.
+- The power estimate before routing (`make stage-power`) takes the workload's activity from a sign-off power run on a copy of the configuration naming the stage's database, which then stops at extraction; the estimate came within 0.1 mW of the sign-off figure on release 1.0's final database.
 
 Layout of the repository
 ------------------------
@@ -80,10 +85,14 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 16 minutes from a clean clone with an empty HOME on an idle machine (commit `b099022`), 20.5 minutes at `08234db` beside the release run |
 | `make place` | synthesis, floorplan, scan and placement |
-| `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database, the gate-level scan, four-state and BIST runs, and the fault runs of each |
+| `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database with its hop and scan port fault runs, the gate-level scan, four-state and BIST runs, the spare list, the power breakdown, and the fault runs of each |
 | `make test-access` | the test access description (TAP, sequences, chains with their cell order, BIST procedure) from the final database, in `build/test_access/`; the gate-level runs read it |
-| `make handoff` | from the final database: GDS, netlists with and without physical cells, SPEF, abstract LEF, and for each mode its SDC and timing models at the slow, typical and fast corners, in `build/handoff/`; then the checks of the LEF against the database and the GDS, of every model against the flat timing of the delivered netlist, and of the chip-style top in `tests/cases/chip_top`. `HANDOFF_AFTER=` runs it on the database as it stands, without the flow's stages |
-| `make handoff-faults` | each hand-off check on a broken input (a moved pin, a moved supply strap, a model without derates, a model of the wrong corner, a top port without a delay, an unlinked instance), each of which must fail |
-| `make handoff-release` | copies the abstract LEF and the fifteen timing models of the last `make handoff` into `handoff/` and names their database in `handoff/run.txt` |
+| `make handoff` | from the final database: GDS, netlists with and without physical cells, SPEF, abstract LEF, and for each mode its SDC and a late and an early timing model at the slow, typical and fast corners, in `build/handoff/`; then the checks of the LEF against the database, the GDS and release 1.0's footprint (`tests/cases/footprint/`), of every model against the flat late or early timing of the delivered netlist, and of the chip-style top in `tests/cases/chip_top` with propagated clocks. `HANDOFF_AFTER=` runs it on the database as it stands, without the flow's stages |
+| `make handoff-faults` | each hand-off check on a broken input (a moved pin, a moved supply strap, a moved signal pin against the footprint, a model without derates, latency arcs without derates, a late model read as the early one, a model of the wrong corner, a top port without a delay, a top with ideal clocks, an unlinked instance), each of which must fail, and a moved scan port, which must pass the footprint check |
+| `make handoff-release` | copies the abstract LEF, the thirty timing models and the spare list of the last `make handoff` and `make spare-list` into `handoff/` and names their database in `handoff/run.txt` |
+| `make spare-list` | the spare cells of the final database (`SPARE_AT=place` or `cts` for an earlier one) with their cells, places and ties, checked against what placement created; `make spare-list-fault` must fail on a resized and an untied spare |
+| `make scan-port-fault` | `check_floorplan` on a database whose first `scan_in` and last `scan_out` are moved to the far ends of the south edge, which must fail on the entry and the exit |
+| `make power-breakdown` | power by group, owner, place and threshold voltage from the sign-off power runs of the traffic and BIST loads, in `build/power/` (`POWER_TRAFFIC=` and `POWER_BIST=` name other runs) |
+| `make stage-power STAGE_ODB=...` | the traffic power of a database before routing, with the workload's activity on its own netlist and wires estimated from the placement, in the same tables |
 | `make picture CHECK_AT=final PICTURE=...` | the small layout picture of the final database |
 | `make cases` | regenerates `tests/cases` from the model |

@@ -143,3 +143,39 @@ respectively, in the functional mode.
      - 0 (router and deck)
      - 54,472
      - `Closure at 1.5:1 <closure.rst>`_
+   * - release 1.0's placement, smaller clock tree buffers (not taken)
+     - clock tree
+     - +22.1 ps
+     - 0
+     - +44.8 ps (SS)
+     - no route
+     - no route
+     - not counted
+     - `Power recovery <power_recovery.rst>`_
+   * - macro clock gates alone, from synthesis
+     - clock tree
+     - +16.4 ps
+     - 0
+     - -7.0 ps (FF)
+     - no route
+     - no route
+     - not counted
+     - `Power recovery <power_recovery.rst>`_
+   * - register clock gates alone, from synthesis
+     - clock tree
+     - -61.1 ps
+     - -131.1 ps
+     - +9.1 ps (FF)
+     - no route
+     - no route
+     - 56,272
+     - `Power recovery <power_recovery.rst>`_
+   * - release 1.1, every lever with spares and the new scan ports, flow inputs of ``77f015d``
+     - clock tree
+     - -36.3 ps
+     - -104.4 ps
+     - +26.8 ps (SS)
+     - no route
+     - no route
+     - 45,644 placed (673 spare)
+     - `Power recovery <power_recovery.rst>`_

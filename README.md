@@ -10,30 +10,30 @@ Targets
 
 Release 1.0 is signed off and takes its figures from commit `08234db` and the closure run (`runs/closure.rst`), `make signoff SIGNOFF_FLAGS=--record` in a clean clone of this repository. The flow's stages ran there first at commit `748fe45`, and the ECO stage and the stages after it ran again at `3bba08f` and `5f56264` as the ECO was mended. The hand-off views were released from that database (commit `08234db`), and `make signoff` at `08234db` then found every flow stage up to date, built and checked the hand-off views again, and ran the sign-off run and the project's own scripts. The sign-off run gives **SIGNOFF PASS** with nothing pending, and `signoff run signoff/handan_trm.toml --release` passes on the same build. A `make signoff` of commit `efc7f9f` (documents only after `08234db`) from a clean clone with an empty `build/` gave the same figures. To rebuild release 1.0, clone the repository, check out `08234db`, and run `make signoff` with an empty `build/`.
 
-Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is in progress and **not built to GDS**. Its figures below are estimates at the clock tree stage from RELEASE11_COMMIT, with the run named; the run record is *Power recovery* (`runs/power_recovery.rst`).
+Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is in progress and **not built to GDS**. Its figures below are estimates at the clock tree stage from the flow inputs of commit `77f015d` (every lever, spares and the new scan ports, from synthesis), with the run named; the run record is *Power recovery* (`runs/power_recovery.rst`).
 
 | target | specification | release 1.0 (`08234db`) | release 1.1 (in progress) | run |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +24.6 ps at SS in func, capture, bist and tap, +150.3 ps at TT, +216.4 ps at FF; shift +1,710 ps | not routed; RELEASE11_SETUP | sign-off, slack |
-| hold | every mode, SS to FF | met: +39.2 ps at SS, +26.3 ps at TT, +5.8 ps at FF (+7.0 ps in func) | not routed; RELEASE11_HOLD | sign-off, slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +24.6 ps at SS in func, capture, bist and tap, +150.3 ps at TT, +216.4 ps at FF; shift +1,710 ps | not routed; at the clock tree stage -36.3 ps at SS (TNS -104.4 ps), from the core reset to the lane pipeline gates' enables | sign-off, slack |
+| hold | every mode, SS to FF | met: +39.2 ps at SS, +26.3 ps at TT, +5.8 ps at FF (+7.0 ps in func) | not routed; at the clock tree stage +26.8 ps at SS (scripts), -1.6 ps in the flow's own log | sign-off, slack |
 | uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | SDC unchanged | sign-off, sdc |
-| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC; port skew 57.2 ps at SS, 49.8 ps at TT, 54.4 ps at FF (limit 58.8 ps) | RELEASE11_SKEW | sign-off, sdc and clocks |
-| clock pin slew | 60 ps at TT | 50.1 ps | RELEASE11_SLEW | sign-off, clocks |
+| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC; port skew 57.2 ps at SS, 49.8 ps at TT, 54.4 ps at FF (limit 58.8 ps) | at the clock tree stage 101.3 ps at SS and 69.9 ps at TT, at gated verdict registers that end chains | sign-off, sdc and clocks |
+| clock pin slew | 60 ps at TT | 50.1 ps | at the clock tree stage 270.7 ps at TT, at a spare flip-flop far from its leaf | sign-off, clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; every port has a buffer | not routed | sign-off, electrical |
-| traffic power at TT | release 1.1: at most 47.6 mW, and at most 22.5 mW outside the macros | 55.98 mW, 25.03 mW outside the macros | RELEASE11_POWER | sign-off, power; `make stage-power` before routing |
-| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | RELEASE11_BENCH | sign-off, bench |
-| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | RELEASE11_THROUGHPUT | sign-off, bench and goals |
-| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | RELEASE11_CELLS | sign-off, size; `check_floorplan` |
-| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | same die and pins but the 24 scan ports; RELEASE11_UTIL | sign-off, goals and placement; footprint check |
-| SLVT share | at most 25% of cells | 15.7% | RELEASE11_SLVT | `check_floorplan` |
-| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); entries from `scan_in` up to 344.7 um, not held | RELEASE11_CHAINS | `check_floorplan` |
+| traffic power at TT | release 1.1: at most 47.6 mW, and at most 22.5 mW outside the macros | 55.98 mW, 25.03 mW outside the macros | estimate at the clock tree stage: 30.75 mW, 20.12 mW outside the macros (macro gates -20.31 mW inside and -0.86 mW outside them, register gates -3.82 mW outside) | sign-off, power; `make stage-power` before routing |
+| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | 12 cycles for every verdict of every bench run (merged RTL) | sign-off, bench |
+| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | 48 bytes a cycle (merged RTL) | sign-off, bench and goals |
+| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | 6 lanes, 45,644 placed cells and 673 spare cells at placement | sign-off, size; `check_floorplan` |
+| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | same die and pins but the 24 scan ports; 53.9% at placement | sign-off, goals and placement; footprint check |
+| SLVT share | at most 25% of cells | 15.7% | 18.4% at placement, spares counted apart | `check_floorplan` |
+| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); entries from `scan_in` up to 344.7 um, not held | at placement 445 to 446 scan cells (35 spare flip-flops among them), longest hop 45.8 um, entries and exits held to 50 um and at most 45.0 um, 2 lockup latches | `check_floorplan` |
 | scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | no final netlist | `make gate` |
 | four-state run | no control output unknown after reset | none unknown, six lanes | no final netlist | `make gate` |
 | static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | not routed | sign-off, ir; `make peak-ir` |
 | DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5, LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | not routed | sign-off |
 | clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | not run | sign-off, crossings |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | RELEASE11_COVERAGE | sign-off, coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | RELEASE11_MUTANTS | sign-off, mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | 100% of lines, 99.75% of branches (merged RTL) | sign-off, coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | 29 of 30, and 20 of 20 (merged RTL, a new draw) | sign-off, mutants |
 | hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | the flow now writes an early model beside each late one (30 models), derates the clock-tree latency arcs and checks the LEF against release 1.0's footprint; run on release 1.0's database only, and `handoff/` still holds release 1.0's views | `make handoff`; sign-off, rebuilt |
 
 Status
@@ -49,7 +49,7 @@ Power and IR drop rest on the macros' typical-only Liberty and are estimates. Th
 
 Known weaknesses:
 
-- Release 1.0's mutants: a transition macro's chip enable stuck at 1 only adds reads that nothing uses, so no port shows it, and bit 19 of a TOKENS counter needs 524,288 token ends on one lane, beyond the bench's time budget. Both are listed in `tb/README.rst`. With the macro clock gates, a third survives: the transition macro gate's clock inverted, which makes the macro sample on the falling edge, when its inputs are already stable in a simulation without delays; only timing analysis shows it. The testbench is held as released, so it stays a listed miss.
+- Release 1.0's mutants: a transition macro's chip enable stuck at 1 only adds reads that nothing uses, so no port shows it, and bit 19 of a TOKENS counter needs 524,288 token ends on one lane, beyond the bench's time budget. Both are listed in `tb/README.rst`. On the branch with the macro clock gates alone, a third survived its draw: the transition macro gate's clock inverted, which makes the macro sample on the falling edge, when its inputs are already stable in a simulation without delays, so only timing analysis shows it. The merged RTL's draw does not hold that mutant, and the weakness stands. The testbench is held as released, so it stays a listed miss.
 - One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle). With a core reset of at least its minimum length it cannot be reached in a simulation without delays; `tb/README.rst` gives the cycle count.
 - Tokens longer than 8 bytes can share a fold and so alias under every seed, as the specification states. The dictionary's capacity of 192 tokens holds for random tokens; some structured token sets need far more seeds, or none within the search bound.
 - Release 1.0 passes port skew at SS with 1.6 ps to spare, hold at FF with 5.8 ps and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.

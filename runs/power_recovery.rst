@@ -519,3 +519,12 @@ clock pins off the net before the tree, each on the leaf or a repeater beside th
 nearest its registers, with a buffer after a gate that drives a leaf's worth of pins), take
 chain ends from ungated registers or spare flip-flops, and run the slew buffers after the
 last change to the tree. Only then is the design ready for a routed run.
+
+A first trial of the register gates hung after the tree (their clock pins off the net before
+the tree, each on the input net of the ungated leaf buffer nearest its registers, with a
+``BUFx8`` among the registers) was stopped in its repair and is not kept. The ungated tree
+then held too few leaves near the verdict slots, so lane 5's verdict stage registers were
+clocked at 1,033.5 ps against 463.8 ps at its verdict port registers (594.0 ps of setup skew),
+and hold repair stood at -442 ps after 4,120 iterations. Hanging the gates on the lane
+trees' leaves, or keeping a leaf of the tree builder's own for each gate, is the next thing
+to try.

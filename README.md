@@ -72,7 +72,7 @@ Layout of the repository
 | `tb/` | self-checking testbench and the macro model |
 | `constraints/` | SDC by clock and interface for the modes `func`, `shift`, `capture`, `bist` and `tap` |
 | `flow/` | ORFS configuration and the floorplan, power grid, scan, placement, clock-tree, ECO and hand-off scripts |
-| `scripts/` | the flow's own checks and reports, the gate-level runs, the peak IR script and the hand-off checks |
+| `scripts/` | the flow's own checks and reports, the gate-level runs, the peak IR script, the power breakdown and the hand-off checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 

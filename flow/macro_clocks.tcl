@@ -28,3 +28,32 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "macro_clocks: [llength $::macro_gates] macro clock gates taken off the tree"
+
+# The gates of the registers that seldom load would leave the tree builder a sparse
+# ungated tree and a small tree of three to five buffers under each gate, which it
+# balanced by taking the whole register tree about 100 ps later. Before the tree each
+# such gate's registers move onto its clock net, so the tree builder clusters them with
+# their neighbours, and post_cts.tcl gives them back to their gate after it.
+set macro_gate_names [lmap entry $::macro_gates { lindex $entry 0 }]
+set ::register_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {$name in $macro_gate_names || [string match *u_lane.u_clock_gate.u_cell $name]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || $gated eq "NULL"} {
+        error "macro_clocks: $name has no clock"
+    }
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend ::register_gates [list $name [$net getName] $sinks]
+    $pin disconnect
+}
+puts "macro_clocks: [llength $::register_gates] register clock gates taken off the tree, their registers on its net"

@@ -84,6 +84,69 @@ foreach entry $::macro_gates {
     incr added
 }
 
+# Each register clock gate takes the input net of the leaf buffer that clocks most of its
+# registers, and a buffer at the middle of those registers drives them, so that the gate
+# and its buffer stand in for that leaf buffer. A leaf left with no load goes.
+set register_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set hung 0
+set emptied 0
+foreach entry $::register_gates {
+    lassign $entry name root sinks
+    set gate [$block findInst $name]
+    set gated [[$gate findITerm GCLK] getNet]
+    set count [dict create]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign $sink instance terminal
+        set iterm [[$block findInst $instance] findITerm $terminal]
+        set leaf [$iterm getNet]
+        dict incr count [$leaf getName]
+        lappend pins $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set best ""
+    dict for {leaf_name number} $count {
+        if {$best eq "" || $number > $most} {
+            set best $leaf_name
+            set most $number
+        }
+    }
+    set leaf_buffer [[driver_of [$block findNet $best]] getInst]
+    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    $gated setSigType CLOCK
+
+    set buffer [odb::dbInst_create $block $register_master clkgated_$hung]
+    set net [odb::dbNet_create $block clkgated_${hung}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        set leaf [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        set loads 0
+        foreach other [$leaf getITerms] {
+            if {[$other isInputSignal]} { incr loads }
+        }
+        if {$loads == 0} {
+            set driver [driver_of $leaf]
+            if {$driver ne "NULL"} {
+                odb::dbInst_destroy [$driver getInst]
+            }
+            odb::dbNet_destroy $leaf
+            incr emptied
+        }
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr hung
+}
+puts "post_cts: $hung register clock gates hung above the leaves of their registers, $emptied emptied leaves removed"
+
 # a clock pin gets a buffer of its own beside it, fed from the net it is on
 proc buffer_clock_pin {pin name} {
     set block [ord::get_db_block]

@@ -190,7 +190,7 @@ The design that release 1.1 then made (the macro clock gates and their enables i
    * - R11-2
      - With every seldom-loading register group behind a gate of its own (108 gates against 6), the clock tree stage ended at -1110.8 ps: the ungated tree came about 250 ps later than in release 1.0 (``u_core_reset.stage2`` at 903 ps), the lane gates' enables from ``reset_early`` had 627.5 ps of setup skew, and ``post_cts.tcl`` stopped with ODB-0373 on the do-not-touch net ``bist_running``.
      - high
-     - Open. The gates' clock pins are to be taken off the net before the tree and hung after it on the leaf nearest their registers, as the macro gates are, with a buffer after a gate that drives a leaf's worth of pins (run record *Power recovery*, every lever together). With the register gates, chain ends must also come from ungated registers, because the scan ports make them port registers.
+     - Each gate's registers are built into the tree as plain sinks and then given back to their gate, which hangs on the input net of the leaf buffer that clocks most of them, with a buffer among its registers (run record *Power recovery*, every lever together). The lane registers' mean came back to about 535 ps and the clock pin slew to 53.1 ps at TT. Still open: the B stage into gated verdict registers (-49.6 ps at SS), and chain ends, which the scan ports make port registers, must come from ungated registers.
      - the clock tree stage must complete with setup at SS of at least 0 and port registers within 58.8 ps of their mean (``scripts/tree_report.tcl``)
    * - R11-3
      - With the smaller clock tree (``BUFx8`` leaves), ``u_config_hub.selected_lane[2]`` hung on an upper tree net 67 um from its ``BUFx16f`` driver with 211.5 ps of clock pin slew at TT against the 60 ps limit, and 97 port registers stood more than 58.8 ps from the mean at SS (13 in release 1.0).

@@ -528,3 +528,43 @@ clocked at 1,033.5 ps against 463.8 ps at its verdict port registers (594.0 ps o
 and hold repair stood at -442 ps after 4,120 iterations. Hanging the gates on the lane
 trees' leaves, or keeping a leaf of the tree builder's own for each gate, is the next thing
 to try.
+
+A second trial is kept (commit ``9d58c93``). Before the tree, each register gate's
+registers move onto the gate's clock net, so that the tree builder clusters them with their
+neighbours as in release 1.0. After the tree they go back to their gate, which hangs on the
+input net of the leaf buffer that clocks most of them, with a ``BUFx8`` at the middle of the
+registers, and a leaf left without loads is removed (20 of them).
+
+.. list-table:: Clock tree stage with every lever, the two ways of building the register gates' clocks
+   :header-rows: 1
+
+   * - figure
+     - gates on the tree (``77f015d``)
+     - registers built into the tree, then given back
+   * - lane register mean arrival at SS
+     - about 705 ps
+     - about 535 ps (release 1.0: about 565 ps)
+   * - hold buffers (repair, then at pins)
+     - 4,192 and 522
+     - 28 and 362
+   * - setup at SS
+     - -36.3 ps (TNS -104.4 ps)
+     - -49.6 ps (TNS -882.2 ps), the B stage into lane 0's verdict stage 2 and 7 registers
+   * - hold after the stage's repair (flow's log)
+     - -1.6 ps
+     - -43.9 ps
+   * - port registers at SS, worst from the mean
+     - 101.3 ps, 36 over 58.8 ps
+     - 149.5 ps, 19 over (lane 5's verdict stage registers that end chains)
+   * - worst register clock pin slew at TT
+     - 270.7 ps
+     - 53.1 ps
+   * - power at TT, total and outside the macros
+     - 30.75 and 20.12 mW
+     - 31.49 and 20.86 mW
+
+The second way restores the tree's latency and its clock pin slew and removes most of the hold
+buffers, and still meets both power targets by the estimate. What it leaves open is local:
+the verdict stage registers, whose gates now stand up to about 240 ps apart in arrival, meet
+the transition macro's late clock on the B stage, and the chain ends among them stay off the
+port register mean.

@@ -10,7 +10,7 @@ Targets
 
 Release 1.0 is signed off and takes its figures from commit `08234db` and the closure run (`runs/closure.rst`), `make signoff SIGNOFF_FLAGS=--record` in a clean clone of this repository. The flow's stages ran there first at commit `748fe45`, and the ECO stage and the stages after it ran again at `3bba08f` and `5f56264` as the ECO was mended. The hand-off views were released from that database (commit `08234db`), and `make signoff` at `08234db` then found every flow stage up to date, built and checked the hand-off views again, and ran the sign-off run and the project's own scripts. The sign-off run gives **SIGNOFF PASS** with nothing pending, and `signoff run signoff/handan_trm.toml --release` passes on the same build. A `make signoff` of commit `efc7f9f` (documents only after `08234db`) from a clean clone with an empty `build/` gave the same figures. To rebuild release 1.0, clone the repository, check out `08234db`, and run `make signoff` with an empty `build/`.
 
-Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is in progress and **not built to GDS**. Its figures below are estimates at the clock tree stage from the flow inputs of commit `77f015d` (every lever, spares and the new scan ports, from synthesis), with the run named; the run record is *Power recovery* (`runs/power_recovery.rst`).
+Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is in progress and **not built to GDS**. Its figures below are estimates at the clock tree stage from the flow inputs of commit `77f015d` (every lever, spares and the new scan ports, from synthesis), with the run named; the clock tree of the register gates has since been rebuilt (second trial in the record, which moves setup at SS to -49.6 ps, the worst clock pin slew at TT to 53.1 ps, port skew at SS to 149.5 ps and the power to 31.49 mW, 20.86 mW outside the macros); the run record is *Power recovery* (`runs/power_recovery.rst`).
 
 | target | specification | release 1.0 (`08234db`) | release 1.1 (in progress) | run |
 | --- | --- | --- | --- | --- |
@@ -55,7 +55,7 @@ Known weaknesses:
 - Release 1.0 passes port skew at SS with 1.6 ps to spare, hold at FF with 5.8 ps and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.
 - Release 1.0's closure run reused its clone's build; no single `make signoff` ran from an empty `build/` to SIGNOFF PASS for it, though one of `efc7f9f` later gave the same figures.
 - Release 1.0's timing models carry only the late clock-to-output, and its integration manual's ring-hop slacks were read with ideal clocks, under which the models' clock-tree latency arcs hide the block's own skew (97 ps on `ring_clk` at SS). The flow now writes early models and times the chip-style top with propagated clocks (hold 322.9 / 226.1 / 168.5 ps at SS / TT / FF on release 1.0's database, against the 483.5 / 353.8 / 274.9 ps given before); the committed views are still release 1.0's.
-- Release 1.1's clock tree stage with the register gates: only 158 sink groups remain on the ungated tree, the tree builder's balancing pushes the ungated registers about 180 ps later, the reset path to the lane gates' enables misses setup, isolated ungated registers reach up to 237 ps of clock pin slew, and gated registers at chain ends, which are port registers of the scan ports, move off the port mean. The clock tree scripts must take the new gates into account before a routed run.
+- Release 1.1's clock tree stage does not close. With the register gates hung on the tree, the tree builder's balancing pushed the ungated registers about 180 ps later and isolated registers reached 270.7 ps of clock pin slew; since commit `9d58c93` the gates' registers are built into the tree as plain sinks and given back to their gates, which restores the latency and the slew (53.1 ps at TT) but leaves setup at SS at -49.6 ps on the B stage into gated verdict registers, hold after the stage's repair at -43.9 ps, and gated verdict registers that end scan chains, which are port registers of the scan ports, up to 149.5 ps from the port register mean. Chain ends are to be taken from ungated registers before a routed run.
 - Release 1.1's chain order moves a few end cells and crossing cells a few micrometres towards their ports or neighbours (16 to 20 at global placement), and crossings between lanes 3 and 4 and between lanes 0 and 1 come within about 5 um of the hop limit. Their timing is judged only at the clock tree stage.
 - The power estimate before routing (`make stage-power`) takes the workload's activity from a sign-off power run on a copy of the configuration naming the stage's database, which then stops at extraction; the estimate came within 0.1 mW of the sign-off figure on release 1.0's final database.
 

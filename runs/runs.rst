@@ -179,3 +179,12 @@ respectively, in the functional mode.
      - no route
      - 45,644 placed (673 spare)
      - `Power recovery <power_recovery.rst>`_
+   * - release 1.1, register gates' registers built into the tree and given back, ``9d58c93``
+     - clock tree
+     - -49.6 ps
+     - -882.2 ps
+     - -43.9 ps (flow's log)
+     - no route
+     - no route
+     - not counted
+     - `Power recovery <power_recovery.rst>`_

@@ -88,6 +88,7 @@ def main():
         fact = facts[name]
         kind = fact["kind"]
         internal, switching, leakage = (float(row[key]) for key in ("internal_w", "switching_w", "leakage_w"))
+        whole = internal + switching + leakage
         for index, value in enumerate((internal, switching, leakage)):
             total[index] += value
         if kind == "macro":
@@ -109,17 +110,13 @@ def main():
             group = "taps, fill and decap"
         else:
             sys.exit(f"breakdown: unknown kind {kind} of {name}")
-        if kind in ("register", "latch"):
-            internal_all = internal + clock_internal
-        else:
-            internal_all = internal
         groups[group][0] += internal
         groups[group][1] += switching
         groups[group][2] += leakage
-        whole = internal_all + switching + leakage
         if kind != "macro":
-            owners[stage_of(fact["owner"])][fact["owner"].split(".")[0][:4] == "lane" and "lanes" or "shared"] += whole
-            owners[stage_of(fact["owner"])]["count"] += 1 if kind != "physical" else 0
+            stage = stage_of(fact["owner"])
+            owners[stage]["lanes" if fact["owner"].startswith("lane") else "shared"] += whole
+            owners[stage]["count"] += 1 if kind != "physical" else 0
             regions[fact["region"]][kind if kind in ("register", "latch", "clock_buffer", "clock_gate", "port_buffer") else "logic"] += whole
             regions[fact["region"]]["all"] += whole
         if kind != "physical":

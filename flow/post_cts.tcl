@@ -35,15 +35,16 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# macro clock gates join the register tree of their clock: a gate beside a leaf takes that
-# leaf, and a gate far from every leaf is fed by a repeater beside the leaf buffer, on the
-# leaf's input, so that its clock does not come early. Hung straight on that input, the long
-# wire of a macro pin slowed the edge of a net that already feeds several leaves to 366 ps.
-# The gate's clock pin (2 fF) needs no buffer of its own at the far end, as the macro pin
-# (25 fF) did, and the B stage keeps that buffer's delay.
+# Each macro clock gate stands beside its macro's clock pin (25 fF) and drives it alone, so
+# it is sized up to ICGx8DC: ICGx1 there took about 190 ps and a buffer after it another 60.
+# The gate joins the register tree of its clock on the leaf nearest the pin; a pin far from
+# every leaf takes a repeater beside the leaf buffer, on the leaf's input, so that its clock
+# does not come early. Hung straight on that input, the long wire of a macro pin slowed the
+# edge of a net that already feeds several leaves to 366 ps.
 set near_leaf 30.0
 set leaves [dict create]
 set added 0
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach entry $::macro_gates {
     lassign $entry name macro root
@@ -53,8 +54,12 @@ foreach entry $::macro_gates {
             error "post_cts: the tree of $root has no leaf that clocks flip-flops"
         }
     }
-    set pin [[$block findInst $name] findITerm CLK]
-    lassign [$pin getAvgXY] found x y
+    set gate [$block findInst $name]
+    $gate swapMaster $gate_master
+    lassign [[[$block findInst $macro] findITerm clk] getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set pin [$gate findITerm CLK]
     set best ""
     foreach net [dict get $leaves $root] {
         lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
@@ -84,10 +89,12 @@ foreach entry $::macro_gates {
     incr added
 }
 
-# Each register clock gate takes the input net of the leaf buffer that clocks most of its
-# registers, and a buffer at the middle of those registers drives them, so that the gate
-# and its buffer stand in for that leaf buffer. A leaf left with no load goes.
-set register_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+# Each register clock gate takes the place of the leaf buffer that clocks most of its
+# registers: it stands beside that buffer, on the buffer's input net, and drives its
+# registers itself. An ICGx1 left where the placer put it, on that input net, saw up to
+# 155 ps of wire and 470 ps of slew at SS, and a gate's registers then came up to 90 ps
+# apart from the next gate's. ICGx8DC drives about 20 fF in about 40 ps, near a leaf
+# buffer's delay. A leaf left with no load goes.
 set hung 0
 set emptied 0
 foreach entry $::register_gates {
@@ -96,17 +103,11 @@ foreach entry $::register_gates {
     set gated [[$gate findITerm GCLK] getNet]
     set count [dict create]
     set pins {}
-    set sum_x 0
-    set sum_y 0
     foreach sink $sinks {
         lassign $sink instance terminal
         set iterm [[$block findInst $instance] findITerm $terminal]
-        set leaf [$iterm getNet]
-        dict incr count [$leaf getName]
+        dict incr count [[$iterm getNet] getName]
         lappend pins $iterm
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
     }
     set best ""
     dict for {leaf_name number} $count {
@@ -116,18 +117,16 @@ foreach entry $::register_gates {
         }
     }
     set leaf_buffer [[driver_of [$block findNet $best]] getInst]
+    $gate swapMaster $gate_master
     [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    lassign [$leaf_buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     $gated setSigType CLOCK
-
-    set buffer [odb::dbInst_create $block $register_master clkgated_$hung]
-    set net [odb::dbNet_create $block clkgated_${hung}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         set leaf [$iterm getNet]
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $gated
         set loads 0
         foreach other [$leaf getITerms] {
             if {[$other isInputSignal]} { incr loads }
@@ -141,11 +140,9 @@ foreach entry $::register_gates {
             incr emptied
         }
     }
-    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
     incr hung
 }
-puts "post_cts: $hung register clock gates hung above the leaves of their registers, $emptied emptied leaves removed"
+puts "post_cts: $hung register clock gates in place of the leaf buffers of their registers, $emptied emptied leaves removed"
 
 # a clock pin gets a buffer of its own beside it, fed from the net it is on
 proc buffer_clock_pin {pin name} {
@@ -161,17 +158,6 @@ proc buffer_clock_pin {pin name} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
-
-# The gate cell is too weak for the macro's clock pin (25 fF): alone it took about 190 ps
-# and gave 290 ps of slew at SS. A buffer beside each macro clock pin takes that load. Gate
-# and buffer clock a macro about 100 ps after its leaf at SS, later than the delay buffer
-# that each dictionary had before the gates (55 ps), so no dictionary needs one now.
-set buffered 0
-foreach entry $::macro_gates {
-    buffer_clock_pin [[$block findInst [lindex $entry 1]] findITerm clk] clkmacro_$buffered
-    incr buffered
-}
-puts "post_cts: $buffered macro clock pins buffered after their gates"
 
 # the tree builder clones clock gates into the west band, and a clone's test enable stays on
 # the original's scan_en leaf in its slice; it moves to the nearest leaf

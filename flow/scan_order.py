@@ -2,12 +2,15 @@
 """Share the scan flip-flops of a placed design out into balanced chains, each ordered
 from its scan_in port to its scan_out port.
 
-Input lines: NAME X Y DOMAIN for the cells and NAME X Y for the ports, in micrometres.
+Input lines: NAME X Y DOMAIN KIND for the cells (KIND gated behind a register clock gate,
+else free) and NAME X Y for the ports, in micrometres.
 Output lines: CHAIN NAME in shift order, each chain numbered as its ports.
 
 A chain is ordered by walking a minimum spanning tree rooted at its ports, emitting a
 node before its children at even depth and after them at odd depth, so that neighbours
-in the order are at most three tree edges apart and both ends lie next to the ports.
+in the order are at most three tree edges apart. The end cells are the free cells of the
+chain's own domain nearest its ports, since an end cell is a port register and must keep
+its clock near the mean, which a register clock gate's registers do not.
 Tree edges between clock domains are priced up, which keeps each domain's flip-flops
 together and lockup latches few. Distances are Manhattan, as the scan wires run.
 """
@@ -51,9 +54,9 @@ def read_cells(path):
             words = line.split()
             if not words:
                 continue
-            if len(words) != 4:
+            if len(words) != 5 or words[4] not in ("gated", "free"):
                 sys.exit(f"scan_order: {path}:{number}: cannot read '{line.strip()}'")
-            cells[words[0]] = (float(words[1]), float(words[2]), words[3])
+            cells[words[0]] = (float(words[1]), float(words[2]), words[3], words[4] == "free")
     return cells
 
 
@@ -387,17 +390,24 @@ def settle(members, points, domains, majority):
     return members
 
 
-def order_chain(indices, points, domains, entry, exit_):
-    """Cell indices in shift order, from the cell next to the entry to the one next to the exit."""
+def order_chain(indices, points, domains, free, entry, exit_):
+    """Cell indices in shift order, from a free cell next to the entry to one next to the exit."""
+    majority = max(set(domains[index] for index in indices), key=[domains[index] for index in indices].count)
+    ends = [index for index in indices if free[index] and domains[index] == majority]
+    if len(ends) < 2:
+        sys.exit(f"scan_order: a chain of {len(indices)} cells has {len(ends)} free cells for its ends")
+    first = min(ends, key=lambda index: manhattan(points[index], entry))
+    last = min((index for index in ends if index != first), key=lambda index: manhattan(points[index], exit_))
+    inner = [index for index in indices if index not in (first, last)]
     root = ((entry[0] + exit_[0]) / 2, (entry[1] + exit_[1]) / 2)
-    local = [points[index] for index in indices] + [root, entry, exit_]
-    local_domains = [domains[index] for index in indices] + [None]
-    count = len(indices)
+    local = [points[index] for index in inner] + [root, points[first], points[last]]
+    local_domains = [domains[index] for index in inner] + [None]
+    count = len(inner)
     tree = spanning_tree(local[:count + 1], local_domains)
     walked = [node for node in walk(tree, local, count) if node != count]
-    # the ports stand at both ends of the walk, where untangling never moves them
+    # the end cells stand at both ends of the walk, where untangling never moves them
     order = untangle([count + 1] + walked + [count + 2], local, HOP_LIMIT / 2)
-    return [indices[node] for node in order[1:-1]]
+    return [first] + [inner[node] for node in order[1:-1]] + [last]
 
 
 def main():
@@ -415,6 +425,7 @@ def main():
     units = sorted(cells)
     points = [cells[name][:2] for name in units]
     domains = [cells[name][2] for name in units]
+    free = [cells[name][3] for name in units]
     if len(units) < args.chains:
         sys.exit(f"scan_order: {len(cells)} scan cells can't fill {args.chains} chains")
     for chain in range(args.chains):
@@ -439,7 +450,7 @@ def main():
     shares = settle(share_out(points, domains, majority, geometry, args.chains), points, domains, majority)
     for chain, indices in enumerate(shares):
         entry, exit_ = ports[f"scan_in[{chain}]"], ports[f"scan_out[{chain}]"]
-        members = order_chain(indices, points, domains, entry, exit_)
+        members = order_chain(indices, points, domains, free, entry, exit_)
 
         # end cells out of reach of their ports move straight down towards them
         for end, port in ((members[0], entry), (members[-1], exit_)):

@@ -7,7 +7,7 @@ set work $::env(OBJECTS_DIR)/scan
 file mkdir $work
 source $::env(DESIGN_FLOW_DIR)/scan_clock.tcl
 
-# scan cells with their places and domains
+# scan cells with their places, domains and whether a register clock gate drives them
 set cells [open $work/cells.txt w]
 set count 0
 foreach inst [$block getInsts] {
@@ -17,10 +17,16 @@ foreach inst [$block getInsts] {
     if {$domain ni {clk ring_clk}} {
         error "scan_stitch: $name is clocked from $domain, neither clk nor ring_clk"
     }
+    set clock [driver_of [[$inst findITerm CLK] getNet]]
+    set kind free
+    if {$clock ne "NULL" && [string match ICG* [[[$clock getInst] getMaster] getName]] \
+            && ![string match *u_lane.u_clock_gate.u_cell [[$clock getInst] getName]]} {
+        set kind gated
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    puts $cells "$name $x $y $domain"
+    puts $cells "$name $x $y $domain $kind"
     incr count
 }
 close $cells

@@ -35,79 +35,28 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# Each macro clock gate stands beside its macro's clock pin (25 fF) and drives it alone, so
-# it is sized up to ICGx8DC: ICGx1 there took about 190 ps and a buffer after it another 60.
-# The gate joins the register tree of its clock on the leaf nearest the pin; a pin far from
-# every leaf takes a repeater beside the leaf buffer, on the leaf's input, so that its clock
-# does not come early. Hung straight on that input, the long wire of a macro pin slowed the
-# edge of a net that already feeds several leaves to 366 ps.
-set near_leaf 30.0
-set leaves [dict create]
-set added 0
+# Each register clock gate hangs on the leaf that clocks most of its registers, in their
+# middle, and drives them itself, so that the upper tree stays as built. Hung on the leaf
+# buffer's input instead, a gate lengthened that net, whose far leaves then came up to
+# 250 ps late, more at FF than at SS. ICGx8DC drives such a group in about 40 ps.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
-set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-foreach entry $::macro_gates {
-    lassign $entry name macro root
-    if {![dict exists $leaves $root]} {
-        dict set leaves $root [tree_leaves $root]
-        if {![llength [dict get $leaves $root]]} {
-            error "post_cts: the tree of $root has no leaf that clocks flip-flops"
-        }
-    }
-    set gate [$block findInst $name]
-    $gate swapMaster $gate_master
-    lassign [[[$block findInst $macro] findITerm clk] getAvgXY] found x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set pin [$gate findITerm CLK]
-    set best ""
-    foreach net [dict get $leaves $root] {
-        lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    set distance [expr {$best_distance / double($dbu)}]
-    if {$distance <= $near_leaf} {
-        $pin connect $best
-        puts [format "post_cts: %s on %s, %.1f um from its buffer" $name [$best getName] $distance]
-        continue
-    }
-    set leaf_buffer [[driver_of $best] getInst]
-    set repeater [odb::dbInst_create $block $macro_master clkfeed_macro_$added]
-    set feed [odb::dbNet_create $block clknet_feed_macro_$added]
-    $feed setSigType CLOCK
-    [$repeater findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$repeater findITerm Y] connect $feed
-    set leaf_place [$leaf_buffer getLocation]
-    $repeater setLocation [lindex $leaf_place 0] [lindex $leaf_place 1]
-    $repeater setPlacementStatus PLACED
-    $pin connect $feed
-    puts [format "post_cts: %s on %s beside %s, %.1f um away" $name [$repeater getName] [$leaf_buffer getName] $distance]
-    incr added
-}
-
-# Each register clock gate takes the place of the leaf buffer that clocks most of its
-# registers: it stands beside that buffer, on the buffer's input net, and drives its
-# registers itself. An ICGx1 left where the placer put it, on that input net, saw up to
-# 155 ps of wire and 470 ps of slew at SS, and a gate's registers then came up to 90 ps
-# apart from the next gate's. ICGx8DC drives about 20 fF in about 40 ps, near a leaf
-# buffer's delay. A leaf left with no load goes.
 set hung 0
-set emptied 0
 foreach entry $::register_gates {
     lassign $entry name root sinks
     set gate [$block findInst $name]
     set gated [[$gate findITerm GCLK] getNet]
     set count [dict create]
     set pins {}
+    set sum_x 0
+    set sum_y 0
     foreach sink $sinks {
         lassign $sink instance terminal
         set iterm [[$block findInst $instance] findITerm $terminal]
         dict incr count [[$iterm getNet] getName]
         lappend pins $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
     }
     set best ""
     dict for {leaf_name number} $count {
@@ -116,33 +65,18 @@ foreach entry $::register_gates {
             set most $number
         }
     }
-    set leaf_buffer [[driver_of [$block findNet $best]] getInst]
     $gate swapMaster $gate_master
-    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
-    lassign [$leaf_buffer getLocation] x y
-    $gate setLocation $x $y
+    [$gate findITerm CLK] connect [$block findNet $best]
+    $gate setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
     $gate setPlacementStatus PLACED
     $gated setSigType CLOCK
     foreach iterm $pins {
-        set leaf [$iterm getNet]
         $iterm disconnect
         $iterm connect $gated
-        set loads 0
-        foreach other [$leaf getITerms] {
-            if {[$other isInputSignal]} { incr loads }
-        }
-        if {$loads == 0} {
-            set driver [driver_of $leaf]
-            if {$driver ne "NULL"} {
-                odb::dbInst_destroy [$driver getInst]
-            }
-            odb::dbNet_destroy $leaf
-            incr emptied
-        }
     }
     incr hung
 }
-puts "post_cts: $hung register clock gates in place of the leaf buffers of their registers, $emptied emptied leaves removed"
+puts "post_cts: $hung register clock gates hung on the leaves of their registers"
 
 # a clock pin gets a buffer of its own beside it, fed from the net it is on
 proc buffer_clock_pin {pin name} {
@@ -195,6 +129,85 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 source $::env(DESIGN_FLOW_DIR)/band_clocks.tcl
+
+# Each macro clock gate stands beside its macro's clock pin (25 fF) and drives it alone, so
+# it is sized up to ICGx8DC: ICGx1 there took about 190 ps and a buffer after it another 60.
+# It joins the register tree of its clock on the leaf within reach whose registers come
+# nearest the mean of the port registers, since the nearest leaf was at times one at the
+# end of a long wire, 85 ps late at SS and 250 ps at FF. A pin out of reach of every leaf
+# takes a repeater beside the nearest leaf buffer, on that leaf's input, so that its clock
+# does not come early. Hung straight on that input, the long wire of a macro pin slowed the
+# edge of a net that already feeds several leaves to 366 ps.
+proc leaf_arrival {net} {
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set clock_pin [get_pins -of_objects [sta::find_instance [[$iterm getInst] getName]] -filter "name == CLK"]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} { return "" }
+    return [expr {$total / $count}]
+}
+set reach 40.0
+set leaves [dict create]
+set added 0
+set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+foreach entry $::macro_gates {
+    lassign $entry name macro root
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [tree_leaves $root]
+        if {![llength [dict get $leaves $root]]} {
+            error "post_cts: the tree of $root has no leaf that clocks flip-flops"
+        }
+    }
+    set gate [$block findInst $name]
+    $gate swapMaster $gate_master
+    lassign [[[$block findInst $macro] findITerm clk] getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set pin [$gate findITerm CLK]
+    set nearest ""
+    set best ""
+    foreach net [dict get $leaves $root] {
+        lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+        if {$distance > $reach} continue
+        set arrival [leaf_arrival $net]
+        if {$arrival eq ""} continue
+        if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
+            set best $net
+            set best_arrival $arrival
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        $pin connect $best
+        puts [format "post_cts: %s on %s, %.1f um from its buffer, registers at %.1f ps" $name [$best getName] $best_distance $best_arrival]
+        continue
+    }
+    set leaf_buffer [[driver_of $nearest] getInst]
+    set repeater [odb::dbInst_create $block $macro_master clkfeed_macro_$added]
+    set feed [odb::dbNet_create $block clknet_feed_macro_$added]
+    $feed setSigType CLOCK
+    [$repeater findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$repeater findITerm Y] connect $feed
+    set leaf_place [$leaf_buffer getLocation]
+    $repeater setLocation [lindex $leaf_place 0] [lindex $leaf_place 1]
+    $repeater setPlacementStatus PLACED
+    $pin connect $feed
+    puts [format "post_cts: %s on %s beside %s, %.1f um away" $name [$repeater getName] [$leaf_buffer getName] $nearest_distance]
+    incr added
+}
+estimate_parasitics -placement
+
 
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
 # pin gets a buffer of its own beside it, on the same leaf net, and so takes its clock one
@@ -264,9 +277,9 @@ puts "post_cts: $added hold buffers on missing pins"
 
 # the tree's upper buffers draw the most current of any cell; two of them side by side in a
 # channel dropped VSS by 22 mV where most of the block dropped 8, so each keeps about one
-# M5 pitch of rail to itself. A macro clock gate hangs on a leaf and does not make its
-# buffer an upper one.
-set macro_gate_names [lmap entry $::macro_gates { lindex $entry 0 }]
+# M5 pitch of rail to itself. Macro and register clock gates hang on leaves and do not make
+# their buffers upper ones.
+set leaf_gate_names [concat [lmap entry $::macro_gates { lindex $entry 0 }] [lmap entry $::register_gates { lindex $entry 0 }]]
 set upper {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -274,7 +287,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         set load [$iterm getInst]
-        if {[$load getName] in $macro_gate_names} continue
+        if {[$load getName] in $leaf_gate_names} continue
         if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
             lappend upper $inst
             break

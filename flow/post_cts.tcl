@@ -173,6 +173,8 @@ foreach entry $::macro_gates {
     set nearest ""
     set best ""
     foreach net [dict get $leaves $root] {
+        # a band leaf was set for its few port registers alone
+        if {[string match clkband_* [$net getName]]} continue
         lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
@@ -208,6 +210,36 @@ foreach entry $::macro_gates {
 }
 estimate_parasitics -placement
 
+# The tree builder balanced the lane clock trees against the register tree only coarsely, and
+# a lane's front registers on one leaf came 66 ps before the port register mean at SS. A leaf
+# whose port registers come more than 40 ps early on average gets a buffer in front of all
+# its loads, about 30 ps later.
+set mean [mean_arrival $port_names]
+set early_by 40.0
+set leaf_nets [dict create]
+set leaf_arrivals [dict create]
+foreach name $port_names {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    dict set leaf_nets [get_full_name $net] $net
+    dict lappend leaf_arrivals [get_full_name $net] [get_property $pin arrival_max_rise]
+}
+set delayed 0
+dict for {net_name arrivals} $leaf_arrivals {
+    set total 0.0
+    foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+    set average [expr {$total / [llength $arrivals]}]
+    if {$average >= $mean - $early_by} continue
+    set loads [get_pins -of_objects [dict get $leaf_nets $net_name] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name clkdelay_$delayed -net_name clkdelay_${delayed}_net
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    puts [format "post_cts: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d loads behind clkdelay_%d" \
+        [llength $arrivals] $net_name $average $mean [llength $loads] $delayed]
+    incr delayed
+}
+if {$delayed} {
+    estimate_parasitics -placement
+}
 
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
 # pin gets a buffer of its own beside it, on the same leaf net, and so takes its clock one
@@ -277,8 +309,8 @@ puts "post_cts: $added hold buffers on missing pins"
 
 # the tree's upper buffers draw the most current of any cell; two of them side by side in a
 # channel dropped VSS by 22 mV where most of the block dropped 8, so each keeps about one
-# M5 pitch of rail to itself. Macro and register clock gates hang on leaves and do not make
-# their buffers upper ones.
+# M5 pitch of rail to itself. Macro and register clock gates and the delay buffers of early
+# leaves hang on leaves and do not make their buffers upper ones.
 set leaf_gate_names [concat [lmap entry $::macro_gates { lindex $entry 0 }] [lmap entry $::register_gates { lindex $entry 0 }]]
 set upper {}
 foreach inst [$block getInsts] {
@@ -287,7 +319,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         set load [$iterm getInst]
-        if {[$load getName] in $leaf_gate_names} continue
+        if {[$load getName] in $leaf_gate_names || [string match clkdelay_* [$load getName]]} continue
         if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
             lappend upper $inst
             break

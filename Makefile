@@ -231,8 +231,31 @@ signoff: gds
 	$(MAKE) --no-print-directory peak-ir || status=1; \
 	$(MAKE) --no-print-directory check-floorplan hop-fault scan-port-fault CHECK_AT=final || status=1; \
 	$(MAKE) --no-print-directory gate gate-faults peak-ir-faults handoff-faults || status=1; \
-	$(MAKE) --no-print-directory spare-list spare-list-fault power-breakdown || status=1; \
+	$(MAKE) --no-print-directory spare-list spare-list-fault power-breakdown worst-paths clock-report || status=1; \
 	exit $$status
+
+# excerpts of each mode's worst setup path at SS and hold path at FF from the sign-off run,
+# for the release record: make worst-paths WORST_PATHS=runs/NAME.rst
+WORST_PATHS ?= $(SIGNOFF_OUT)/worst_paths.rst
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(dir $(WORST_PATHS))
+	$(PYTHON) scripts/worst_paths.py build/signoff/handan_trm/timing --out $(WORST_PATHS) \
+		--title "Worst paths of the sign-off run"
+
+# clock arrivals by group and the port registers' spread around their mean on the final
+# database with the sign-off run's parasitics, one corner a session
+CLOCK_REPORT := $(SIGNOFF_OUT)/clocks
+.PHONY: clock-report
+clock-report: $(FLOW_SETTINGS)
+	mkdir -p $(CLOCK_REPORT)
+	for corner in slow:SS typical:TT fast:FF; do \
+		REPORT_ODB=$(FINAL_ODB) REPORT_SETTINGS=$(FLOW_SETTINGS) REPORT_OUT=$(CLOCK_REPORT)/$${corner%%:*} \
+		REPORT_CORNERS=$${corner%%:*} REPORT_SPEF=build/signoff/handan_trm/parasitics/$${corner##*:}.spef \
+		DESIGN_FLOW_DIR=$(CURDIR)/flow LANES=$(LANES) openroad -no_init -exit -threads $(NUM_CORES) scripts/tree_report.tcl \
+		> $(CLOCK_REPORT)-$${corner%%:*}.log 2>&1 || exit 1; \
+		test -s $(CLOCK_REPORT)/$${corner%%:*}/summary.txt || exit 1; \
+	done
 
 # power and IR under the march on every macro, the other half of peak draw; the traffic
 # load's figures come from the full run

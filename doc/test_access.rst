@@ -234,7 +234,7 @@ Ports and order
 
 Every chain has a ``scan_in`` and a ``scan_out`` of its own, side by side on M5 between two straps of the supply mesh on the south edge, with ``scan_in`` to the west. Chains 2k and 2k+1 share lane k's channel, split by x, and the ports of each lie under the middle of its part, so the ports run from west to east in chain order, four under each channel. Their places are given in *Handan-TRM integration* (Pins). They follow from the floorplan alone and stay where they are when the chains are stitched again after a new placement.
 
-A chain starts at the foot of its part of the channel next to its ``scan_in``, runs up into the north band and comes back down to end next to its ``scan_out``. The west band belongs to lane 0 and the east band to lane 5. A lane that holds more or fewer scan cells than its two chains exchanges the difference with its neighbour where their cells lie nearest, and the north band tops each chain up to its length. The ``ring_clk`` cells are kept in one chain where the counts allow, which needs two lockup latches. The stitch moves a chain's end cell straight down towards its port when the placer has left none of the chain's cells within 44 um.
+A chain starts at the foot of its part of the channel next to its ``scan_in``, runs up into the north band and comes back down to end next to its ``scan_out``. The west band belongs to lane 0 and the east band to lane 5. A lane that holds more or fewer scan cells than its two chains exchanges the difference with its neighbour where their cells lie nearest, and the north band tops each chain up to its length. The ``ring_clk`` cells are kept in one chain where the counts allow, which needs two lockup latches. A chain's first and last cells are ungated registers of the chain's own clock domain, the nearest of them to its ports, because an end cell is a port register of ``scan_in`` or ``scan_out`` and must be clocked near the port register mean, which the registers behind a register clock gate are not. The stitch moves an end cell straight down towards its port when it lies more than 44 um from it.
 
 ``check_floorplan`` holds the entry from ``scan_in`` to the first cell and the exit from the last cell to ``scan_out`` to 50 um, as it holds every hop between cells, by Manhattan distance between pins. ``make scan-port-fault`` shows it failing when ``scan_in[0]`` and ``scan_out[11]`` are moved to the far ends of the south edge.
 

@@ -190,7 +190,7 @@ The design that release 1.1 then made (the macro clock gates and their enables i
    * - R11-2
      - With every seldom-loading register group behind a gate of its own (108 gates against 6), the clock tree stage ended at -1110.8 ps: the ungated tree came about 250 ps later than in release 1.0 (``u_core_reset.stage2`` at 903 ps), the lane gates' enables from ``reset_early`` had 627.5 ps of setup skew, and ``post_cts.tcl`` stopped with ODB-0373 on the do-not-touch net ``bist_running``.
      - high
-     - Each gate's registers are built into the tree as plain sinks and then given back to their gate, which hangs on the input net of the leaf buffer that clocks most of them, with a buffer among its registers (run record *Power recovery*, every lever together). The lane registers' mean came back to about 535 ps and the clock pin slew to 53.1 ps at TT. Still open: the B stage into gated verdict registers (-49.6 ps at SS), and chain ends, which the scan ports make port registers, must come from ungated registers.
+     - Each gate's registers are built into the tree as plain sinks and then given back to their gate, which hangs on the input net of the leaf buffer that clocks most of them, with a buffer among its registers (run record *Power recovery*, every lever together). The lane registers' mean came back to about 535 ps and the clock pin slew to 53.1 ps at TT. That left the B stage into gated verdict registers at -49.6 ps at SS, because a gate hung on the leaf buffer's input lengthened the upper tree's widest nets. Each register gate now hangs on the leaf net of its registers as ``ICGx8DC``, each macro gate drives its macro pin as ``ICGx8DC`` from the leaf within 40 um nearest the port register mean, a leaf of port registers more than 40 ps early gets a delay buffer, and chain ends come from ungated registers (run record *Power recovery*, the clock tree closed): setup +21.8 ps at SS and port registers within 39.2 ps of their mean at the clock tree stage.
      - the clock tree stage must complete with setup at SS of at least 0 and port registers within 58.8 ps of their mean (``scripts/tree_report.tcl``)
    * - R11-3
      - With the smaller clock tree (``BUFx8`` leaves), ``u_config_hub.selected_lane[2]`` hung on an upper tree net 67 um from its ``BUFx16f`` driver with 211.5 ps of clock pin slew at TT against the 60 ps limit, and 97 port registers stood more than 58.8 ps from the mean at SS (13 in release 1.0).

@@ -568,3 +568,78 @@ buffers, and still meets both power targets by the estimate. What it leaves open
 the verdict stage registers, whose gates now stand up to about 240 ps apart in arrival, meet
 the transition macro's late clock on the B stage, and the chain ends among them stay off the
 port register mean.
+
+The clock tree closed
+---------------------
+
+A timing session on the clock tree database of ``9d58c93`` showed where the B stage went
+(``scripts/tree_report.tcl``, SS, placement parasitics). The register gates did not stand by
+their leaf buffers but where the placer had left them, and hung on the leaf buffers' input
+nets, which are the upper tree's widest nets:
+
+.. code-block:: text
+
+   26   96.4   23.2   45.8  432.6 ^ clkbuf_4_1_0_clk_regs/Y (BUFx24_ASAP7_75t_R)
+              469.4  154.7  587.3 ^ gen_lane[0].u_lane.u_verdict.gen_stage[10].u_stage_gate.u_cell/CLK (ICGx1_ASAP7_75t_R)
+    2    3.6   30.8  206.6 1764.0 ^ clkbuf_leaf_18_clk_regs/Y (BUFx24_ASAP7_75t_R)
+    1   25.3  100.7   65.5 1861.2 ^ clkmacro_0/Y (BUFx4f_ASAP7_75t_R)
+                                         ^ gen_lane[0].u_lane.u_dictionary_ram.u_macro/clk
+
+The wire to a gate took up to 155 ps with 469 ps of slew, the gates of one lane's verdict
+slots came up to 90 ps apart, and hold repair strung up to 14 buffers on the paths between
+slots, which then missed setup (-49.6 ps). The leaves at the far ends of those nets came late
+too (``clkbuf_leaf_18``, 207 ps of wire at SS and 299 ps at FF, where the pin capacitance is
+higher), and a macro gate on the nearest leaf took that delay with it.
+
+Three trials followed, each from the same placement and each to the end of the clock tree
+stage (8 threads):
+
+- Gates moved beside the leaf buffer, still on its input net, and sized up to ``ICGx8DC``,
+  with the macro gates beside the macro pins and no buffer after them (``6dfa1df``). The added
+  branches lengthened the upper nets further: setup -128.3 ps and hold -106.6 ps in the flow's
+  log, 1,293 hold buffers at pins. Not kept.
+- Each register gate on the leaf net that clocks most of its registers, at their middle, as
+  ``ICGx8DC``, so the upper tree stays as built; each macro gate as ``ICGx8DC`` beside its
+  macro pin, on the leaf within 40 um whose registers come nearest the port register mean
+  (``a0529bc``). Setup +5.7 ps and hold +13.9 ps, but lane 1's front registers stood 65.7 ps
+  before the port register mean at SS (13 over 58.8 ps). Its global route had no overflow.
+- The same, with a ``BUFx12f`` in front of the loads of each leaf whose port registers come
+  more than 40 ps early (three leaves of lanes 1 and 2), and with the band leaves left to
+  their band registers (``a23f401``). This is the tree of release 1.1.
+
+The chain order now takes each chain's ends from the ungated registers of its domain nearest
+its ports (``fea803b``), so no gated register is a port register of ``scan_in`` or
+``scan_out``. The chains stay at 445 to 446 cells with the longest hop 44.8 um, and entries
+and exits at most 44.0 um by the stitch's estimate.
+
+.. list-table:: Clock tree stage with every lever (``scripts/tree_report.tcl``, placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - ``9d58c93``
+     - ``a23f401``
+   * - setup at SS
+     - -49.6 ps (TNS -882.2 ps)
+     - +21.8 ps
+   * - hold at FF
+     - -43.9 ps (flow's log)
+     - -2.9 ps (TNS -8.8 ps), left to the global route's repair
+   * - port registers at SS, worst from the mean
+     - 149.5 ps, 19 over 58.8 ps
+     - 39.2 ps (TT: 34.7 ps)
+   * - worst register clock pin slew, TT and SS
+     - 53.1 ps at TT
+     - 45.6 and 66.6 ps
+   * - dictionary and transition macro clocks at SS
+     - 574.1 to 824.7 ps
+     - 553.2 to 704.2 ps (lane registers' mean about 530 ps)
+   * - hold buffers (repair, then at pins)
+     - 28 and 362
+     - 557 and 934
+   * - power at TT, total and outside the macros
+     - 31.49 and 20.86 mW
+     - 31.66 and 21.03 mW (``a0529bc``)
+
+The clock tree buffers and gates draw 5.75 mW at ``a0529bc`` against 5.47 mW at ``9d58c93``,
+and the outside-macro target keeps 1.47 mW in hand by the estimate. The three delay
+buffers of ``a23f401`` were not estimated apart; the sign-off run gives the final figures.

@@ -188,3 +188,30 @@ respectively, in the functional mode.
      - no route
      - not counted
      - `Power recovery <power_recovery.rst>`_
+   * - release 1.1, register gates beside their leaf buffers on the buffers' inputs, ``6dfa1df``
+     - clock tree
+     - -128.3 ps
+     - -4798.0 ps
+     - -106.6 ps (FF)
+     - no route
+     - no route
+     - not counted
+     - `Power recovery <power_recovery.rst>`_
+   * - release 1.1, register gates on their leaf nets, macro gates on the leaf nearest the mean, chain ends ungated, ``a0529bc``
+     - global route
+     - -19.7 ps
+     - not read
+     - +20.0 ps
+     - 0
+     - no route
+     - not counted
+     - `Power recovery <power_recovery.rst>`_
+   * - release 1.1, the same with delay buffers on early port register leaves, ``a23f401``
+     - clock tree
+     - +21.8 ps
+     - 0
+     - -2.9 ps (FF)
+     - no route
+     - no route
+     - not counted
+     - `Power recovery <power_recovery.rst>`_

@@ -9,6 +9,7 @@ if {[llength $corner] != 1} {
 }
 
 read_sdc $::env(HANDOFF_SDC)
+puts "handoff: [free_gate_test_enables] flip-flop test enables held at 1 in place of scan_en"
 read_spef $::env(HANDOFF_SPEF)
 
 # write_timing_model leaves out the derates, so the boundary is measured with them and

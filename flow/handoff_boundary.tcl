@@ -104,3 +104,19 @@ proc write_boundary {file} {
     }
     close $handle
 }
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in
+# shift every register behind a gate was left untimed and the models had no scan_out arc
+# but where a chain ended on the ungated tree. The constant moves from scan_en to the
+# flip-flops' SE pins, and the gates' test enables stay free, which times the shift path
+# through every gate.
+proc free_gate_test_enables {} {
+    set pin [sta::find_pin scan_en]
+    if {$pin eq "NULL" || [sta::pin_case_logic_value $pin] ne "1"} {
+        return 0
+    }
+    unset_case_analysis [get_ports scan_en]
+    set enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $enables
+    return [llength $enables]
+}

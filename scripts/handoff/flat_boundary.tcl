@@ -17,6 +17,7 @@ foreach library [dict get $libraries $corner] { read_liberty $library }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design handan_trm
 read_sdc $::env(HANDOFF_SDC)
+puts "handoff: [free_gate_test_enables] flip-flop test enables held at 1 in place of scan_en"
 read_spef $::env(HANDOFF_SPEF)
 
 write_boundary $::env(HANDOFF_OUT).part

@@ -78,6 +78,31 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 puts "eco: $port_hold hold buffers on pins behind input ports"
+
+# Sign-off read hold at a dictionary macro's chip enable 12.5 ps worse than this stage's
+# estimate (-6.8 ps at FF against +5.7 ps), since the macro gates clock the macros about
+# 130 ps after the lane registers at FF. Macro inputs with setup to spare keep 20 ps.
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "direction == input"]
+set macro_hold 0
+for {set round 0} {$round < 4} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -to $macro_pins -path_delay min -slack_max 20 -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    set pins {}
+    foreach pin $ends {
+        if {[get_property $pin slack_max] > 60} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
+            -buffer_name eco_hold_macro_$macro_hold -net_name eco_hold_macro_net_$macro_hold
+        incr macro_hold
+    }
+}
+puts "eco: $macro_hold hold buffers on macro inputs"
 set guarded {}
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [[$port getNet] getSigType] eq "CLOCK"} continue

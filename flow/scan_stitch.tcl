@@ -144,8 +144,19 @@ dict for {index names} $order {
             $iterm connect $net
         }
     }
+    # A port that the tie drove straight gets a buffer of its own beside it, as each scan
+    # input has. With the chain ends now next to their ports, nothing else buffered
+    # scan_out[0], [2] and [11], and their last cells met the ports directly.
     foreach bterm [$tie_net getBTerms] {
-        $bterm connect $net
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+        set buffered [odb::dbNet_create $block scan_out_buffered_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        $bterm connect $buffered
+        set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
     }
     odb::dbInst_destroy $tie
     if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
@@ -154,4 +165,4 @@ dict for {index names} $order {
 }
 
 source $::env(DESIGN_FLOW_DIR)/supplies.tcl
-puts "scan_stitch: $count scan cells in $chains chains, $latches lockup latches, $port_buffers scan input buffers"
+puts "scan_stitch: $count scan cells in $chains chains, $latches lockup latches, $port_buffers scan port buffers"

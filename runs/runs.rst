@@ -215,3 +215,12 @@ respectively, in the functional mode.
      - no route
      - not counted
      - `Power recovery <power_recovery.rst>`_
+   * - release 1.1, first routed run, ``make signoff`` of ``553497c`` from an empty ``build/``
+     - sign-off (SIGNOFF FAIL)
+     - +10.4 ps
+     - 0
+     - -6.8 ps (FF)
+     - 0
+     - 0
+     - 54,658 placed (673 spare)
+     - `Release 1.1, first routed run <release11_first_route.rst>`_

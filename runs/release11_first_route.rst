@@ -1,0 +1,120 @@
+Release 1.1, first routed run
+=============================
+
+Release 1.1's first run to GDS was one ``make signoff SIGNOFF_FLAGS=--record`` of commit
+``553497c`` in a clean clone with an empty ``build/``, on 8 threads. It is the first
+database with every power lever, the spare cells, the scan ports along the south edge and
+the clock tree of the run record *Power recovery* (the clock tree closed). The run meets
+both power targets and most others, but it is not signed off: the sign-off run ends in
+SIGNOFF FAIL with five items open, and the shift mode's timing models fail the project's
+own model check.
+
+.. image:: release11_final.png
+   :alt: layout of the first routed run of release 1.1
+
+.. code-block:: text
+
+   SIGNOFF FAIL handan_trm (not signed off): 24 passed; failed: electrical; open: slack,
+   clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The stages took 2 minutes for synthesis, 3 for the floorplan, 7 for placement, 18 for the
+clock tree, 12 for global routing, 44 for detailed routing, 43 for the ECO stage and 8 for
+the finish and GDS, 2 hours 17 minutes in all. The hand-off views took 31 minutes and the
+sign-off run 34. Global routing had no overflow and read setup at -11.7 ps before routing;
+the routed database read +9.9 ps at the start of the ECO stage.
+
+.. list-table:: Figures of the sign-off run (``553497c``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1, first routed run
+   * - traffic power at TT
+     - 55.98 mW
+     - 31.82 mW (macros 10.63 mW with their allowance, 21.19 mW outside them)
+   * - setup at SS, worst mode
+     - +24.6 ps
+     - +10.4 ps (func, capture, bist, tap), against the release floor of +15 ps
+   * - hold at FF, worst mode
+     - +5.8 ps
+     - -6.8 ps in func and tap, +3.1 ps in shift, capture and bist
+   * - port skew at SS
+     - 57.2 ps
+     - 63.8 ps, 39 of 1,085 port registers over 58.8 ps
+   * - clock pin slew
+     - 50.1 ps
+     - 53.5 ps
+   * - slew limit
+     - met
+     - 2 pins over 320 ps at SS (``place6596/A`` 347.7 ps, ``_63165_/Y`` 337.8 ps)
+   * - port buffers
+     - every port
+     - ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[11]`` meet their last scan cells directly
+   * - static IR drop, traffic load
+     - 1.71%
+     - 1.19%
+   * - DRC, router markers, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - utilization, placed cells
+     - 54.7%, 54,472
+     - 54.9%, 54,658
+   * - mean clock insertion at SS / TT / FF, ``clk``
+     - 501.6 / 376.2 / 303.7 ps
+     - 481.1 / 361.9 / 292.7 ps
+   * - mean clock insertion at SS / TT / FF, ``ring_clk``
+     - 215.6 / 162.9 / 132.5 ps
+     - 174.1 / 128.0 / 103.1 ps
+   * - mean clock insertion at SS / TT / FF, ``tck``
+     - 116.5 / 83.1 / 64.3 ps
+     - 114.3 / 82.3 / 64.5 ps
+
+The power figures rest on the macros' typical-only Liberty and are estimates, as in release
+1.0. Both power targets hold: 31.82 mW against 47.6 mW, and 21.19 mW outside the macros
+against 22.5 mW.
+
+What stays open, and why
+------------------------
+
+- Hold at FF. The path from ``gen_lane[1].u_lane.u_tokenizer.ends_left[8]`` to lane 1's
+  dictionary chip enable misses by 6.8 ps. The macro gate hangs on ``clkbuf_leaf_37``,
+  whose registers came nearest the port register mean at SS, but at FF it clocks the
+  macro at 387.4 ps against 252.6 ps at the launching register. The ECO stage's own
+  estimate of that pin was +5.7 ps, 12.5 ps better than sign-off's.
+- Setup at SS. The worst path runs from the hub's seed register ``dict_seed[10]``, clocked
+  at 526.9 ps behind its register gate, to lane 2's ``lookup_fingerprint[15]``, clocked at
+  393.0 ps, so the T stage loses 134 ps of skew. It meets timing (+10.4 ps) but not the
+  release's floor of +15 ps.
+- Port skew. Lane 2's front registers (``u_front.beat_data``) come 63.8 ps before the
+  port register mean of 481.1 ps at SS. At the clock tree stage no port register stood
+  more than 39.2 ps from the mean, so the routed tree and the ECO stage moved these by at
+  least 25 ps against it. Where the move came from is not traced yet.
+- Slew. The ECO stage found 247 pins over the 320 ps slew limit on the routed database
+  (release 1.0: 10), mended them with 632 buffers in 325 nets, and so rerouted 12,729
+  nets; two pins on rerouted nets ended over the limit again.
+- Port buffers. The chain ends now lie next to their ports, so the wire to ``scan_out`` is
+  short and no repair buffer stands on it; the stitch had given ``scan_out`` no buffer of
+  its own, as it gives each ``scan_in``.
+- Hand-off models. ``make handoff`` built the LEF, the 30 models and the SDCs and passed
+  the LEF, footprint and top checks, but the model check failed in shift: no ``scan_out``
+  arc was compared. OpenSTA passes no clock edge through a clock gate whose test enable is
+  held at 1, and every chain end is now behind a lane clock gate, so neither the models nor
+  the flat timing had a ``scan_out`` arc in shift. Release 1.0 passed only because chain 10
+  ended on the ungated tree.
+- Rebuilt. ``handoff/`` keeps release 1.0's views, which are the released ones until
+  release 1.1 signs off.
+
+Fixes made after the run
+------------------------
+
+- ``25c2f36``: in a mode that holds ``scan_en`` at 1, the hand-off sessions move that
+  constant to the flip-flops' SE pins and leave the gates' test enables free. On this
+  database the shift model at SS then agreed with flat timing in 2,695 figures, 24 of them
+  ``scan_out`` arcs, within 0.00 ps.
+- ``caa72c5``: the stitch gives a ``scan_out`` that its tie drove straight a ``BUFx2``
+  beside its port, and the ECO stage keeps 20 ps of hold at macro inputs whose setup slack
+  is over 60 ps. On this database's sign-off parasitics the new rule finds lane 1's chip
+  enable at -6.8 ps and three more chip enables and three address pins under 20 ps.
+
+The scan port buffers change global placement, so the next run starts from an empty
+``build/``. The setup floor, the port skew and the two slew pins are not mended yet.

@@ -10,31 +10,31 @@ Targets
 
 Release 1.0 is signed off and takes its figures from commit `08234db` and the closure run (`runs/closure.rst`), `make signoff SIGNOFF_FLAGS=--record` in a clean clone of this repository. The flow's stages ran there first at commit `748fe45`, and the ECO stage and the stages after it ran again at `3bba08f` and `5f56264` as the ECO was mended. The hand-off views were released from that database (commit `08234db`), and `make signoff` at `08234db` then found every flow stage up to date, built and checked the hand-off views again, and ran the sign-off run and the project's own scripts. The sign-off run gives **SIGNOFF PASS** with nothing pending, and `signoff run signoff/handan_trm.toml --release` passes on the same build. A `make signoff` of commit `efc7f9f` (documents only after `08234db`) from a clean clone with an empty `build/` gave the same figures. To rebuild release 1.0, clone the repository, check out `08234db`, and run `make signoff` with an empty `build/`.
 
-Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is in progress and **not built to GDS**. Its figures below are estimates at the clock tree stage from the flow inputs of commit `77f015d` (every lever, spares and the new scan ports, from synthesis), with the run named; the clock tree of the register gates has since been rebuilt (second trial in the record, which moves setup at SS to -49.6 ps, the worst clock pin slew at TT to 53.1 ps, port skew at SS to 149.5 ps and the power to 31.49 mW, 20.86 mW outside the macros); the run record is *Power recovery* (`runs/power_recovery.rst`).
+Release 1.1 (power recovery in the same footprint, spare cells, scan ports along the south edge, early arcs in the timing models) is **not signed off**. Its first run to GDS, one `make signoff SIGNOFF_FLAGS=--record` of commit `553497c` in a clean clone with an empty `build/`, gives the figures below (run record *Release 1.1, first routed run*, `runs/release11_first_route.rst`). The sign-off run ends in SIGNOFF FAIL with hold at FF, port skew, two slew pins, three scan output port buffers and the committed views open; the levers and the clock tree that led there are in the run record *Power recovery* (`runs/power_recovery.rst`).
 
-| target | specification | release 1.0 (`08234db`) | release 1.1 (in progress) | run |
+| target | specification | release 1.0 (`08234db`) | release 1.1, first routed run (`553497c`, not signed off) | run |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +24.6 ps at SS in func, capture, bist and tap, +150.3 ps at TT, +216.4 ps at FF; shift +1,710 ps | not routed; at the clock tree stage -36.3 ps at SS (TNS -104.4 ps), from the core reset to the lane pipeline gates' enables | sign-off, slack |
-| hold | every mode, SS to FF | met: +39.2 ps at SS, +26.3 ps at TT, +5.8 ps at FF (+7.0 ps in func) | not routed; at the clock tree stage +26.8 ps at SS (scripts), -1.6 ps in the flow's own log | sign-off, slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup met in every mode: +24.6 ps at SS in func, capture, bist and tap, +150.3 ps at TT, +216.4 ps at FF; shift +1,710 ps | met in every mode: +10.4 ps at SS in func, capture, bist and tap (the release's floor is +15 ps), +171.0 ps at TT, +228.6 ps at FF; shift +1,735 ps | sign-off, slack |
+| hold | every mode, SS to FF | met: +39.2 ps at SS, +26.3 ps at TT, +5.8 ps at FF (+7.0 ps in func) | **missed**: -6.8 ps at FF in func and tap (lane 1's dictionary chip enable), +3.1 ps in shift, capture and bist (floor +5 ps); +36.7 ps at SS, +20.0 ps at TT | sign-off, slack |
 | uncertainty, derates | 35 ps setup, 8 ps hold; 5% OCV, 10% on typical-only macros | in the SDC, sign-off sdc check 49 of 49 | SDC unchanged | sign-off, sdc |
-| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC; port skew 57.2 ps at SS, 49.8 ps at TT, 54.4 ps at FF (limit 58.8 ps) | at the clock tree stage 101.3 ps at SS and 69.9 ps at TT, at gated verdict registers that end chains | sign-off, sdc and clocks |
-| clock pin slew | 60 ps at TT | 50.1 ps | at the clock tree stage 270.7 ps at TT, at a spare flip-flop far from its leaf | sign-off, clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; every port has a buffer | not routed | sign-off, electrical |
-| traffic power at TT | release 1.1: at most 47.6 mW, and at most 22.5 mW outside the macros | 55.98 mW, 25.03 mW outside the macros | estimate at the clock tree stage: 30.75 mW, 20.12 mW outside the macros (macro gates -20.31 mW inside and -0.86 mW outside them, register gates -3.82 mW outside) | sign-off, power; `make stage-power` before routing |
-| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | 12 cycles for every verdict of every bench run (merged RTL) | sign-off, bench |
-| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | 48 bytes a cycle (merged RTL) | sign-off, bench and goals |
-| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | 6 lanes, 45,644 placed cells and 673 spare cells at placement | sign-off, size; `check_floorplan` |
-| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | same die and pins but the 24 scan ports; 53.9% at placement | sign-off, goals and placement; footprint check |
+| port budgets | west 530 ps, east 470 ps, ring 2 ns, TAP and scan 40% of the period | in the SDC; port skew 57.2 ps at SS, 49.8 ps at TT, 54.4 ps at FF (limit 58.8 ps) | **missed**: port skew 63.8 ps at SS (lane 2's front registers early, 39 of 1,085 over) | sign-off, sdc and clocks |
+| clock pin slew | 60 ps at TT | 50.1 ps | 53.5 ps | sign-off, clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; every port has a buffer | **missed**: 2 pins over the 320 ps slew limit at SS on nets rerouted by the ECO stage; `scan_out[0]`, `[2]` and `[11]` without a port buffer | sign-off, electrical |
+| traffic power at TT | release 1.1: at most 47.6 mW, and at most 22.5 mW outside the macros | 55.98 mW, 25.03 mW outside the macros | 31.82 mW, 21.19 mW outside the macros (at the clock tree stage the macro gates gave -20.31 mW inside and -0.86 mW outside them, the register gates -3.82 mW outside) | sign-off, power; `make stage-power` before routing |
+| verdict latency | fixed, 12 cycles at most | 12 cycles for every verdict of every bench run | 12 cycles for every verdict of every bench run | sign-off, bench |
+| throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | 48 bytes a cycle | sign-off, bench and goals |
+| lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | 6 lanes, 44,154 synthesized and 54,658 placed cells, 673 of them spare | sign-off, size; `check_floorplan` |
+| outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | same die and pins but the 24 scan ports (footprint check passed); 54.9% of the core | sign-off, goals and placement; footprint check |
 | SLVT share | at most 25% of cells | 15.7% | 18.4% at placement, spares counted apart | `check_floorplan` |
 | scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); entries from `scan_in` up to 344.7 um, not held | at placement 445 to 446 scan cells (35 spare flip-flops among them), longest hop 45.8 um, entries and exits held to 50 um and at most 45.0 um, 2 lockup latches | `check_floorplan` |
 | scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | no final netlist | `make gate` |
 | four-state run | no control output unknown after reset | none unknown, six lanes | no final netlist | `make gate` |
-| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | not routed | sign-off, ir; `make peak-ir` |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5, LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | not routed | sign-off |
-| clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | not run | sign-off, crossings |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | 100% of lines, 99.75% of branches (merged RTL) | sign-off, coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | 29 of 30, and 20 of 20 (merged RTL, a new draw) | sign-off, mutants |
-| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | the flow now writes an early model beside each late one (30 models), derates the clock-tree latency arcs and checks the LEF against release 1.0's footprint; run on release 1.0's database only, and `handoff/` still holds release 1.0's views | `make handoff`; sign-off, rebuilt |
+| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | traffic load 31.82 mW: 1.19% | sign-off, ir; `make peak-ir` |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5, LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | DRC 0 on the default draw, LVS pass by tracing, 0 router markers | sign-off |
+| clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | 13 of 13 items | sign-off, crossings |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | 100% of lines, 99.75% of branches | sign-off, coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | 29 of 30, and 20 of 20 | sign-off, mutants |
+| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | 30 models (an early one beside each late one, clock-tree latency arcs derated) and the LEF built; LEF, footprint and top checks passed, the model check **failed** in shift (no `scan_out` arc, mended in `25c2f36`); `handoff/` keeps release 1.0's views | `make handoff`; sign-off, rebuilt |
 
 Status
 ------
@@ -43,7 +43,7 @@ The specification, model, RTL, testbench, constraints, the flow to GDS, the hand
 
 The block is **signed off** and released as 1.0. The closure run mended what the outline at 1.5:1 had left open (run record *Closure at 1.5:1*): the grid has five M9 straps a bump column and wider M8 rows, the upper clock buffers stand apart, the macro and slew buffers of the clock tree hang no long wire on an upper tree net, every scan input has a port buffer, paths from input ports keep 50 ps of hold margin before routing, and the ECO stage repairs hold behind input ports at the register pins and routes to zero markers.
 
-Release 1.1 is under way on `main` and is not signed off. Its changes so far, each judged at the clock tree stage (run record *Power recovery*): a clock gate in front of each macro, enabled by its chip enable; clock gates on the verdict slots, the counters, the table read register and the config hub's seed and table registers; 58 groups of spare cells over every channel and band, with spare flip-flops in the chains; the 24 scan ports placed from the floorplan under the lane channels, with each chain ordered from its `scan_in` to its `scan_out`; and early arcs, derated clock-tree latency arcs and a footprint check against release 1.0's abstract in the hand-off views. A smaller clock tree was tried and not taken. The clock tree stage does not close yet with the register gates (see below), so no routed run has been made.
+Release 1.1 is on `main` and is not signed off. Its changes, each judged at the clock tree stage first (run record *Power recovery*): a clock gate in front of each macro, enabled by its chip enable; clock gates on the verdict slots, the counters, the table read register and the config hub's seed and table registers; 58 groups of spare cells over every channel and band, with spare flip-flops in the chains; the 24 scan ports placed from the floorplan under the lane channels, with each chain ordered from its `scan_in` to its `scan_out` and ending on ungated registers; and early arcs, derated clock-tree latency arcs and a footprint check against release 1.0's abstract in the hand-off views. A smaller clock tree was tried and not taken. The register and macro gates hang on the leaves of the tree as `ICGx8DC`, and leaves of port registers that come early get a delay buffer. The first routed run (`553497c`) meets both power targets, setup, clock pin slew, IR drop, DRC and LVS, and misses hold at FF, port skew, two slew pins and three scan output port buffers; the fixes made since (`25c2f36`, `caa72c5`) have not been run to GDS.
 
 Power and IR drop rest on the macros' typical-only Liberty and are estimates. The macro clock gate's gain inside the macros rests on the macro model, which charges every clock edge and changes its read data on every unread edge; a macro that stops its own clock when idle would show almost none of it. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check is given in the table.
 
@@ -55,8 +55,9 @@ Known weaknesses:
 - Release 1.0 passes port skew at SS with 1.6 ps to spare, hold at FF with 5.8 ps and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.
 - Release 1.0's closure run reused its clone's build; no single `make signoff` ran from an empty `build/` to SIGNOFF PASS for it, though one of `efc7f9f` later gave the same figures.
 - Release 1.0's timing models carry only the late clock-to-output, and its integration manual's ring-hop slacks were read with ideal clocks, under which the models' clock-tree latency arcs hide the block's own skew (97 ps on `ring_clk` at SS). The flow now writes early models and times the chip-style top with propagated clocks (hold 322.9 / 226.1 / 168.5 ps at SS / TT / FF on release 1.0's database, against the 483.5 / 353.8 / 274.9 ps given before); the committed views are still release 1.0's.
-- Release 1.1's clock tree stage does not close. With the register gates hung on the tree, the tree builder's balancing pushed the ungated registers about 180 ps later and isolated registers reached 270.7 ps of clock pin slew; since commit `9d58c93` the gates' registers are built into the tree as plain sinks and given back to their gates, which restores the latency and the slew (53.1 ps at TT) but leaves setup at SS at -49.6 ps on the B stage into gated verdict registers, hold after the stage's repair at -43.9 ps, and gated verdict registers that end scan chains, which are port registers of the scan ports, up to 149.5 ps from the port register mean. Chain ends are to be taken from ungated registers before a routed run.
-- Release 1.1's chain order moves a few end cells and crossing cells a few micrometres towards their ports or neighbours (16 to 20 at global placement), and crossings between lanes 3 and 4 and between lanes 0 and 1 come within about 5 um of the hop limit. Their timing is judged only at the clock tree stage.
+- Release 1.1's first routed run misses hold at FF by 6.8 ps at a dictionary chip enable, whose macro gate clocks the macro 134.8 ps after the lane register at FF, and meets setup at SS with 10.4 ps against the release's floor of 15 ps, on the T stage from a gated hub seed register clocked 134 ps after the lane register. Port skew at SS rose from 39.2 ps at the clock tree stage to 63.8 ps after routing and the ECO stage, which is not traced yet. The ECO stage found 247 slew misses on the routed database (release 1.0: 10) and rerouted 12,729 nets to mend them.
+- Release 1.1's chain order moves a few end cells and crossing cells a few micrometres towards their ports or neighbours (16 to 20 at global placement), and crossings between lanes 3 and 4 and between lanes 0 and 1 come within about 5 um of the hop limit. Their timing is judged in the first routed run's sign-off timing, not apart.
+- The hand-off model check at `553497c` failed in shift: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so with every chain end behind a lane clock gate no `scan_out` arc was timed. The hand-off sessions now hold the flip-flops' SE pins at 1 instead (`25c2f36`); the shift model at SS then agreed with flat timing in 2,695 figures, and release 1.0's shift models, which had one `scan_out` arc, carried the same gap.
 - The power estimate before routing (`make stage-power`) takes the workload's activity from a sign-off power run on a copy of the configuration naming the stage's database, which then stops at extraction; the estimate came within 0.1 mW of the sign-off figure on release 1.0's final database.
 
 Layout of the repository
@@ -83,9 +84,9 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 16 minutes from a clean clone with an empty HOME on an idle machine (commit `b099022`), 20.5 minutes at `08234db` beside the release run |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 16 minutes from a clean clone with an empty HOME on an idle machine (commit `b099022`), 20.5 minutes at `08234db` beside the release run, 15.2 minutes at `e0eed77` on seven cores beside release 1.1's first routed run |
 | `make place` | synthesis, floorplan, scan and placement |
-| `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database with its hop and scan port fault runs, the gate-level scan, four-state and BIST runs, the spare list, the power breakdown, and the fault runs of each |
+| `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database with its hop and scan port fault runs, the gate-level scan, four-state and BIST runs, the spare list, the power breakdown, the worst-path excerpts, the clock report, and the fault runs of each |
 | `make test-access` | the test access description (TAP, sequences, chains with their cell order, BIST procedure) from the final database, in `build/test_access/`; the gate-level runs read it |
 | `make handoff` | from the final database: GDS, netlists with and without physical cells, SPEF, abstract LEF, and for each mode its SDC and a late and an early timing model at the slow, typical and fast corners, in `build/handoff/`; then the checks of the LEF against the database, the GDS and release 1.0's footprint (`tests/cases/footprint/`), of every model against the flat late or early timing of the delivered netlist, and of the chip-style top in `tests/cases/chip_top` with propagated clocks. `HANDOFF_AFTER=` runs it on the database as it stands, without the flow's stages |
 | `make handoff-faults` | each hand-off check on a broken input (a moved pin, a moved supply strap, a moved signal pin against the footprint, a model without derates, latency arcs without derates, a late model read as the early one, a model of the wrong corner, a top port without a delay, a top with ideal clocks, an unlinked instance), each of which must fail, and a moved scan port, which must pass the footprint check |
@@ -94,5 +95,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 | `make scan-port-fault` | `check_floorplan` on a database whose first `scan_in` and last `scan_out` are moved to the far ends of the south edge, which must fail on the entry and the exit |
 | `make power-breakdown` | power by group, owner, place and threshold voltage from the sign-off power runs of the traffic and BIST loads, in `build/power/` (`POWER_TRAFFIC=` and `POWER_BIST=` name other runs) |
 | `make stage-power STAGE_ODB=...` | the traffic power of a database before routing, with the workload's activity on its own netlist and wires estimated from the placement, in the same tables |
+| `make worst-paths WORST_PATHS=...` | each mode's worst setup path at SS and hold path at FF, cut from the sign-off run's path reports |
+| `make clock-report` | clock arrivals by group, the port registers' spread around their mean and the T stage on the final database with the sign-off parasitics, one corner a session, in `build/signoff-runs/clocks/` |
 | `make picture CHECK_AT=final PICTURE=...` | the small layout picture of the final database |
 | `make cases` | regenerates `tests/cases` from the model |

@@ -329,7 +329,7 @@ Test
 Scan
 ~~~~
 
-Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. The macro clock gates are among them, and in shift the macros are clocked with their chip enables low. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them. The placer buffers the ports before the chains exist, so the stitch gives each ``scan_in`` a buffer of its own beside the port.
+Every functional flip-flop is a scan flip-flop, in twelve chains stitched in placement order after global placement, within 1% of the mean chain length and with no hop between neighbours longer than 50 um. The reset synchronizers, the ``sync_2ff`` stages and the TAP are the only flip-flops outside the chains. A lockup latch is placed wherever a chain passes from the ``clk`` domain to the ``ring_clk`` domain or back, and both clocks are driven by the tester in phase during shift. Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts. The macro clock gates are among them, and in shift the macros are clocked with their chip enables low. Scan ports are declared in the RTL with ``scan_out`` tied low, and the flow connects them. The placer buffers the ports before the chains exist, so the stitch gives each ``scan_in`` a buffer of its own beside the port, and each ``scan_out`` that its tie cell drove straight a buffer between its chain's last cell and the port.
 
 Spare cells
 ^^^^^^^^^^^

@@ -53,6 +53,18 @@ the routed database read +9.9 ps at the start of the ECO stage.
    * - static IR drop, traffic load
      - 1.71%
      - 1.19%
+   * - BIST load and peak IR at 1.25 times the worse load
+     - 39.32 mW, 2.14% (traffic the worse)
+     - 39.39 mW, 1.49% (BIST now the worse)
+   * - chains (``check_floorplan`` on the final database)
+     - 441 to 442 cells, longest hop 46.1 um, entries up to 344.7 um
+     - 445 to 446 cells, longest hop 47.1 um (routed 48.7 um), entries and exits at most 44.6 um, 2 lockup latches
+   * - SLVT share
+     - 15.7%
+     - 17.9%, the 673 spare cells counted apart
+   * - gate-level scan, four-state and BIST runs on the final netlist
+     - pass
+     - pass: 12 chains of 5,343 flip-flops, no control output unknown, 12 macros pass BIST
    * - DRC, router markers, LVS
      - 0, 0, pass
      - 0, 0, pass
@@ -68,6 +80,10 @@ the routed database read +9.9 ps at the start of the ECO stage.
    * - mean clock insertion at SS / TT / FF, ``tck``
      - 116.5 / 83.1 / 64.3 ps
      - 114.3 / 82.3 / 64.5 ps
+
+Each mode's worst setup path at SS and hold path at FF are cut from the sign-off run's
+reports in `Worst paths of release 1.1's first routed run <release11_first_route_paths.rst>`_
+(``make worst-paths``).
 
 The power figures rest on the macros' typical-only Liberty and are estimates, as in release
 1.0. Both power targets hold: 31.82 mW against 47.6 mW, and 21.19 mW outside the macros
@@ -86,9 +102,14 @@ What stays open, and why
   393.0 ps, so the T stage loses 134 ps of skew. It meets timing (+10.4 ps) but not the
   release's floor of +15 ps.
 - Port skew. Lane 2's front registers (``u_front.beat_data``) come 63.8 ps before the
-  port register mean of 481.1 ps at SS. At the clock tree stage no port register stood
-  more than 39.2 ps from the mean, so the routed tree and the ECO stage moved these by at
-  least 25 ps against it. Where the move came from is not traced yet.
+  port register mean of 481.1 ps at SS by sign-off's measure. On the same database and
+  the sign-off run's SS parasitics, ``scripts/tree_report.tcl``'s reading puts them 39.9 ps
+  before a mean of 491.2 ps, against 31.6 ps at the clock tree stage, so routing moved
+  them by 8.3 ps, and sign-off reads port skew about 24 ps beyond the project's own
+  estimate, for a reason not traced yet. The delay buffers of early leaves
+  act at 40 ps by the estimate, which leaves no room for that. At the clock tree stage the
+  port register leaves ran from 38.9 ps early (lane 1's delayed front leaf) to 33.0 ps
+  late (lane 5's verdict outputs), so both ends need about 25 ps more in hand.
 - Slew. The ECO stage found 247 pins over the 320 ps slew limit on the routed database
   (release 1.0: 10), mended them with 632 buffers in 325 nets, and so rerouted 12,729
   nets; two pins on rerouted nets ended over the limit again.
@@ -108,13 +129,19 @@ Fixes made after the run
 ------------------------
 
 - ``25c2f36``: in a mode that holds ``scan_en`` at 1, the hand-off sessions move that
-  constant to the flip-flops' SE pins and leave the gates' test enables free. On this
-  database the shift model at SS then agreed with flat timing in 2,695 figures, 24 of them
-  ``scan_out`` arcs, within 0.00 ps.
+  constant to the flip-flops' SE pins and leave the gates' test enables free. ``make
+  handoff HANDOFF_AFTER=`` at that commit on this database (a clean clone with a copy of
+  the run's flow results) passed every check: each of the 30 models agreed with flat
+  timing within 0.00 ps, the shift models in 2,695 figures with 24 ``scan_out`` arcs; the
+  footprint check found 755 pins as in release 1.0 with the 24 scan ports moved along
+  their edge; and the chip-style top of four matchers, with propagated clocks and the
+  early models, had ring-hop hold of 239.0, 158.2 and 113.3 ps at SS, TT and FF.
 - ``caa72c5``: the stitch gives a ``scan_out`` that its tie drove straight a ``BUFx2``
   beside its port, and the ECO stage keeps 20 ps of hold at macro inputs whose setup slack
   is over 60 ps. On this database's sign-off parasitics the new rule finds lane 1's chip
   enable at -6.8 ps and three more chip enables and three address pins under 20 ps.
 
 The scan port buffers change global placement, so the next run starts from an empty
-``build/``. The setup floor, the port skew and the two slew pins are not mended yet.
+``build/``. The setup floor, the port skew and the two slew pins are not mended yet. For
+port skew the clock tree stage must bring the port register leaves within about 30 ps of
+their mean by the project's estimate, late ones included.

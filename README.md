@@ -25,16 +25,16 @@ Release 1.1 (power recovery in the same footprint, spare cells, scan ports along
 | throughput | 47.0 bytes a cycle (six lanes) | 48 bytes a cycle (tokens of 16 bytes or more at every offset) | 48 bytes a cycle | sign-off, bench and goals |
 | lanes and size | 4 to 6 lanes, nearest 50,000 placed cells | 6 lanes, 44,889 synthesized and 54,472 placed cells (taps and fill aside) | 6 lanes, 44,154 synthesized and 54,658 placed cells, 673 of them spare | sign-off, size; `check_floorplan` |
 | outline | 54%, 1.45 to 1.55:1, die 88,500 to 90,000 um2 | die 365.742 x 244.62 um, 89,468 um2, 1.495:1; 54.7% of the core after repair and the tree | same die and pins but the 24 scan ports (footprint check passed); 54.9% of the core | sign-off, goals and placement; footprint check |
-| SLVT share | at most 25% of cells | 15.7% | 18.4% at placement, spares counted apart | `check_floorplan` |
-| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); entries from `scan_in` up to 344.7 um, not held | at placement 445 to 446 scan cells (35 spare flip-flops among them), longest hop 45.8 um, entries and exits held to 50 um and at most 45.0 um, 2 lockup latches | `check_floorplan` |
-| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | no final netlist | `make gate` |
-| four-state run | no control output unknown after reset | none unknown, six lanes | no final netlist | `make gate` |
-| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | traffic load 31.82 mW: 1.19% | sign-off, ir; `make peak-ir` |
+| SLVT share | at most 25% of cells | 15.7% | 17.9%, spares counted apart | `check_floorplan` |
+| scan chains | 12, within 1% of the mean, no hop over 50 um | 441 to 442 scan cells (0.2%), longest hop 46.1 um between pins by Manhattan distance (routed 54.2 um); entries from `scan_in` up to 344.7 um, not held | 445 to 446 scan cells (0.2%, 35 spare flip-flops among them), longest hop 47.1 um (routed 48.7 um), entries and exits held to 50 um and at most 44.6 um, 2 lockup latches | `check_floorplan` |
+| scan and BIST on the final netlist | chains flush, every macro passes BIST | 12 chains (5,297 flip-flops) shifted and loaded as the test access description gives; 12 macros pass, and a stuck bit in each raises its own flag alone | 12 chains (5,343 flip-flops, the spares among them) shifted and loaded as described; 12 macros pass, and a stuck bit in each raises its own flag alone | `make gate` |
+| four-state run | no control output unknown after reset | none unknown, six lanes | none unknown, six lanes | `make gate` |
+| static IR drop | under 3% per rail at 1.25 times peak draw | traffic load 55.98 mW: VDD 1.41%, VSS 1.71% (limit 2.4% at the load); BIST load 39.32 mW, 1.23%; 2.14% at 1.25 times the traffic load (limit 3%) | traffic load 31.82 mW: 1.19%; BIST load 39.39 mW, now the peak draw: 1.18%; 1.49% at 1.25 times the worse (limit 3%) | sign-off, ir; `make peak-ir` |
 | DRC, LVS | no class of error beyond a stock block's | DRC 0 on the default draw and on draws 2, 3, 4 and 5, LVS pass by tracing (no LVS deck for ASAP7), 0 router markers | DRC 0 on the default draw, LVS pass by tracing, 0 router markers | sign-off |
 | clock-domain crossings | every crossing synchronized or qualified | 13 of 13 items | 13 of 13 items | sign-off, crossings |
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | 100% of lines, 99.75% of branches | sign-off, coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | 29 of 30, and 20 of 20 | sign-off, mutants |
-| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | 30 models (an early one beside each late one, clock-tree latency arcs derated) and the LEF built; LEF, footprint and top checks passed, the model check **failed** in shift (no `scan_out` arc, mended in `25c2f36`); `handoff/` keeps release 1.0's views | `make handoff`; sign-off, rebuilt |
+| hand-off views | GDS, netlist, abstract, timing models, SDC | built by `make handoff` and checked: LEF against the database and GDS, 15 models against flat timing within 0.5 ps, a chip-style top of four matchers; the committed views equal the rebuilt ones | 30 models (an early one beside each late one, clock-tree latency arcs derated) and the LEF built; LEF, footprint and top checks passed, the model check **failed** in shift (no `scan_out` arc); mended in `25c2f36`, where every hand-off check passed on the same database (ring-hop hold 239.0 / 158.2 / 113.3 ps at SS / TT / FF); `handoff/` keeps release 1.0's views | `make handoff`; sign-off, rebuilt |
 
 Status
 ------
@@ -55,9 +55,9 @@ Known weaknesses:
 - Release 1.0 passes port skew at SS with 1.6 ps to spare, hold at FF with 5.8 ps and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.
 - Release 1.0's closure run reused its clone's build; no single `make signoff` ran from an empty `build/` to SIGNOFF PASS for it, though one of `efc7f9f` later gave the same figures.
 - Release 1.0's timing models carry only the late clock-to-output, and its integration manual's ring-hop slacks were read with ideal clocks, under which the models' clock-tree latency arcs hide the block's own skew (97 ps on `ring_clk` at SS). The flow now writes early models and times the chip-style top with propagated clocks (hold 322.9 / 226.1 / 168.5 ps at SS / TT / FF on release 1.0's database, against the 483.5 / 353.8 / 274.9 ps given before); the committed views are still release 1.0's.
-- Release 1.1's first routed run misses hold at FF by 6.8 ps at a dictionary chip enable, whose macro gate clocks the macro 134.8 ps after the lane register at FF, and meets setup at SS with 10.4 ps against the release's floor of 15 ps, on the T stage from a gated hub seed register clocked 134 ps after the lane register. Port skew at SS rose from 39.2 ps at the clock tree stage to 63.8 ps after routing and the ECO stage, which is not traced yet. The ECO stage found 247 slew misses on the routed database (release 1.0: 10) and rerouted 12,729 nets to mend them.
+- Release 1.1's first routed run misses hold at FF by 6.8 ps at a dictionary chip enable, whose macro gate clocks the macro 134.8 ps after the lane register at FF, and meets setup at SS with 10.4 ps against the release's floor of 15 ps, on the T stage from a gated hub seed register clocked 134 ps after the lane register. Port skew at SS is 63.8 ps by sign-off's measure, where the project's tree report reads 39.9 ps on the same database and parasitics (8.3 ps more than at the clock tree stage), so the tree stage must hold port register leaves to about 30 ps of their mean by that report. The ECO stage found 247 slew misses on the routed database (release 1.0: 10) and rerouted 12,729 nets to mend them.
 - Release 1.1's chain order moves a few end cells and crossing cells a few micrometres towards their ports or neighbours (16 to 20 at global placement), and crossings between lanes 3 and 4 and between lanes 0 and 1 come within about 5 um of the hop limit. Their timing is judged in the first routed run's sign-off timing, not apart.
-- The hand-off model check at `553497c` failed in shift: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so with every chain end behind a lane clock gate no `scan_out` arc was timed. The hand-off sessions now hold the flip-flops' SE pins at 1 instead (`25c2f36`); the shift model at SS then agreed with flat timing in 2,695 figures, and release 1.0's shift models, which had one `scan_out` arc, carried the same gap.
+- The hand-off model check at `553497c` failed in shift: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so with every chain end behind a lane clock gate no `scan_out` arc was timed. The hand-off sessions now hold the flip-flops' SE pins at 1 instead (`25c2f36`); `make handoff` at that commit then passed every check on the same database, with 24 `scan_out` arcs in each shift model, and release 1.0's shift models, which had one `scan_out` arc, carried the same gap.
 - The power estimate before routing (`make stage-power`) takes the workload's activity from a sign-off power run on a copy of the configuration naming the stage's database, which then stops at extraction; the estimate came within 0.1 mW of the sign-off figure on release 1.0's final database.
 
 Layout of the repository

@@ -87,7 +87,53 @@ reports in `Worst paths of release 1.1's first routed run <release11_first_route
 
 The power figures rest on the macros' typical-only Liberty and are estimates, as in release
 1.0. Both power targets hold: 31.82 mW against 47.6 mW, and 21.19 mW outside the macros
-against 22.5 mW.
+against 22.5 mW. ``make power-breakdown`` splits the traffic load so:
+
+.. list-table:: Traffic power at TT by group, in mW
+   :header-rows: 1
+
+   * - group
+     - release 1.0, sign-off
+     - release 1.1, clock tree stage estimate (``a0529bc``)
+     - release 1.1, sign-off (``553497c``)
+   * - macros
+     - 29.75
+     - 9.43
+     - 9.43
+   * - clock tree buffers and gates
+     - 5.94
+     - 5.75
+     - 5.64
+   * - register clock pins
+     - 5.16
+     - 2.55
+     - 2.55
+   * - registers (the rest)
+     - 1.46
+     - 1.55
+     - 1.51
+   * - combinational logic
+     - 12.26
+     - 10.96
+     - 11.27
+   * - port buffers
+     - 0.22
+     - 0.22
+     - 0.22
+   * - macro allowance
+     - 1.20
+     - 1.20
+     - 1.20
+   * - total
+     - 55.98
+     - 31.66
+     - 31.82
+   * - outside the macros
+     - 25.03
+     - 21.03
+     - 21.19
+
+The BIST load is 39.39 mW (release 1.0: 39.32 mW) and is now the peak draw.
 
 What stays open, and why
 ------------------------

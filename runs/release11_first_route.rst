@@ -17,6 +17,14 @@ own model check.
    SIGNOFF FAIL handan_trm (not signed off): 24 passed; failed: electrical; open: slack,
    clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
 
+Every project script that ``make signoff`` runs after the sign-off run passed on this
+database, with each fault run failing as it must: peak IR, ``check_floorplan`` with its hop
+and scan port fault runs, the gate-level scan, four-state and BIST runs, the fault runs of
+the test access description, the gate-level runs, peak IR and the hand-off checks, the spare
+list and its fault runs, the power breakdown and its mismatch run, the worst-path excerpts
+and the clock report. ``make signoff`` itself ended in error because of the sign-off verdict
+and the hand-off model check.
+
 The stages took 2 minutes for synthesis, 3 for the floorplan, 7 for placement, 18 for the
 clock tree, 12 for global routing, 44 for detailed routing, 43 for the ECO stage and 8 for
 the finish and GDS, 2 hours 17 minutes in all. The hand-off views took 31 minutes and the

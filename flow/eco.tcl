@@ -52,56 +52,46 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 15
+# hold buffers at the missing pins of the paths that the query finds, where a pin has setup
+# to spare (and, with names given, is one of those pins); buffers take PREFIX_N and
+# PREFIX_net_N
+proc hold_at_pins {rounds prefix names args} {
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        # the paths are read out before any other query, which would free them
+        set ends {}
+        foreach path [find_timing_paths {*}$args -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
+            lappend ends [get_property $path endpoint]
+        }
+        set pins {}
+        foreach pin $ends {
+            if {([llength $names] == 0 || [get_property $pin name] in $names) && [get_property $pin slack_max] > 60} {
+                lappend pins $pin
+            }
+        }
+        if {![llength $pins]} break
+        foreach pin $pins {
+            insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            incr added
+        }
+    }
+    return $added
+}
+
 # A hold miss on a path from an input port gets its buffers at the missing pin, where that
 # pin has setup to spare. Repair put them on the port's net, ahead of the lane's acceptance
 # logic, and two such buffers took lane 2's s_tready below zero setup slack; the nets from
 # the ports through their port buffers are therefore kept from repair.
 set inputs [all_inputs -no_clocks]
-set port_hold 0
-for {set round 0} {$round < 8} {incr round} {
-    # the paths are read out before any other query, which would free them
-    set ends {}
-    foreach path [find_timing_paths -from $inputs -path_delay min -slack_max 5 -group_path_count 5000 -endpoint_path_count 1] {
-        lappend ends [get_property $path endpoint]
-    }
-    set pins {}
-    foreach pin $ends {
-        if {[get_property $pin name] in {D SI} && [get_property $pin slack_max] > 60} {
-            lappend pins $pin
-        }
-    }
-    if {![llength $pins]} break
-    foreach pin $pins {
-        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
-            -buffer_name eco_hold_pin_$port_hold -net_name eco_hold_pin_net_$port_hold
-        incr port_hold
-    }
-}
+set port_hold [hold_at_pins 8 eco_hold_pin {D SI} -from $inputs -slack_max 5]
 puts "eco: $port_hold hold buffers on pins behind input ports"
 
 # Sign-off read hold at a dictionary macro's chip enable 12.5 ps worse than this stage's
 # estimate (-6.8 ps at FF against +5.7 ps), since the macro gates clock the macros about
 # 130 ps after the lane registers at FF. Macro inputs with setup to spare keep 20 ps.
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "direction == input"]
-set macro_hold 0
-for {set round 0} {$round < 4} {incr round} {
-    set ends {}
-    foreach path [find_timing_paths -to $macro_pins -path_delay min -slack_max 20 -group_path_count 5000 -endpoint_path_count 1] {
-        lappend ends [get_property $path endpoint]
-    }
-    set pins {}
-    foreach pin $ends {
-        if {[get_property $pin slack_max] > 60} {
-            lappend pins $pin
-        }
-    }
-    if {![llength $pins]} break
-    foreach pin $pins {
-        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
-            -buffer_name eco_hold_macro_$macro_hold -net_name eco_hold_macro_net_$macro_hold
-        incr macro_hold
-    }
-}
+set macro_hold [hold_at_pins 4 eco_hold_macro {} -to $macro_pins -slack_max 20]
 puts "eco: $macro_hold hold buffers on macro inputs"
 set guarded {}
 foreach port [$block getBTerms] {

@@ -242,6 +242,8 @@ Clocks and resets
 
 The three clocks are asynchronous to each other, and every crossing inside the block is synchronized or held stable under a synchronized handshake. During shift the tester drives ``clk`` and ``ring_clk`` in phase at 10 ns, because the scan chains pass between the two domains through lockup latches. Sign-off allowed 35 ps of setup and 8 ps of hold uncertainty on each clock, which the chip's clock must not exceed at the block's pins.
 
+``clk`` and ``ring_clk`` may run slower than their rated periods in any ratio. ``rst_n`` is then held for at least 3 ``ring_clk`` and 11 ``clk`` periods, and ``ring_rst_n`` for 3 ``ring_clk`` periods.
+
 Each reset is active low. ``rst_n`` and ``ring_rst_n`` are sampled by their own clock both at assertion and at release, so that clock must run while the reset is low. ``trst_n`` clears the TAP at once and needs no ``tck`` edge.
 
 .. list-table::
@@ -252,7 +254,7 @@ Each reset is active low. ``rst_n`` and ``ring_rst_n`` are sampled by their own 
      - clears
      - keeps
    * - ``rst_n``
-     - 12 ns (3 ``ring_clk`` periods, 11 ``clk`` periods)
+     - 12 ns (3 ``ring_clk`` periods, about 10.2 ``clk`` periods)
      - lanes, lane enables, counters, register hub, a BIST run; sets TABLES_INVALID
      - tables, seeds, the ring node, the TAP
    * - ``ring_rst_n``

@@ -143,7 +143,7 @@ Every output is driven from a register. ``verdict_tag``, ``verdict_match`` and `
 Streams
 -------
 
-A lane takes a beat at the rising edge of ``clk`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` follows the acceptance rule of the specification exactly: with ``busy`` as defined there, it is high at edge ``e`` when the lane is taking beats and ``busy <= e-1``. A lane is taking beats when it is enabled, or when it is inside a name at the moment its enable is cleared. A core reset puts every lane into the discarding state, which is left when a discarded beat with ``TLAST`` is taken, or when the write that enables the lane sets its restart-at-boundary bit. An enabled lane that is discarding holds ``TREADY`` high, takes no T cycle and gives no verdict. ``TREADY`` is low while the core is in reset.
+A lane takes a beat at the rising edge of ``clk`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` follows the acceptance rule of the specification exactly: with ``busy`` as defined there, it is high at edge ``e`` when the lane is taking beats and ``busy <= e-1``. A lane is taking beats when it is enabled, or when it is inside a name at the moment its enable is cleared. A core reset puts every lane into the discarding state, which is left when a discarded beat with ``TLAST`` is taken, or when the write that enables the lane sets its restart-at-boundary bit. An enabled lane that is discarding holds ``TREADY`` high, takes no T cycle and gives no verdict. A LANE_ENABLE write that sets a lane's restart-at-boundary bit ends that lane's discarding, whether or not the lane was enabled before. A lane that is discarding when its enable is cleared holds ``TREADY`` low at once, and goes on discarding when it is enabled again. ``TREADY`` is low while the core is in reset.
 
 The verdict of a name is presented with ``verdict_valid`` high in the cycle that follows the twelfth rising edge after the edge that accepted the name's last beat. Each name gives exactly one verdict, in the order of the names, except a name cut by a core reset and the names discarded after one, which give none. A beat with no valid bytes is allowed, and a name of such beats has no token.
 
@@ -186,7 +186,7 @@ Registers are 32 bits wide at 16-bit byte addresses. They are reached over the r
    * - 0x0018
      - TABLE_INDEX
      - read, write
-     - ``[10:0]`` entry, ``[12]`` table (0 dictionary, 1 transition), ``[18:16]`` lane read by a read command
+     - ``[10:0]`` entry, ``[12]`` table (0 dictionary, 1 transition), ``[18:16]`` lane read by a read command (a lane of ``LANES`` or more reads 0)
    * - 0x001C
      - TABLE_DATA_LOW
      - read, write
@@ -198,7 +198,7 @@ Registers are 32 bits wide at 16-bit byte addresses. They are reached over the r
    * - 0x0024
      - TABLE_COMMAND
      - write
-     - ``[1:0]``: 1 writes TABLE_DATA to the entry in every lane, 2 reads the entry of the selected lane into TABLE_DATA, 3 clears both tables in every lane
+     - ``[1:0]``: 1 writes TABLE_DATA to the entry in every lane, 2 reads the entry of the selected lane into TABLE_DATA, 3 clears both tables in every lane, 0 does nothing. A write command is answered at once, a read command once TABLE_DATA holds the entry, and a clear once it has ended, about 2,075 ``clk`` cycles (2.4 us) after the request's last byte, so a ring master's time-out must be longer. While the clear runs, the node holds the ring.
    * - 0x0100 + 0x20k
      - NAMES(k)
      - read
@@ -214,9 +214,9 @@ Registers are 32 bits wide at 16-bit byte addresses. They are reached over the r
    * - 0x010C + 0x20k
      - STALLS(k)
      - read
-     - cycles in which lane ``k`` is enabled, ``TVALID`` is high and ``TREADY`` is low
+     - cycles in which lane ``k``'s LANE_ENABLE bit is set, ``TVALID`` is high and ``TREADY`` is low
 
-Counters are 32 bits, count from 0 after a core reset and wrap. A read returns the value at the cycle in which the core performs it. The seeds and the tables have no reset, so software writes them after power-up. A core reset sets TABLES_INVALID and clears every lane enable. A read of an address that is not in the map, or a write to a read-only one, returns the status no-register.
+Counters are 32 bits, count from 0 after a core reset and wrap. A read returns the value at the cycle in which the core performs it. The seeds and the tables have no reset, so software writes them after power-up. A core reset sets TABLES_INVALID and clears every lane enable. A read of an address that is not in the map, or a write to a read-only one, returns the status no-register. A read of CONTROL or TABLE_COMMAND returns done with 0.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -235,7 +235,7 @@ A refused write changes nothing and returns the status refused.
    * - CONTROL
      - BIST is running
 
-A lane enable that is set takes effect within 8 ``clk`` cycles after the write is acknowledged. A lane enable that is cleared takes effect at the next name boundary of that lane. The lane then shows idle once its last verdict has left, within 16 cycles of the last beat of the name.
+A lane enable that is set takes effect before the first byte of the write's response is presented on ``ring_out``. A lane enable that is cleared takes effect at the next name boundary of that lane. The lane then shows idle once its last verdict has left, within 16 cycles of the last beat of the name.
 
 Ring packets
 ------------
@@ -254,7 +254,7 @@ Packets are sequences of bytes, the first marked by ``ring_*_first``. A node tak
    * - response
      - ``{4'h8, 4'h0}``, status, data ``[31:24]``, ``[23:16]``, ``[15:8]``, ``[7:0]``
 
-A node takes a request whose hop count is 0, performs it and sends a response onward, with read data for a read and zeros for a write or an error. It forwards a request with a hop count above 0 with the count decremented, and it forwards every other packet unchanged. While it performs its own request, the node holds ``ring_in_ready`` low, and it never interleaves the bytes of two packets on ``ring_out``. A request with fewer bytes than its command needs is cancelled by the next marked byte and gives no response. Bytes past its length are dropped.
+A node takes a request whose hop count is 0, performs it and sends a response onward, with read data for a read and zeros for a write or an error. It forwards a request with a hop count above 0 with the count decremented, and it forwards every other packet unchanged. While it performs its own request, and until the last byte of its response is on ``ring_out``, the node holds ``ring_in_ready`` low, so packets leave in the order in which they arrived. It never interleaves the bytes of two packets on ``ring_out``. A request with fewer bytes than its command needs is cancelled by the next marked byte and gives no response. A node forwards a request for a node further on byte by byte, so such a request is cancelled by the node that it addresses. Bytes past its length are dropped.
 
 .. list-table:: Response status
    :header-rows: 1

@@ -158,7 +158,7 @@ The ring node sees the core reset through a synchronizer. While the core is in r
 
 A lane is idle when it is disabled, holds no beat, has no step in its pipeline and has no verdict waiting for its slot. An enabled lane that waits for traffic is not idle.
 
-Tables are written through an indirect port and broadcast to every lane. A table command uses the macros only while every lane is disabled and idle, so it never meets a lookup. A clear command writes zeros to every entry of both tables in 2048 cycles.
+Tables are written through an indirect port and broadcast to every lane. A table command uses the macros only while every lane is disabled and idle, so it never meets a lookup. A clear command writes zeros to every entry of both tables in 2048 cycles. A write command is answered at once, a read command once TABLE_DATA holds the entry, and a clear once it has ended, about 2,075 ``clk`` cycles (2.4 us) after the request's last byte, so a ring master's time-out must be longer. While the clear runs, the ring node holds the ring.
 
 Clocks, resets and modes
 ------------------------
@@ -183,6 +183,8 @@ Clocks
      - ``jtag_tap``, with ``tdo`` and ``tdo_en`` launched on the falling edge
 
 The three clocks are mutually asynchronous. Every crossing goes through a ``sync_2ff`` or ``reset_sync`` wrapper, or is held data qualified by a synchronized handshake, and keeps a bounded delay in the constraints. Each macro is clocked through a clock gate of its own, and the gates hang on the lanes' register clock tree, not on a separate macro tree, because the T stage leaves no room for a macro clock that arrives early.
+
+``clk`` and ``ring_clk`` may run slower than their rated periods in any ratio. ``rst_n`` is then held for at least 3 ``ring_clk`` and 11 ``clk`` periods, and ``ring_rst_n`` for 3 ``ring_clk`` periods.
 
 Each lane's pipeline runs on a gated clock from its ``clock_gate``, which opens while the lane is enabled, busy, in reset or addressed by a table command. The collars run on the ungated clock.
 
@@ -270,7 +272,7 @@ Each reset is taken through a two-flop synchronizer of its domain. For ``rst_n``
      - clears
      - keeps
    * - ``rst_n``
-     - 12 ns (3 ``ring_clk`` periods, 11 ``clk`` periods)
+     - 12 ns (3 ``ring_clk`` periods, about 10.2 ``clk`` periods)
      - lanes, lane enables (set to discard), counters, ``config_hub``, a BIST run, and it sets TABLES_INVALID
      - tables, seeds, the ring node, the TAP
    * - ``ring_rst_n``

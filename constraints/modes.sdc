@@ -17,9 +17,9 @@ switch $timing_mode {
         set_case_analysis 1 [get_ports scan_en]
     }
     capture {
-        # at-speed capture: test mode stays on while scan_en is low for the capture pulses
+        # at-speed capture: test mode stays on, and scan_en is left free so that its tree is
+        # timed to the shift period (scan.sdc)
         set_case_analysis 1 $test_mode_pin
-        set_case_analysis 0 [get_ports scan_en]
     }
     bist {
         # memory BIST: the controller owns every collar, with test mode off; the tester

@@ -231,7 +231,7 @@ A refused write changes nothing and returns the status refused.
    * - DICT_SEED, TRANS_SEED, TABLE_COMMAND
      - a lane is enabled or not idle, a table command is busy, or BIST is running
    * - LANE_ENABLE
-     - BIST is running, or it sets an enable while TABLES_INVALID is set
+     - BIST is running, or it sets an enable while TABLES_INVALID is set or a table command is busy
    * - CONTROL
      - BIST is running
 
@@ -294,7 +294,7 @@ The instruction register is 4 bits and captures ``4'b0101``. Test-Logic-Reset se
      - BYPASS
      - 1 bit, captures 0
 
-BIST_CTRL captures ``[0]`` start as last written, ``[1]`` running, ``[2]`` done, ``[3]`` refused and ``[4+2k]`` and ``[5+2k]`` the fail flags of lane ``k``'s dictionary and transition macros. Update-DR takes the start bit from bit 0 and ignores the rest. A start bit that rises begins a run, or sets refused if a run may not start. Clearing it ends or abandons the run and clears done and refused. The fail flags are valid while done is set and keep their values until the next run starts. TEST_CTRL's update sets the test mode. A TAP reset clears the start bit and the test mode.
+BIST_CTRL captures ``[0]`` start as last written, ``[1]`` running, ``[2]`` done, ``[3]`` refused and ``[4+2k]`` and ``[5+2k]`` the fail flags of lane ``k``'s dictionary and transition macros. Update-DR takes the start bit from bit 0 and ignores the rest. A start bit that rises begins a run, or sets refused if a run may not start. A core reset ends a run. A start bit that is set while the core is in reset, or is still set when a core reset ends, shows refused until it is cleared, and no run starts from it. Clearing the start bit ends or abandons the run and clears done and refused. The fail flags are valid while done is set and keep their values until the next run starts. TEST_CTRL's update sets the test mode. A TAP reset clears the start bit and the test mode.
 
 Requests that meet
 ------------------
@@ -305,7 +305,7 @@ Requests that meet
    * - case
      - outcome
    * - table command against a lookup
-     - cannot meet, because a table command is refused unless every lane is disabled and idle
+     - cannot meet, because a table command is refused unless every lane is disabled and idle, and a write that sets a lane enable is refused while a table command is busy
    * - table or seed write while a lane is busy
      - refused; the lane and the tables are unchanged
    * - lane enable cleared in mid-name

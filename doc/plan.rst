@@ -158,7 +158,7 @@ The ring node sees the core reset through a synchronizer. While the core is in r
 
 A lane is idle when it is disabled, holds no beat, has no step in its pipeline and has no verdict waiting for its slot. An enabled lane that waits for traffic is not idle.
 
-Tables are written through an indirect port and broadcast to every lane. A table command uses the macros only while every lane is disabled and idle, so it never meets a lookup. A clear command writes zeros to every entry of both tables in 2048 cycles. A write command is answered at once, a read command once TABLE_DATA holds the entry, and a clear once it has ended, about 2,075 ``clk`` cycles (2.4 us) after the request's last byte, so a ring master's time-out must be longer. While the clear runs, the ring node holds the ring.
+Tables are written through an indirect port and broadcast to every lane. A table command uses the macros only while every lane is disabled and idle, and no lane can be enabled while it is busy, so it never meets a lookup. A clear command writes zeros to every entry of both tables in 2048 cycles. A write command is answered at once, a read command once TABLE_DATA holds the entry, and a clear once it has ended, about 2,075 ``clk`` cycles (2.4 us) after the request's last byte, so a ring master's time-out must be longer. While the clear runs, the ring node holds the ring.
 
 Clocks, resets and modes
 ------------------------
@@ -311,7 +311,7 @@ Modes
      - 1.176 ns
      - 4.0 ns
      - 20 ns
-     - test mode 1, ``scan_en`` 0
+     - test mode 1; ``scan_en`` free, its tree timed to the 10 ns shift cycle
    * - ``bist``
      - 1.176 ns
      - 4.0 ns

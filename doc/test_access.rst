@@ -390,12 +390,12 @@ Shift and capture
 
 In shift, ``scan_in`` is applied and ``scan_out`` is sampled before each rising edge. The scan ports are timed against ``clk`` with 40% of the shift period outside the block. A load takes as many cycles as the longest chain, and the leading bits of a shorter chain pass out through its ``scan_out``.
 
-For capture, ``scan_en`` falls at least 10 ns before the first capture pulse and rises at least 10 ns after the last, because its tree is timed to the shift period. Capture runs at speed with the functional periods. In capture the constraints bound the paths between ``clk`` and ``ring_clk`` as in functional use, with no hold check, so a register that takes data from the other domain in the capture pulses has no defined result and must be masked. The macros are not accessed in test mode.
+For capture, ``scan_en`` falls at least 10 ns before the first capture pulse and rises at least 10 ns after the last, because its tree is timed to the shift period. The capture mode's constraints leave ``scan_en`` free, with 40% of the shift period outside the block and a maximum delay of 10 ns to every scan flip-flop and clock gate. Capture runs at speed with the functional periods. In capture the constraints bound the paths between ``clk`` and ``ring_clk`` as in functional use, with no hold check, so a register that takes data from the other domain in the capture pulses has no defined result and must be masked. The macros are not accessed in test mode.
 
 Memory BIST
 -----------
 
-A run needs the core out of reset, every lane disabled and idle, no table command in progress and the test mode off. ``clk`` runs at 850 MHz, because the march is at speed. A start under other conditions sets refused and touches no macro.
+A run needs the core out of reset, every lane disabled and idle, no table command in progress and the test mode off. ``clk`` runs at 850 MHz, because the march is at speed. A start under other conditions sets refused and touches no macro. A core reset ends a run. A start bit that is set while the core is in reset, or is still set when a core reset ends, shows refused until it is cleared, and no run starts from it.
 
 A run takes 20,487 ``clk`` cycles (24.1 us) from the Update-DR that sets the start bit to done. The march ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}`` makes 10 operations on each of 2048 words, one a cycle (20,480 cycles). The start takes 3 cycles (two synchronizer stages and the running register), and done rises 4 cycles after the last read so that every fail flag has settled.
 

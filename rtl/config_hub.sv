@@ -156,7 +156,8 @@ module config_hub #(
     if (access_write) begin
       case (access_address)
         ADDRESS_LANE_ENABLE: begin
-          if (bist_busy || (tables_invalid && |access_write_data[LANES-1:0])) begin
+          // a withdrawn table command may still run, and no lookup may meet it
+          if (bist_busy || ((tables_invalid || table_busy) && |access_write_data[LANES-1:0])) begin
             status_next = STATUS_REFUSED;
           end else begin
             write_lane_enable = 1'b1;

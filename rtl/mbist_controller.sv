@@ -79,12 +79,14 @@ module mbist_controller #(
   assign bist_write  = element == ELEMENT_W0 || second;
   assign bist_data   = background ^ second;
 
+  // A reset ends a run. A start bit set during the reset, or still set when it ends, is
+  // refused until it is cleared, because start_previous hides its rise from the run.
   always_ff @(posedge clk) begin
     if (reset) begin
       start_previous <= 1'b1;
       bist_running   <= 1'b0;
       bist_done      <= 1'b0;
-      bist_refused   <= 1'b0;
+      bist_refused   <= start;
       bist_clear     <= 1'b0;
       bist_check     <= 1'b0;
       element        <= ELEMENT_W0;

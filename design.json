@@ -81,7 +81,8 @@
       "+test=reload +seed=5",
       "+test=bist +seed=6",
       "+test=bist_fault +fault_macro=gen_lane[2].u_lane.u_transition +fault_bit=17",
-      "+test=tap +seed=7"
+      "+test=tap +seed=7",
+      "+test=overlap +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,6 +13,7 @@ task automatic run_test();
     "bist": test_bist();
     "bist_fault": test_bist_fault();
     "tap": test_tap();
+    "overlap": test_overlap();
     default: fail($sformatf("unknown test %s", test));
   endcase
 endtask
@@ -1078,6 +1079,146 @@ task automatic test_tap();
   set_lane_enable(all_lanes(), '0, STATUS_DONE);
   wait_traffic(500000.0);
   check_counters("counters after the TAP test");
+endtask
+
+// a BIST start held over a core reset, and a lane enable against a clear cut from its answer
+task automatic test_overlap();
+  logic [BIST_BITS-1:0] captured;
+  logic [63:0] shifted;
+  logic [31:0] data;
+  longint started;
+  int status;
+  read_case(0, "workload", 1);
+  power_up();
+  start_tck();
+  load_tables(0);
+  tap_ir(4'h3);
+  bist_scan(0, captured);
+  if (captured != 0)
+    fail($sformatf("BIST_CTRL %04h before any run", captured));
+
+  // start written while the core is in reset
+  tap_dr_pause(BIST_BITS, 64'd1, shifted);
+  @(posedge tck);
+  fork
+    begin
+      wait_ns(17.0);
+      pulse_core_reset(1000.0);
+    end
+    begin
+      // the start bit is written at the fifth tck edge from here, 33 ns after rst_n falls,
+      // and the update returns 10 ns after it
+      tap_update();
+      wait_ns(90.0);
+      bist_scan(1, captured);
+      note($sformatf("BIST_CTRL %04h with the core in reset", captured));
+      // refused may still be low in the reset, and must be set once it ends
+      if (captured[2:0] != 3'b001)
+        fail($sformatf("BIST start with the core in reset: BIST_CTRL %04h in the reset", captured));
+    end
+  join
+  wait_ns(300.0);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b1001)
+    fail($sformatf("BIST start with the core in reset: BIST_CTRL %04h after the reset, expected refused", captured));
+  reg_access_until_done(0, STATUS, 32'd0, data);
+  if (data[18:16] != 3'b001)
+    fail($sformatf("STATUS %08h after a BIST start in reset, expected TABLES_INVALID alone", data));
+  wait_ns(2000.0);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b1001)
+    fail($sformatf("BIST start with the core in reset: BIST_CTRL %04h later, expected refused", captured));
+  spot_check_tables(0, 2, 0, "tables after a BIST start in reset");
+  bist_scan(0, captured);
+  bist_scan(0, captured);
+  if (captured[3:0] != 4'b0000)
+    fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
+
+  // clear command whose response a ring reset cuts, on the tables kept over the reset
+  reg_write(CONTROL, 32'd1, STATUS_DONE);
+  u_ring.send_request(1, 4'd0, TABLE_COMMAND, 32'd3);
+  u_ring.wait_transmit_empty();
+  wait_clk(20);
+  pulse_ring_reset(12.0);
+
+  // the answer is open, so the lane model takes either until it arrives
+  for (int k = 0; k < LANES; k++) begin
+    enable_mode[k] = ENABLE_RISING;
+    enable_limit[k] = NEVER;
+  end
+  reg_access(1, LANE_ENABLE, (LANE_BITS << 16) | LANE_BITS, STATUS_ANY, 0, status, data);
+  for (int k = 0; k < LANES; k++) begin
+    if (status == STATUS_DONE) begin
+      enable_limit[k] = last_answer_edge + 8;
+      enable_register[k] = 1;
+      discarding[k] = 0;
+    end
+    else begin
+      enable_mode[k] = ENABLE_OFF;
+    end
+  end
+  if (status != STATUS_REFUSED)
+    fail($sformatf("LANE_ENABLE write while a withdrawn clear runs: %s, expected refused", status_name(status)));
+  reg_read(STATUS, STATUS_DONE, data);
+  if (!data[18])
+    fail($sformatf("STATUS %08h: the clear had ended before the lane enable write", data));
+  reg_expect(LANE_ENABLE, 32'hFFFF_FFFF, 32'd0, "LANE_ENABLE after a write against a withdrawn clear");
+  if (status == STATUS_DONE)
+    disable_and_wait_idle();
+  wait_table_idle();
+  spot_check_tables(0, 2, 1, "tables after a withdrawn clear");
+
+  // a fresh start runs
+  bist_scan(1, captured);
+  started = clk_edge;
+  bist_check_run_refusals();
+  bist_wait_done(started, captured);
+  if (captured[BIST_BITS-1:4] != 0)
+    fail($sformatf("passing BIST shows fail flags %0b", captured[BIST_BITS-1:4]));
+  if (captured[3:0] != 4'b0101)
+    fail($sformatf("BIST_CTRL %04h after a passing run", captured));
+
+  // core reset after done, start still set
+  pulse_core_reset(12.0);
+  wait_ns(300.0);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b1001)
+    fail($sformatf("core reset after a run with the start bit set: BIST_CTRL %04h, expected refused", captured));
+  bist_scan(0, captured);
+  bist_scan(0, captured);
+  if (captured[3:0] != 4'b0000)
+    fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
+
+  // core reset in mid-run, start still set
+  bist_scan(1, captured);
+  wait_ns(2000.0);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b0011)
+    fail($sformatf("BIST_CTRL %04h before the core reset, expected running", captured));
+  pulse_core_reset(12.0);
+  wait_ns(300.0);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b1001)
+    fail($sformatf("core reset in a run with the start bit set: BIST_CTRL %04h, expected refused", captured));
+  reg_access_until_done(0, STATUS, 32'd0, data);
+  if (data[17])
+    fail($sformatf("STATUS %08h: BIST running after a core reset in the run", data));
+  wait_ns(2000.0);
+  bist_scan(1, captured);
+  if (captured[3:0] != 4'b1001)
+    fail($sformatf("core reset in a run with the start bit set: BIST_CTRL %04h later, expected refused", captured));
+  bist_scan(0, captured);
+  bist_scan(0, captured);
+  if (captured[3:0] != 4'b0000)
+    fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
+
+  // the names follow the loaded rules again
+  load_tables(0);
+  start_traffic(40, 100);
+  stop_lanes_at_boundary(12);
+  set_lane_enable(all_lanes(), all_lanes(), STATUS_DONE);
+  wait_traffic(200000.0);
+  check_counters("counters after the overlaps");
 endtask
 
 // operations shared by the tests run in one process, so that their code is built once

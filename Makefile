@@ -66,10 +66,15 @@ cts: place
 		--outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 		-- $(FLOW_MAKE) do-cts
 
+# The routed wires ran longer than the global route's, and the ECO stage found 247 pins over
+# the slew limit on the routed database of the last run, so the repair at global route
+# keeps a fifth of the limit in hand.
+GRT_SLEW_MARGIN := 20
 grt: cts
 	$(FLOW_STAGE) --stage grt --after cts --config flow/config.mk --inputs $(GRT_INPUTS) \
+		--setting "slew_margin=$(GRT_SLEW_MARGIN)" \
 		--outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
-		-- $(FLOW_MAKE) do-5_1_grt
+		-- $(FLOW_MAKE) SLEW_MARGIN=$(GRT_SLEW_MARGIN) do-5_1_grt
 
 # detailed routing starts only from a global route without overflow and with timing nearly met
 route: grt

@@ -111,9 +111,10 @@ foreach net $guarded {
 
 # hold buffers keep 30 ps of estimated setup slack: on the west port inputs the routed
 # wires took up to 36 ps more than the estimate that let them in. Hold is repaired before
-# routing with its margins, so a small one serves here; with 20 ps the last run added 179
-# buffers and its detailed route did not converge.
-repair_timing_helper -hold -setup_margin 30 -hold_margin 5
+# routing with its margins, so a small one serves here; with 20 ps an earlier run added 179
+# buffers and its detailed route did not converge, and with 5 ps sign-off read +3.1 ps at
+# FF against the release's floor of +5 ps.
+repair_timing_helper -hold -setup_margin 30 -hold_margin 8
 foreach net $guarded {
     $net setDoNotTouch 0
 }

@@ -65,8 +65,20 @@ foreach entry $::register_gates {
             set most $number
         }
     }
+    # The seed registers launch into every lane's T stage, and behind a gate on their leaf
+    # they came 134 ps after lane 2's lookup registers at SS, +10.4 ps of setup in the last
+    # run. Their gates take the net above the leaf, one buffer sooner.
+    set clock_net [$block findNet $best]
+    if {[regexp {u_(dict|trans)_seed_gate} $name]} {
+        set leaf_buffer [[driver_of $clock_net] getInst]
+        set above [[$leaf_buffer findITerm A] getNet]
+        if {$above ne "NULL" && [driver_of $above] ne "NULL"} {
+            set clock_net $above
+            puts "post_cts: $name on [$above getName], above [$leaf_buffer getName]"
+        }
+    }
     $gate swapMaster $gate_master
-    [$gate findITerm CLK] connect [$block findNet $best]
+    [$gate findITerm CLK] connect $clock_net
     $gate setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
     $gate setPlacementStatus PLACED
     $gated setSigType CLOCK
@@ -212,32 +224,38 @@ estimate_parasitics -placement
 
 # The tree builder balanced the lane clock trees against the register tree only coarsely, and
 # a lane's front registers on one leaf came 66 ps before the port register mean at SS. A leaf
-# whose port registers come more than 40 ps early on average gets a buffer in front of all
-# its loads, about 30 ps later.
-set mean [mean_arrival $port_names]
-set early_by 40.0
-set leaf_nets [dict create]
-set leaf_arrivals [dict create]
-foreach name $port_names {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    dict set leaf_nets [get_full_name $net] $net
-    dict lappend leaf_arrivals [get_full_name $net] [get_property $pin arrival_max_rise]
-}
+# whose port registers come more than 20 ps before that mean on average gets a buffer in front
+# of all its loads, about 30 ps later, and a second one if it is still that early. Sign-off
+# holds port registers to the mean of every register, about 14 ps after the port register
+# mean in the last run, and read lane 2's front registers 63.8 ps early where they came 31.6 ps
+# early here, so 40 ps left them out. The mean is taken once, before any delay.
+set reference [mean_arrival $port_names]
+set early_by 20.0
 set delayed 0
-dict for {net_name arrivals} $leaf_arrivals {
-    set total 0.0
-    foreach arrival $arrivals { set total [expr {$total + $arrival}] }
-    set average [expr {$total / [llength $arrivals]}]
-    if {$average >= $mean - $early_by} continue
-    set loads [get_pins -of_objects [dict get $leaf_nets $net_name] -filter "direction == input"]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name clkdelay_$delayed -net_name clkdelay_${delayed}_net
-    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
-    puts [format "post_cts: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d loads behind clkdelay_%d" \
-        [llength $arrivals] $net_name $average $mean [llength $loads] $delayed]
-    incr delayed
-}
-if {$delayed} {
+for {set round 0} {$round < 2} {incr round} {
+    set leaf_nets [dict create]
+    set leaf_arrivals [dict create]
+    foreach name $port_names {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        dict set leaf_nets [get_full_name $net] $net
+        dict lappend leaf_arrivals [get_full_name $net] [get_property $pin arrival_max_rise]
+    }
+    set added 0
+    dict for {net_name arrivals} $leaf_arrivals {
+        set total 0.0
+        foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+        set average [expr {$total / [llength $arrivals]}]
+        if {$average >= $reference - $early_by} continue
+        set loads [get_pins -of_objects [dict get $leaf_nets $net_name] -filter "direction == input"]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name clkdelay_$delayed -net_name clkdelay_${delayed}_net
+        [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+        puts [format "post_cts: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d loads behind clkdelay_%d" \
+            [llength $arrivals] $net_name $average $reference [llength $loads] $delayed]
+        incr delayed
+        incr added
+    }
+    if {!$added} break
     estimate_parasitics -placement
 }
 

@@ -134,32 +134,40 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
     }
 }
 
+# behind an inverted clock the rising arrival counts from the falling source edge, so the
+# earlier of the two edges is the pin's latency
+proc pin_latency {pin} {
+    return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# sign-off holds port registers to the mean of every register of their clock, macros and
+# clock gates aside; these are late arrivals, and sign-off read early ones about 5% sooner
 set period [get_property [get_clocks clk] period]
 set limit [expr {0.05 * $period}]
-note [format "port registers, clock arrival against the mean (limit %.1f ps for clk):" $limit]
+note [format "port registers, late clock arrival against the mean of every register of the clock (sign-off limit %.1f ps for clk):" $limit]
 foreach clock [lsort [dict keys $port_clock_pins]] {
     set arrivals {}
     foreach name [dict keys [dict get $port_clock_pins $clock]] {
-        set pin [get_pins $name]
-        # behind an inverted clock the rising arrival counts from the falling source edge,
-        # so the earlier of the two edges is the pin's latency
-        lappend arrivals [list $name [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]]
+        lappend arrivals [list $name [pin_latency [get_pins $name]]]
     }
     set total 0.0
-    foreach entry $arrivals { set total [expr {$total + [lindex $entry 1]}] }
-    set mean [expr {$total / [llength $arrivals]}]
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == CLK"] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set total [expr {$total + [pin_latency $pin]}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
     set spread {}
     foreach entry $arrivals {
         lassign $entry name arrival
         lappend spread [list $name $arrival [expr {abs($arrival - $mean)}]]
     }
     set spread [lsort -real -decreasing -index 2 $spread]
-    set over 0
-    foreach entry $spread {
-        if {[lindex $entry 2] > $limit} { incr over }
-    }
-    note [format "  %-9s %5d registers, mean %.1f ps, worst %.1f ps from it, %d over %.1f ps" \
-        $clock [llength $spread] $mean [lindex $spread 0 2] $over $limit]
+    set offsets [lmap entry $arrivals { expr {[lindex $entry 1] - $mean} }]
+    set port_mean [expr {$mean + [tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    note [format "  %-9s %5d registers, mean of %d registers %.1f ps, port register mean %.1f ps, port registers %+.1f to %+.1f ps from the former" \
+        $clock [llength $spread] $count $mean $port_mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     foreach entry [lrange $spread 0 4] {
         lassign $entry name arrival
         note [format "    %-60s %7.1f ps (%+.1f)" $name $arrival [expr {$arrival - $mean}]]

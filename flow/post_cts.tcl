@@ -229,35 +229,37 @@ estimate_parasitics -placement
 # holds port registers to the mean of every register, about 14 ps after the port register
 # mean in the last run, and read lane 2's front registers 63.8 ps early where they came 31.6 ps
 # early here, so 40 ps left them out. The mean is taken once, before any delay.
-set reference [mean_arrival $port_names]
-set early_by 20.0
-set delayed 0
-for {set round 0} {$round < 2} {incr round} {
-    set leaf_nets [dict create]
-    set leaf_arrivals [dict create]
-    foreach name $port_names {
-        set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        dict set leaf_nets [get_full_name $net] $net
-        dict lappend leaf_arrivals [get_full_name $net] [get_property $pin arrival_max_rise]
+proc delay_early_leaves {port_names reference early_by rounds} {
+    set delayed [llength [get_cells -quiet clkdelay_*]]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set leaf_nets [dict create]
+        set leaf_arrivals [dict create]
+        foreach name $port_names {
+            set pin [get_pins $name]
+            set net [get_nets -of_objects $pin]
+            dict set leaf_nets [get_full_name $net] $net
+            dict lappend leaf_arrivals [get_full_name $net] [get_property $pin arrival_max_rise]
+        }
+        set added 0
+        dict for {net_name arrivals} $leaf_arrivals {
+            set total 0.0
+            foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+            set average [expr {$total / [llength $arrivals]}]
+            if {$average >= $reference - $early_by} continue
+            set loads [get_pins -of_objects [dict get $leaf_nets $net_name] -filter "direction == input"]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name clkdelay_$delayed -net_name clkdelay_${delayed}_net
+            [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+            puts [format "post_cts: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d loads behind clkdelay_%d" \
+                [llength $arrivals] $net_name $average $reference [llength $loads] $delayed]
+            incr delayed
+            incr added
+        }
+        if {!$added} break
+        estimate_parasitics -placement
     }
-    set added 0
-    dict for {net_name arrivals} $leaf_arrivals {
-        set total 0.0
-        foreach arrival $arrivals { set total [expr {$total + $arrival}] }
-        set average [expr {$total / [llength $arrivals]}]
-        if {$average >= $reference - $early_by} continue
-        set loads [get_pins -of_objects [dict get $leaf_nets $net_name] -filter "direction == input"]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name clkdelay_$delayed -net_name clkdelay_${delayed}_net
-        [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
-        puts [format "post_cts: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d loads behind clkdelay_%d" \
-            [llength $arrivals] $net_name $average $reference [llength $loads] $delayed]
-        incr delayed
-        incr added
-    }
-    if {!$added} break
-    estimate_parasitics -placement
 }
+set reference [mean_arrival $port_names]
+delay_early_leaves $port_names $reference 20.0 2
 
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
 # pin gets a buffer of its own beside it, on the same leaf net, and so takes its clock one
@@ -376,6 +378,15 @@ foreach inst $upper {
 }
 puts "post_cts: [llength $upper] upper clock tree buffers padded, $apart moved apart"
 
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# After repair and legalization some leaves of port registers read up to 60 ps earlier than
+# when the delays were placed (lane 2 front leaves at 497 ps against a mean of 532 ps on a
+# placement of 27959ba), so the delays are placed again on the legal placement. The global
+# route stage repairs the hold that they take from paths into these registers.
+delay_early_leaves $port_names $reference 20.0 2
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

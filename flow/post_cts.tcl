@@ -224,11 +224,12 @@ estimate_parasitics -placement
 
 # The tree builder balanced the lane clock trees against the register tree only coarsely, and
 # a lane's front registers on one leaf came 66 ps before the port register mean at SS. A leaf
-# whose port registers come more than 20 ps before that mean on average gets a buffer in front
+# whose port registers come more than 15 ps before that mean on average gets a buffer in front
 # of all its loads, about 30 ps later, and a second one if it is still that early. Sign-off
 # holds port registers to the mean of every register, about 14 ps after the port register
 # mean in the last run, and read lane 2's front registers 63.8 ps early where they came 31.6 ps
-# early here, so 40 ps left them out. The mean is taken once, before any delay.
+# early here, so 40 ps left them out and 20 ps left a register 23.8 ps early. The mean is
+# taken once, before any delay.
 proc delay_early_leaves {port_names reference early_by rounds} {
     set delayed [llength [get_cells -quiet clkdelay_*]]
     for {set round 0} {$round < $rounds} {incr round} {
@@ -259,7 +260,7 @@ proc delay_early_leaves {port_names reference early_by rounds} {
     }
 }
 set reference [mean_arrival $port_names]
-delay_early_leaves $port_names $reference 20.0 2
+delay_early_leaves $port_names $reference 15.0 2
 
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
 # pin gets a buffer of its own beside it, on the same leaf net, and so takes its clock one
@@ -386,7 +387,7 @@ estimate_parasitics -placement
 # when the delays were placed (lane 2 front leaves at 497 ps against a mean of 532 ps on a
 # placement of 27959ba), so the delays are placed again on the legal placement. The global
 # route stage repairs the hold that they take from paths into these registers.
-delay_early_leaves $port_names $reference 20.0 2
+delay_early_leaves $port_names $reference 15.0 2
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,7 +11,12 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-if {$timing_mode in {flow capture}} {
+if {$timing_mode eq "flow"} {
+    # scan_en changes only during shift, at 10 ns; the flow runs the functional clocks,
+    # so its tree to every scan flip-flop gets the shift cycle instead of a core cycle
+    set_max_delay -from [get_ports scan_en] 10000
+}
+if {$timing_mode eq "capture"} {
     # scan_en has 40% of the 10 ns shift cycle at the port, as the other scan inputs in shift
     set_input_delay {*}$outside -max 4000 [get_ports scan_en]
     # scan_en falls at least 10 ns before the first capture pulse and rises at least 10 ns

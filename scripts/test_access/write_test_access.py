@@ -273,7 +273,7 @@ def main():
             "shift": {"scan_en": modes["shift"]["scan_en"], "test_mode": modes["shift"]["test_mode"],
                       "clocks": {name: {"period_ns": period, "rise_ns": 0.0} for name, period in periods["shift"].items()},
                       "in_phase": True, "cycles_per_load": max(lengths)},
-            "capture": {"scan_en": modes["capture"]["scan_en"], "test_mode": modes["capture"]["test_mode"],
+            "capture": {"scan_en": design_facts.capture_scan_enable(modes), "test_mode": modes["capture"]["test_mode"],
                         "clocks": {name: {"period_ns": period} for name, period in periods["capture"].items()},
                         "scan_en_settle_ns": settle,
                         "clk_ring_clk_timed_as": "asynchronous"},

@@ -224,3 +224,48 @@ respectively, in the functional mode.
      - 0
      - 54,658 placed (673 spare)
      - `Release 1.1, first routed run <release11_first_route.rst>`_
+   * - release 1.1, clock tree stage on one placement of ``27959ba``: delays from 40 ps before the port register mean
+     - clock tree
+     - +17.7 ps
+     - 0
+     - +10.6 ps
+     - no route
+     - no route
+     - not counted
+     - `Release 1.1, second routed run <release11_second_route.rst>`_
+   * - the same placement, delays from 20 ps before the mean of every register
+     - clock tree
+     - +1.7 ps
+     - 0
+     - +10.2 ps
+     - no route
+     - no route
+     - not counted
+     - `Release 1.1, second routed run <release11_second_route.rst>`_
+   * - the same placement, delays from 20 ps before the port register mean, once and again after legalization
+     - clock tree
+     - +17.6 ps
+     - 0
+     - +7.0 ps
+     - no route
+     - no route
+     - not counted
+     - `Release 1.1, second routed run <release11_second_route.rst>`_
+   * - ``cd09831`` from an empty ``build/``, the flow mode timing ``scan_en`` as the capture mode
+     - placement (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - no route
+     - no route
+     - 38,747 buffers inserted, 64% utilization
+     - `Release 1.1, second routed run <release11_second_route.rst>`_
+   * - release 1.1, second routed run, ``make gds`` of ``6e1bb47`` from an empty ``build/``; the ECO stage stopped on GRT-0703 and the GDS is the routed database
+     - sign-off (SIGNOFF FAIL)
+     - -16.7 ps
+     - -16.7 ps
+     - +8.7 ps (FF)
+     - 0
+     - 1
+     - 55,497 (672 spare)
+     - `Release 1.1, second routed run <release11_second_route.rst>`_

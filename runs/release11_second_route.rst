@@ -178,6 +178,11 @@ a lane's front leaves, which the delay buffers held inside the limit. The setup 
 48 slew pins are what the ECO stage repairs, and stand open until it runs on this database.
 The clock pin slew on lane 0's verdict slot registers is new and was not traced.
 
+Power by group at TT under traffic (``make power-breakdown``, traffic load): macros 9.43 mW
+(and 1.20 mW of allowance), clock tree buffers and gates 5.98 mW (5.64 mW in the first routed
+run), register clock pins 2.55 mW, registers 1.54 mW, combinational logic 11.42 mW, port
+buffers 0.19 mW. The BIST load's table was not read before this record was written.
+
 Not run or not passed:
 
 - The hand-off views: ``make handoff`` stopped on the capture mode's models, where the timing
@@ -188,6 +193,5 @@ Not run or not passed:
   the ``rebuilt`` check before the views beside it were built.
 - The test access description stopped first on the capture mode's ``scan_en``, which the
   constraints no longer hold; ``44db5af`` mends the generator, and the gate-level runs used it.
-- The power breakdown by group was started after the sign-off run and is not recorded here.
 - ``runs/signoff.csv`` keeps release 1.0's recorded figures; this run's ``--record`` wrote
   the clone's copy only.

@@ -118,7 +118,9 @@ ones (353 buffers). Its setup repair then stopped::
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
    Error: eco.tcl, 54 GRT-0703
 
-The cause was not traced. The GDS was streamed from the routed database without the ECO
+A second attempt on the same routed database with pin swapping and gate cloning left out
+(``SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1``) stopped on the same error at iteration 280 of the
+setup repair, so neither move is the cause; it was not traced further. The GDS was streamed from the routed database without the ECO
 stage (``make gds ECO=0``), and the hand-off views, the sign-off run (``--record``), the BIST
 power run and the project's scripts were run on it side by side rather than in the order of
 ``make signoff``.

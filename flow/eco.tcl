@@ -51,7 +51,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 64 pins each at up to 325 ps once routed, so slew keeps a quarter of its limit in hand.
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 25 -cap_margin 10 -verbose
-repair_timing_helper -setup -setup_margin 15
+
+# On the second routed run of release 1.1 the setup repair stopped on GRT-0703 (no routed
+# segment reaches a pin), also with pin swapping and gate cloning left out, and ran through
+# with buffer removal left out, which joins two routed nets into one.
+repair_timing_helper -setup -setup_margin 15 -skip_buffer_removal
 # hold buffers at the missing pins of the paths that the query finds, where a pin has setup
 # to spare (and, with names given, is one of those pins); buffers take PREFIX_N and
 # PREFIX_net_N

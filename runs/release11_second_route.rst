@@ -120,7 +120,10 @@ ones (353 buffers). Its setup repair then stopped::
 
 A second attempt on the same routed database with pin swapping and gate cloning left out
 (``SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1``) stopped on the same error at iteration 280 of the
-setup repair, so neither move is the cause; it was not traced further. The GDS was streamed from the routed database without the ECO
+setup repair, so neither move is the cause. A third with buffer removal left out
+(``SKIP_BUFFER_REMOVAL=1``) ran through the setup repair (its WNS column ended at -19.4 ps)
+and the hold repair, and went on to detailed routing, so the ECO stage now leaves buffer
+removal out (``8d80df3``); that stage was not run to GDS or sign-off in this run. The GDS was streamed from the routed database without the ECO
 stage (``make gds ECO=0``), and the hand-off views, the sign-off run (``--record``), the BIST
 power run and the project's scripts were run on it side by side rather than in the order of
 ``make signoff``.

@@ -43,7 +43,7 @@ The specification, model, RTL, testbench, constraints, the flow to GDS, the hand
 
 The block is **signed off** and released as 1.0. The closure run mended what the outline at 1.5:1 had left open (run record *Closure at 1.5:1*): the grid has five M9 straps a bump column and wider M8 rows, the upper clock buffers stand apart, the macro and slew buffers of the clock tree hang no long wire on an upper tree net, every scan input has a port buffer, paths from input ports keep 50 ps of hold margin before routing, and the ECO stage repairs hold behind input ports at the register pins and routes to zero markers.
 
-Release 1.1 is on `main` and is not signed off. Its changes, each judged at the clock tree stage first (run record *Power recovery*): a clock gate in front of each macro, enabled by its chip enable; clock gates on the verdict slots, the counters, the table read register and the config hub's seed and table registers; 58 groups of spare cells over every channel and band, with spare flip-flops in the chains; the 24 scan ports placed from the floorplan under the lane channels, with each chain ordered from its `scan_in` to its `scan_out` and ending on ungated registers; and early arcs, derated clock-tree latency arcs and a footprint check against release 1.0's abstract in the hand-off views. A smaller clock tree was tried and not taken. The register and macro gates hang on the leaves of the tree as `ICGx8DC`, and leaves of port registers that come early get a delay buffer. The capture mode now leaves `scan_en` free, with 40% of the shift period outside the block and a 10 ns bound to every scan flip-flop and clock gate. The second routed run (`6e1bb47`) meets both power targets, hold, IR drop and LVS, and every port has its buffer; it misses setup at SS by 16.7 ps on one hub endpoint and has 48 slew pins, both of which the ECO stage repairs but which it did not reach, port skew by 0.07 ps on one band register, clock pin slew at TT on two registers, and one DRC marker. Its ECO stage stopped on GRT-0703 in its setup repair, which is not traced, and `make handoff` stopped on the capture mode's models, whose `scan_en` hold arc to `ring_clk` the boundary measurement does not find (the crossing constraints make that hold false). Neither the ECO stage nor the hand-off views of release 1.1 have run to the end on a database of the current RTL.
+Release 1.1 is on `main` and is not signed off. Its changes, each judged at the clock tree stage first (run record *Power recovery*): a clock gate in front of each macro, enabled by its chip enable; clock gates on the verdict slots, the counters, the table read register and the config hub's seed and table registers; 58 groups of spare cells over every channel and band, with spare flip-flops in the chains; the 24 scan ports placed from the floorplan under the lane channels, with each chain ordered from its `scan_in` to its `scan_out` and ending on ungated registers; and early arcs, derated clock-tree latency arcs and a footprint check against release 1.0's abstract in the hand-off views. A smaller clock tree was tried and not taken. The register and macro gates hang on the leaves of the tree as `ICGx8DC`, and leaves of port registers that come early get a delay buffer. The capture mode now leaves `scan_en` free, with 40% of the shift period outside the block and a 10 ns bound to every scan flip-flop and clock gate. The second routed run (`6e1bb47`) meets both power targets, hold, IR drop and LVS, and every port has its buffer; it misses setup at SS by 16.7 ps on one hub endpoint and has 48 slew pins, both of which the ECO stage repairs but which it did not reach, port skew by 0.07 ps on one band register, clock pin slew at TT on two registers, and one DRC marker. Its ECO stage stopped on GRT-0703 in its setup repair; a repeat on the same database ran through with buffer removal left out, which the ECO stage now does (`8d80df3`, not yet run to GDS), and `make handoff` stopped on the capture mode's models, whose `scan_en` hold arc to `ring_clk` the boundary measurement does not find (the crossing constraints make that hold false). Neither the ECO stage nor the hand-off views of release 1.1 have run to the end on a database of the current RTL.
 
 Power and IR drop rest on the macros' typical-only Liberty and are estimates. The macro clock gate's gain inside the macros rests on the macro model, which charges every clock edge and changes its read data on every unread edge; a macro that stops its own clock when idle would show almost none of it. The block is one flat level, so flat timing across a hierarchy does not apply. The specification's clock-tree slew script applies only where the SDC limits clock-path slew, which it does not; sign-off's clock pin slew check is given in the table.
 
@@ -55,7 +55,7 @@ Known weaknesses:
 - Release 1.0 passes port skew at SS with 1.6 ps to spare, hold at FF with 5.8 ps and setup at SS with 24.6 ps. The ECO stage's own reading of hold on the extracted design was 20 to 30 ps worse than sign-off's, which was not traced.
 - Release 1.0's closure run reused its clone's build; no single `make signoff` ran from an empty `build/` to SIGNOFF PASS for it, though one of `efc7f9f` later gave the same figures.
 - Release 1.0's timing models carry only the late clock-to-output, and its integration manual's ring-hop slacks were read with ideal clocks, under which the models' clock-tree latency arcs hide the block's own skew (97 ps on `ring_clk` at SS). The flow now writes early models and times the chip-style top with propagated clocks (hold 322.9 / 226.1 / 168.5 ps at SS / TT / FF on release 1.0's database, against the 483.5 / 353.8 / 274.9 ps given before); the committed views are still release 1.0's.
-- Release 1.1's second routed run is the routed database without the ECO stage, whose setup repair stopped on GRT-0703; the cause is not traced, and the ECO stage has not run on a database of the current RTL. Its port skew (58.9 ps against 58.8 ps) rests on the clock tree stage's delay buffers for early port register leaves, steered by the port register mean, while sign-off measures from the mean of every register, which lay 34 ps after the port register mean at SS on this database and 14 ps in the first routed run. The clock pin slew on lane 0's verdict slot registers (67.7 ps at TT) was not traced. The global placer diverges on every run of this design and reverts to a snapshot; which one it keeps turns on small changes of its input (run record *Release 1.1, second routed run*, global placement).
+- Release 1.1's second routed run is the routed database without the ECO stage, whose setup repair stopped on GRT-0703, also with pin swapping and gate cloning left out. With buffer removal left out the repair ran through, and the ECO stage now leaves it out (`8d80df3`), but the ECO stage has not run to GDS on a database of the current RTL. Its port skew (58.9 ps against 58.8 ps) rests on the clock tree stage's delay buffers for early port register leaves, steered by the port register mean, while sign-off measures from the mean of every register, which lay 34 ps after the port register mean at SS on this database and 14 ps in the first routed run. The clock pin slew on lane 0's verdict slot registers (67.7 ps at TT) was not traced. The global placer diverges on every run of this design and reverts to a snapshot; which one it keeps turns on small changes of its input (run record *Release 1.1, second routed run*, global placement).
 - Release 1.1's chain order moves a few end cells and crossing cells a few micrometres towards their ports or neighbours (16 to 20 at global placement), and crossings between lanes 3 and 4 and between lanes 0 and 1 come within about 5 um of the hop limit. Their timing is judged in the first routed run's sign-off timing, not apart.
 - The hand-off model check at `553497c` failed in shift: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so with every chain end behind a lane clock gate no `scan_out` arc was timed. The hand-off sessions hold the flip-flops' SE pins at 1 instead (`25c2f36`), and `make handoff` at that commit passed every check on that database; release 1.0's shift models, which had one `scan_out` arc, carried the same gap. At `6e1bb47` the capture mode's models stop the hand-off, because `write_timing_model` gives `scan_en` a hold arc to `ring_clk` that the boundary measurement does not find.
 - The pending list keeps only the rows that the locked list allows (keys of `handan_trm`), so a miss of one of the project's own scripts, such as the hand-off above, is written here and in the run records and not in `signoff/pending`.

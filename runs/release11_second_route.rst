@@ -123,7 +123,9 @@ A second attempt on the same routed database with pin swapping and gate cloning 
 setup repair, so neither move is the cause. A third with buffer removal left out
 (``SKIP_BUFFER_REMOVAL=1``) ran through the setup repair (its WNS column ended at -19.4 ps)
 and the hold repair, and went on to detailed routing, so the ECO stage now leaves buffer
-removal out (``8d80df3``); that stage was not run to GDS or sign-off in this run. The GDS was streamed from the routed database without the ECO
+removal out (``8d80df3``). That repeat rewired 11,238 of 11,648 touched nets, and its detailed
+routing stood at 12,216 violations 80% through its first pass after 11 minutes when it was
+stopped; it was not run to GDS or sign-off. The GDS was streamed from the routed database without the ECO
 stage (``make gds ECO=0``), and the hand-off views, the sign-off run (``--record``), the BIST
 power run and the project's scripts were run on it side by side rather than in the order of
 ``make signoff``.

@@ -260,7 +260,8 @@ proc delay_early_leaves {port_names reference early_by rounds} {
     }
 }
 set reference [mean_arrival $port_names]
-delay_early_leaves $port_names $reference 15.0 2
+set early_by 15.0
+delay_early_leaves $port_names $reference $early_by 2
 
 # a register at the far end of a long leaf wire saw a clock edge slower than 60 ps; such a
 # pin gets a buffer of its own beside it, on the same leaf net, and so takes its clock one
@@ -387,7 +388,7 @@ estimate_parasitics -placement
 # when the delays were placed (lane 2 front leaves at 497 ps against a mean of 532 ps on a
 # placement of 27959ba), so the delays are placed again on the legal placement. The global
 # route stage repairs the hold that they take from paths into these registers.
-delay_early_leaves $port_names $reference 15.0 2
+delay_early_leaves $port_names $reference $early_by 2
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

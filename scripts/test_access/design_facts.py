@@ -220,15 +220,15 @@ def mode_values():
 
 
 def scan_enable_settle():
+    """The bound on scan_en's tree in ns, from the capture mode, which times it against the shift period."""
     text = read("scan")
-    return int(find(r"set_max_delay -from \[get_ports scan_en\] (\d+)", text, "the scan_en delay").group(1)) / 1000
+    block = r'if \{\$timing_mode eq "capture"\} \{\n(?:    .*\n)*?    set_max_delay -ignore_clock_latency -from \[get_ports scan_en\] (\d+)'
+    return int(find(block, text, "the capture mode's scan_en delay").group(1)) / 1000
 
 
 def capture_scan_enable(modes):
     """scan_en in the capture pulses: low, where the capture mode leaves it free to time its tree."""
     if "scan_en" in modes["capture"]:
         return modes["capture"]["scan_en"]
-    text = read("scan")
-    find(r'if \{\$timing_mode eq "capture"\} \{\n(?:    .*\n)*?    set_max_delay -ignore_clock_latency -from \[get_ports scan_en\] \d+',
-         text, "the capture mode's scan_en delay")
+    scan_enable_settle()
     return 0

@@ -79,11 +79,16 @@ module mbist_controller #(
   assign bist_write  = element == ELEMENT_W0 || second;
   assign bist_data   = background ^ second;
 
+  // start_previous follows the start bit in reset too, so a rise in the first cycle after the
+  // reset starts a run or is refused, and a bit already set in the reset has no rise left
+  always_ff @(posedge clk) begin
+    start_previous <= start;
+  end
+
   // A reset ends a run. A start bit set during the reset, or still set when it ends, is
-  // refused until it is cleared, because start_previous hides its rise from the run.
+  // refused until it is cleared.
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_previous <= 1'b1;
       bist_running   <= 1'b0;
       bist_done      <= 1'b0;
       bist_refused   <= start;
@@ -93,7 +98,6 @@ module mbist_controller #(
       second         <= 1'b0;
       bist_address   <= 11'd0;
     end else begin
-      start_previous <= start;
       bist_clear     <= bist_starting;
       bist_check     <= bist_enable & ~bist_write;
 

@@ -1088,6 +1088,8 @@ task automatic test_overlap();
   logic [31:0] data;
   longint started;
   int status;
+  int refused_count;
+  int running_count;
   read_case(0, "workload", 1);
   power_up();
   start_tck();
@@ -1211,6 +1213,41 @@ task automatic test_overlap();
   bist_scan(0, captured);
   if (captured[3:0] != 4'b0000)
     fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
+
+  // start updated from 0.4 ns before to 2.0 ns after the end of a 12 ns core reset, in steps of 0.1 ns;
+  // tck and clk are not related, so the cases also meet clk at different phases
+  refused_count = 0;
+  running_count = 0;
+  for (int step = 0; step < 25; step++) begin
+    real after;
+    after = 0.1 * step - 0.4;
+    tap_dr_pause(BIST_BITS, 64'd1, shifted);
+    @(posedge tck);
+    fork
+      begin
+        // the update is at the fifth tck edge from here, 50 ns on
+        wait_ns(38.0 - after);
+        pulse_core_reset(12.0);
+      end
+      tap_update();
+    join
+    wait_ns(300.0);
+    bist_scan(1, captured);
+    if (captured[3:0] == 4'b1001)
+      refused_count++;
+    else if (captured[3:0] == 4'b0011)
+      running_count++;
+    else
+      fail($sformatf("BIST start updated %.1f ns after a core reset ends: BIST_CTRL %04h, expected refused or running",
+                     after, captured));
+    bist_scan(0, captured);
+    bist_scan(0, captured);
+    if (captured[3:0] != 4'b0000)
+      fail($sformatf("BIST_CTRL %04h after the start bit was cleared", captured));
+  end
+  note($sformatf("BIST start around the end of a core reset: %0d refused, %0d running", refused_count, running_count));
+  if (refused_count == 0 || running_count == 0)
+    fail("BIST start around the end of a core reset: the cases did not reach both sides of the reset's end");
 
   // the names follow the loaded rules again
   load_tables(0);

@@ -493,6 +493,12 @@ handoff-faults:
 		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
 		--percent 0 > $(HANDOFF_FAULTS)/wrong_corner.txt
 	grep -q "FAIL: func_fast_as_slow" $(HANDOFF_FAULTS)/wrong_corner.txt
+	grep -v "^unchecked_hold" $(HANDOFF_WORK)/capture_slow.derated.tsv > $(HANDOFF_FAULTS)/hold_unread.tsv
+	! $(PYTHON) scripts/handoff/fold_derates.py --raw $(HANDOFF_WORK)/capture_slow.raw.lib \
+		--figures $(HANDOFF_FAULTS)/hold_unread.tsv --sdc $(HANDOFF_DIR)/handan_trm_capture.sdc \
+		--out $(HANDOFF_FAULTS)/hold_unread.lib --early-out $(HANDOFF_FAULTS)/hold_unread_early.lib \
+		2> $(HANDOFF_FAULTS)/hold_unread.txt
+	grep -q "model arc without a measured figure: hold scan_en rise ring_clk rise" $(HANDOFF_FAULTS)/hold_unread.txt
 	! $(PYTHON) scripts/handoff/check_models.py --early func_slow_late_as_early $(HANDOFF_DIR)/handan_trm_func_slow.lib \
 		$(HANDOFF_WORK)/flat_func_slow.tsv $(HANDOFF_DIR)/handan_trm_func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
 		--percent 0 > $(HANDOFF_FAULTS)/late_as_early.txt

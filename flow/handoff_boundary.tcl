@@ -40,6 +40,15 @@ proc write_boundary {file} {
         }
     }
 
+    # A capture clock edge that an input reaches with a setup check but no hold check, such as
+    # scan_en at the ring_clk registers where the crossing constraints make hold false, gets a
+    # row of its own, so that the model's hold arc there can be told from a missed figure.
+    dict for {key value} $figures {
+        lassign $key kind name transition clock clock_edge
+        if {$kind ne "setup" || [dict exists $figures [list hold $name $transition $clock $clock_edge]]} continue
+        dict set figures [list unchecked_hold $name $transition $clock $clock_edge] 0.0
+    }
+
     foreach port [all_outputs] {
         set name [get_full_name $port]
         foreach {side kind} {max output min early_output} {

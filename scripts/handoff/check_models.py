@@ -44,6 +44,8 @@ def model_figures(model, loads):
 def expected(flat, early):
     chosen = {}
     for key, value in flat.items():
+        if key[0] == "unchecked_hold":
+            continue
         if key[0] == "early_output":
             if early:
                 chosen[("output",) + key[1:]] = value

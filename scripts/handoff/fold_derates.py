@@ -25,9 +25,26 @@ def fold(model, figures, loads, early):
     edits = []
     used = set()
     missing = []
+    dropped = []
     for arc in model.arcs():
         if arc.kind is None:
             raise LibertyError(f"{arc.pin}: no fold for timing_type {arc.timing_type}")
+        keys = [arc.key(transition) for transition in arc.tables()]
+        unchecked = [("unchecked_hold",) + key[1:] in figures for key in keys]
+        if arc.kind == "hold" and all(unchecked):
+            # write_timing_model writes a hold arc where the flat timing has none, because an
+            # exception makes that hold false: the arc is left out of the model
+            for key in keys:
+                if key in figures:
+                    raise LibertyError(f"{' '.join(key)}: measured and also unchecked")
+            start, end = arc.group.span
+            line_start = model.text.rfind("\n", 0, start) + 1
+            line_end = model.text.find("\n", end) + 1
+            if not model.text[line_start:start].strip() and not model.text[end:line_end].strip():
+                start, end = line_start, line_end
+            edits.append(((start, end), ""))
+            dropped.append(f"{arc.pin} to {arc.clock} {arc.edge}")
+            continue
         for transition, table in arc.tables().items():
             key = arc.key(transition)
             if arc.kind == "output":
@@ -50,11 +67,11 @@ def fold(model, figures, loads, early):
             edits.append((span, '"' + ",".join(f"{value:.5f}" for value in folded) + '"'))
     kinds = set(SCALARS) | {output_kind}
     unused = sorted(" ".join(key) for key in figures if key[0] in kinds and key not in used)
-    return edits, missing, unused
+    return edits, missing, unused, dropped
 
 
 def write(model, figures, loads, early, path):
-    edits, missing, unused = fold(model, figures, loads, early)
+    edits, missing, unused, dropped = fold(model, figures, loads, early)
     if missing or unused:
         for key in missing[:20]:
             print(f"fold_derates: model arc without a measured figure: {key}", file=sys.stderr)
@@ -66,6 +83,8 @@ def write(model, figures, loads, early, path):
     if not comment:
         fail(f"fold_derates: {model.path} has no comment attribute")
     note = "derates folded in, earliest clock to output" if early else "derates folded in"
+    for arc in dropped:
+        print(f"fold_derates: {path}: the hold arc of {arc} is left out, the flat timing has no hold check there")
     edits.append((comment[0][1], f'"written by flow/handoff.tcl with write_timing_model and '
                                  f'scripts/handoff/fold_derates.py, {note}"'))
     text = model.text
@@ -78,7 +97,7 @@ def write(model, figures, loads, early, path):
     with open(path + ".part", "w") as handle:
         handle.write(text)
     os.replace(path + ".part", path)
-    print(f"fold_derates: {path}: {len(edits) - 1} tables folded")
+    print(f"fold_derates: {path}: {len(edits) - 1 - len(dropped)} tables folded")
 
 
 def main():

@@ -56,7 +56,8 @@ def parse(text):
         if word == "}":
             if len(stack) == 1:
                 raise LibertyError(f"unbalanced '}}' at offset {start}")
-            stack.pop()
+            closed = stack.pop()
+            closed.span = (closed.span[0], end)
             index += 1
             continue
         following = stream[index + 1][0] if index + 1 < len(stream) else None

@@ -40,23 +40,23 @@ proc tree_leaves {root} {
 # buffer's input instead, a gate lengthened that net, whose far leaves then came up to
 # 250 ps late, more at FF than at SS. ICGx8DC drives such a group in about 40 ps.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
 set hung 0
+set grouped 0
 foreach entry $::register_gates {
     lassign $entry name root sinks
     set gate [$block findInst $name]
     set gated [[$gate findITerm GCLK] getNet]
     set count [dict create]
     set pins {}
-    set sum_x 0
-    set sum_y 0
     foreach sink $sinks {
         lassign $sink instance terminal
         set iterm [[$block findInst $instance] findITerm $terminal]
         dict incr count [[$iterm getNet] getName]
         lappend pins $iterm
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
     }
     set best ""
     dict for {leaf_name number} $count {
@@ -79,16 +79,53 @@ foreach entry $::register_gates {
     }
     $gate swapMaster $gate_master
     [$gate findITerm CLK] connect $clock_net
-    $gate setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
     $gate setPlacementStatus PLACED
     $gated setSigType CLOCK
+
+    # The registers of one gate can lie in two groups: lane 0's second verdict slot had 13 of
+    # them in one place and 3 about 95 um away, and its gate, at their mean, drove a 77 um wire
+    # with 67.7 ps of slew at TT once routed. The gate stands at the median of its registers,
+    # and those more than 30 um from it share a buffer in their own middle.
+    set gate_x [median [lmap iterm $pins { lindex [$iterm getAvgXY] 1 }]]
+    set gate_y [median [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]]
+    $gate setLocation $gate_x $gate_y
+    set far {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > 30 * $dbu} {
+            lappend far $iterm
+        }
+    }
+    set group_net $gated
+    if {[llength $far] > [llength $pins] / 2} {
+        puts "post_cts: $name: [llength $far] of [llength $pins] registers more than 30 um from it, left on the gate"
+        set far {}
+    }
+    if {[llength $far]} {
+        set group_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far { lindex [$iterm getAvgXY] 1 }]] / double([llength $far]))}]
+        set group_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far { lindex [$iterm getAvgXY] 2 }]] / double([llength $far]))}]
+        set group_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clkgroup_$grouped]
+        set group_net [odb::dbNet_create $block clkgroup_${grouped}_net]
+        $group_net setSigType CLOCK
+        [$group_buffer findITerm A] connect $gated
+        [$group_buffer findITerm Y] connect $group_net
+        $group_buffer setLocation $group_x $group_y
+        $group_buffer setPlacementStatus PLACED
+        puts [format "post_cts: %s: %d of %d registers more than 30 um from it on clkgroup_%d" \
+            $name [llength $far] [llength $pins] $grouped]
+        incr grouped
+    }
     foreach iterm $pins {
         $iterm disconnect
-        $iterm connect $gated
+        if {$iterm in $far} {
+            $iterm connect $group_net
+        } else {
+            $iterm connect $gated
+        }
     }
     incr hung
 }
-puts "post_cts: $hung register clock gates hung on the leaves of their registers"
+puts "post_cts: $hung register clock gates hung on the leaves of their registers, $grouped far groups buffered"
 
 # a clock pin gets a buffer of its own beside it, fed from the net it is on
 proc buffer_clock_pin {pin name} {

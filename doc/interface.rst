@@ -294,7 +294,7 @@ The instruction register is 4 bits and captures ``4'b0101``. Test-Logic-Reset se
      - BYPASS
      - 1 bit, captures 0
 
-BIST_CTRL captures ``[0]`` start as last written, ``[1]`` running, ``[2]`` done, ``[3]`` refused and ``[4+2k]`` and ``[5+2k]`` the fail flags of lane ``k``'s dictionary and transition macros. Update-DR takes the start bit from bit 0 and ignores the rest. A start bit that rises begins a run, or sets refused if a run may not start. A core reset ends a run. A start bit that is set while the core is in reset, or is still set when a core reset ends, shows refused until it is cleared, and no run starts from it. Clearing the start bit ends or abandons the run and clears done and refused. The fail flags are valid while done is set and keep their values until the next run starts. TEST_CTRL's update sets the test mode. A TAP reset clears the start bit and the test mode.
+BIST_CTRL captures ``[0]`` start as last written, ``[1]`` running, ``[2]`` done, ``[3]`` refused and ``[4+2k]`` and ``[5+2k]`` the fail flags of lane ``k``'s dictionary and transition macros. Update-DR takes the start bit from bit 0 and ignores the rest. A start bit that rises begins a run, or sets refused if a run may not start. A core reset ends a run. A start bit that is set while the core is in reset, or is still set when a core reset ends, shows refused until it is cleared, and no run starts from it. A start bit set within one ``clk`` period of the rise of ``rst_n`` either begins a run or shows refused. Clearing the start bit ends or abandons the run and clears done and refused. The fail flags are valid while done is set and keep their values until the next run starts. TEST_CTRL's update sets the test mode. A TAP reset clears the start bit and the test mode.
 
 Requests that meet
 ------------------

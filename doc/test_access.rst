@@ -395,7 +395,7 @@ For capture, ``scan_en`` falls at least 10 ns before the first capture pulse and
 Memory BIST
 -----------
 
-A run needs the core out of reset, every lane disabled and idle, no table command in progress and the test mode off. ``clk`` runs at 850 MHz, because the march is at speed. A start under other conditions sets refused and touches no macro. A core reset ends a run. A start bit that is set while the core is in reset, or is still set when a core reset ends, shows refused until it is cleared, and no run starts from it.
+A run needs the core out of reset, every lane disabled and idle, no table command in progress and the test mode off. ``clk`` runs at 850 MHz, because the march is at speed. A start under other conditions sets refused and touches no macro. A core reset ends a run. A start bit that is set while the core is in reset, or is still set when a core reset ends, shows refused until it is cleared, and no run starts from it. One set within one ``clk`` period of the rise of ``rst_n`` either starts a run or shows refused.
 
 A run takes 20,487 ``clk`` cycles (24.1 us) from the Update-DR that sets the start bit to done. The march ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}`` makes 10 operations on each of 2048 words, one a cycle (20,480 cycles). The start takes 3 cycles (two synchronizer stages and the running register), and done rises 4 cycles after the last read so that every fail flag has settled.
 

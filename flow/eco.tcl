@@ -39,6 +39,54 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] nets_before cells_before
 
+# Sign-off holds the port registers of clk to 58.8 ps (5% of the period) around the mean clock
+# arrival of the registers of clk at SS, each read midway between its early and late arrival,
+# as the SDC's own helper measures it. The tree stage steers by an estimate, and in the second
+# routed run of release 1.1 a west band register came 58.9 ps early once routed, where this
+# session read the same figure. A leaf whose port registers come more than 50 ps early gets a
+# BUFx12f in front of its loads, about 20 ps later.
+proc early_port_leaves {limit} {
+    set port_pins [dict create]
+    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end is_path_delay] || ![$end is_check]} continue
+        if {[get_name [get_property $end endpoint_clock]] ne "clk"} continue
+        dict set port_pins [get_full_name [get_property $end endpoint_clock_pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        dict set port_pins [get_full_name $pin] 1
+    }
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr {[dict get $means slow] * 1e12}]
+    set leaves [dict create]
+    set worst 0.0
+    dict for {pin corners} $pins {
+        set full [sta::get_full_name $pin]
+        if {![dict exists $port_pins $full]} continue
+        set early [expr {$mean - [dict get $corners slow] * 1e12}]
+        set worst [expr {max($worst, $early)}]
+        if {$early > $limit} {
+            dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $full]]] $full
+        }
+    }
+    puts [format "eco: port registers of clk at SS against a mean of %.1f ps, the earliest %.1f ps before it" $mean $worst]
+    return $leaves
+}
+set delayed 0
+dict for {leaf registers} [early_port_leaves 50.0] {
+    set net [get_nets -of_objects [get_pins [lindex $registers 0]]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
+        -buffer_name eco_clkdelay_$delayed -net_name eco_clkdelay_net_$delayed
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    puts "eco: [llength $registers] port registers on $leaf more than 50 ps early, [llength $loads] loads behind eco_clkdelay_$delayed"
+    incr delayed
+}
+if {$delayed} {
+    early_port_leaves 50.0
+}
+
 # repair on the extracted parasitics: slew and capacitance first, then setup, then hold; the
 # margins cover the wires that the router will lay anew
 set_dont_use $::env(DONT_USE_CELLS)

@@ -251,11 +251,11 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge, and the flow's tree builder balances the ungated register tree against the lanes' gated trees from there. The tree builder would put the macro clock gates on the early tree of the lane clock gates, which reaches them 200 to 300 ps before the lane registers, so their clock pins leave the clock net before the tree is built. After the tree, each macro clock gate stands beside its macro's clock pin and drives it alone, sized up to ``ICGx8DC`` for the pin's 25 fF, and it joins the register tree on the leaf within 40 um whose registers come nearest the mean arrival of the port registers. Gate and wire clock each macro about 45 ps after that leaf at the slow corner, which takes the place of the 55 ps buffer that delayed each dictionary before the gates were added. The transition macros are clocked as late, which the B stage pays for.
 
-The register clock gates (verdict slots, counters, table read register, hub registers) are fed from ``clk`` itself and would each leave the tree builder a small tree of three to five buffers, which it balanced by taking the whole register tree about 100 ps later. Their registers therefore move onto the gate's clock net before the tree is built, so that the tree builder clusters them with their neighbours as plain sinks. After the tree, each gate hangs on the leaf net that clocks most of its registers, stands at their middle and drives them itself, sized up to ``ICGx8DC``, so its registers are clocked about 40 ps after that leaf. The dictionary and transition seed gates take the net above that leaf instead, one buffer sooner, because the seed registers launch into every lane's T stage. The upper tree stays as it was built, because a gate hung on a leaf buffer's input lengthened a net whose far leaves then came up to 250 ps late, more at FF than at SS.
+The register clock gates (verdict slots, counters, table read register, hub registers) are fed from ``clk`` itself and would each leave the tree builder a small tree of three to five buffers, which it balanced by taking the whole register tree about 100 ps later. Their registers therefore move onto the gate's clock net before the tree is built, so that the tree builder clusters them with their neighbours as plain sinks. After the tree, each gate hangs on the leaf net that clocks most of its registers, stands at the median of their places and drives them itself, sized up to ``ICGx8DC``, so its registers are clocked about 40 ps after that leaf. Registers more than 30 um from the gate share a buffer in their own middle, unless they are more than half of them, because the registers of one verdict slot can lie in two groups about 95 um apart, and a gate between them drove a wire whose far clock pins came over the slew limit. The dictionary and transition seed gates take the net above that leaf instead, one buffer sooner, because the seed registers launch into every lane's T stage. The upper tree stays as it was built, because a gate hung on a leaf buffer's input lengthened a net whose far leaves then came up to 250 ps late, more at FF than at SS.
 
 The ungated registers that face a port, such as ``u_front.discarding`` in the west band and some of a lane's counters, are too few for a leaf of their own, so the tree builder hangs them on leaves of distant slices, up to 200 ps after the other port registers. After the tree is built, each such register more than 20 ps from the mean arrival of the port registers gets a leaf buffer beside it. The leaves of a band or a lane's slice within 80 um share a band buffer, and the band buffer is fed from the net of the ungated tree whose arrival brings its registers nearest that mean. A band buffer more than 100 um from that net stands halfway along the wire, and a band that no net brings nearer the mean keeps its leaves from the tree builder. A register clock pin whose slew is over 45 ps at the slow corner gets a buffer of its own beside it on the same leaf net, so that register is clocked one buffer later than its leaf. Port registers are left on their leaves. A leaf whose port registers come more than 15 ps before their mean on average gets a buffer in front of all its loads (about 30 ps at SS), and a second one if it is still that early, once after the tree and again on the legal placement after repair, because the tree builder balances the lanes' gated trees against the register tree only coarsely. A macro clock gate more than 40 um from every leaf is fed by a repeater beside the nearest leaf buffer, on that buffer's input net. Fed straight from those nets, the long wires of the macro and slew buffers slowed the edges of nets that already fed several leaves to up to 366 ps. The buffers that drive other buffers or clock gates keep about 2 um of free row on each side, and one of two such buffers within 5.4 um across and four rows up or down moves 5.4 um aside, because two of them one above the other in a channel made the worst point of the VSS drop (22.5 mV, where one of them moved 6 um aside gave 14.8 mV).
 
-Sign-off holds the port registers of each clock within 5% of the period (58.8 ps for ``clk``) of the mean arrival of every register of that clock at every corner, and every register clock pin under 60 ps of slew at the typical corner. That mean is taken midway between the early and the late arrival of every register. In the first routed run of release 1.1 it lay about 14 ps after the mean of the port registers alone, and sign-off read the earliest port registers about 24 ps before the late arrival that the flow reads, which is about the 5% early derate. The early side therefore binds, and a port register 32 ps before the port register mean at the clock tree stage came 63.8 ps before the mean at sign-off. At the clock tree stage, with wires estimated from the placement, the mean of every register came 44 ps after the port register mean, against 14 ps at sign-off, so the stage steers the port registers by their own mean and holds the early side to 15 ps.
+Sign-off holds the port registers of each clock within 5% of the period (58.8 ps for ``clk``) of the mean arrival of every register of that clock at every corner, and every register clock pin under 60 ps of slew at the typical corner. That mean is taken midway between the early and the late arrival of every register. In the first routed run of release 1.1 it lay about 14 ps after the mean of the port registers alone, and sign-off read the earliest port registers about 24 ps before the late arrival that the flow reads, which is about the 5% early derate. The early side therefore binds, and a port register 32 ps before the port register mean at the clock tree stage came 63.8 ps before the mean at sign-off. At the clock tree stage, with wires estimated from the placement, the mean of every register came 44 ps after the port register mean, against 14 ps at sign-off, so the stage steers the port registers by their own mean and holds the early side to 15 ps. The ECO stage then reads the routed arrivals with the helper that the constraints use for the mean, which gives sign-off's figures, and puts a buffer in front of the loads of each leaf whose port registers come more than 50 ps before the mean.
 
 Resets
 ~~~~~~

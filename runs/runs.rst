@@ -269,3 +269,21 @@ respectively, in the functional mode.
      - 1
      - 55,497 (672 spare)
      - `Release 1.1, second routed run <release11_second_route.rst>`_
+   * - the second routed run's database (``6e1bb47``), its ECO stage repeated without buffer removal; ended by the memory limit beside this run's detailed routing
+     - ECO detailed routing (stopped)
+     - -25.3 ps before repair
+     - -740.7 ps before repair
+     - +0.5 ps before repair
+     - 0
+     - 1,204 after the second pass
+     - not counted
+     - `Release 1.1, third routed run <release11_third_route.rst>`_
+   * - release 1.1, third routed run, ``make gds`` from an empty ``build/`` (``0f13948``, clock tree at ``98bf0b4``, ECO stage at ``a4945a7``), ``make signoff`` at ``d83b48c``
+     - sign-off (SIGNOFF FAIL, drc and rebuilt open)
+     - +8.1 ps
+     - 0
+     - +6.2 ps (FF)
+     - 0
+     - 3
+     - 54,004 (672 spare)
+     - `Release 1.1, third routed run <release11_third_route.rst>`_

@@ -279,7 +279,7 @@ respectively, in the functional mode.
      - not counted
      - `Release 1.1, third routed run <release11_third_route.rst>`_
    * - release 1.1, third routed run, ``make gds`` from an empty ``build/`` (``0f13948``, clock tree at ``98bf0b4``, ECO stage at ``a4945a7``), ``make signoff`` at ``d83b48c``
-     - sign-off (SIGNOFF FAIL, drc and rebuilt open)
+     - sign-off (SIGNOFF OPEN, drc and rebuilt open)
      - +8.1 ps
      - 0
      - +6.2 ps (FF)

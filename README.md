@@ -10,7 +10,7 @@ Targets
 
 Release 1.0 is signed off at commit `08234db` (run record *Closure at 1.5:1*, `runs/closure.rst`): `make signoff SIGNOFF_FLAGS=--record` gives **SIGNOFF PASS** with nothing pending, and `signoff run signoff/handan_trm.toml --release` passes on the same build. A `make signoff` of `efc7f9f` (documents only after `08234db`) from a clean clone with an empty `build/` gave the same figures. To rebuild release 1.0, check out `08234db` and run `make signoff` with an empty `build/`.
 
-Release 1.1 is **not signed off**. Its figures below come from its third routed run (run record *Release 1.1, third routed run*, `runs/release11_third_route.rst`). `make gds` ran in a clean clone with an empty `build/` on 8 threads, its stages at the commits that last changed their inputs (`0f13948` to placement, `98bf0b4` for the clock tree, `a4945a7` from the ECO stage on), and `make signoff SIGNOFF_FLAGS=--record` at `d83b48c` then found every flow stage up to date and ran the hand-off views, the sign-off run and the project's scripts. The sign-off run, repeated at `3c3968d` with the pending list keyed as sign-off names its items, ends in SIGNOFF FAIL with nothing failed and two checks open, DRC and the committed views, each in `signoff/pending`. The levers of power recovery are in the run record *Power recovery* (`runs/power_recovery.rst`).
+Release 1.1 is **not signed off**. Its figures below come from its third routed run (run record *Release 1.1, third routed run*, `runs/release11_third_route.rst`). `make gds` ran in a clean clone with an empty `build/` on 8 threads, its stages at the commits that last changed their inputs (`0f13948` to placement, `98bf0b4` for the clock tree, `a4945a7` from the ECO stage on), and `make signoff SIGNOFF_FLAGS=--record` at `d83b48c` then found every flow stage up to date and ran the hand-off views, the sign-off run and the project's scripts. The sign-off run, repeated at `3c3968d` with the pending list keyed as sign-off names its items, ends in SIGNOFF OPEN: 27 checks pass, none fails, and two are open, DRC and the committed views, each in `signoff/pending`. The levers of power recovery are in the run record *Power recovery* (`runs/power_recovery.rst`).
 
 | target | specification | release 1.0 (`08234db`) | release 1.1, third routed run (`d83b48c`, not signed off) | run |
 | --- | --- | --- | --- | --- |

@@ -152,7 +152,8 @@ The lock check is not applicable in a clone without the locked originals beside 
      - 29 of 30 and 20 of 20; 100% and 99.75%
      - the same; the survivor is ``transition_enable`` stuck at 1 in lane 2
 
-The DRC markers lie in the sampled windows (185 of 925). At each, the router placed a via
+The DRC markers lie in the sampled windows (185 of 925), and a second draw (``--seed 2``)
+read the same three. At each, the router placed a via
 (``VIA12``) on the M1 of a register clock gate's CLK pin, 4 nm across and 18 nm up from a V1
 cut that ``ICGx8DC`` draws inside that same pin, which ties the pin's M1 to its own M2
 strap. The deck's corner-to-corner rule for two V1 with M2 end-caps is 23 nm, and the
@@ -172,7 +173,8 @@ allowance), clock tree buffers and gates 5.85 mW, register clock pins 2.55 mW, r
 
 Not run or not passed:
 
-- DRC of the deck's other draws (``--seed``) was not run.
+- DRC was read on the default draw and on one more (``signoff run --only drc --seed 2``),
+  which gave the same three markers; the draws 3 to 5 that release 1.1 asks for were not run.
 - The hand-off views are built and checked but not committed, so ``handoff/`` keeps release
   1.0's views and sign-off's rebuilt check stays open.
 - The clock tree stage's change was judged on this run alone; no stage of another placement

@@ -55,7 +55,7 @@ Known weaknesses:
 - One branch is not covered (`rtl/ring_node.sv`, an acknowledge that arrives in the confirming cycle). With a core reset of at least its minimum length it cannot be reached in a simulation without delays; `tb/README.rst` gives the cycle count.
 - Tokens longer than 8 bytes can share a fold and so alias under every seed, as the specification states. The dictionary's capacity of 192 tokens holds for random tokens; some structured token sets need far more seeds, or none within the search bound.
 - Release 1.1 keeps +8.1 ps of setup at SS on a west input path of lane 5, against its own floor of +15 ps, +6.2 ps of hold at FF and 8.8 ps of port skew margin. The flow's own final report read +20.8 ps on the same database, so the ECO stage's 15 ps margin did not reach sign-off's figure on that path.
-- The router places a via on the M1 of an `ICGx8DC` clock pin next to a V1 that the cell draws inside the same pin, which breaks V1.S.2; its rules know no such corner spacing. The three markers of release 1.1 lie in the drawn windows only, and the deck's other draws were not run.
+- The router places a via on the M1 of an `ICGx8DC` clock pin next to a V1 that the cell draws inside the same pin, which breaks V1.S.2; its rules know no such corner spacing. The deck draws 185 of the die's 925 windows; the default draw and a second one (`--seed 2`) read the same three markers, and no other draw was run.
 - Release 1.0's closure run reused its clone's build; no single `make signoff` ran from an empty `build/` to SIGNOFF PASS for it, though one of `efc7f9f` later gave the same figures.
 - The committed views are release 1.0's. Its timing models carry only the late clock-to-output, and its integration manual's ring-hop slacks were read with ideal clocks, under which the models' clock-tree latency arcs hide the block's own skew (97 ps on `ring_clk` at SS). The flow writes early models and times the chip-style top with propagated clocks (ring-hop hold 227.1 / 152.4 / 104.9 ps at SS / TT / FF on release 1.1's third routed run).
 - The global placer diverges on every run of this design and reverts to a snapshot, and which one it keeps turns on small changes of its input (run record *Release 1.1, second routed run*, global placement).

@@ -44,7 +44,7 @@ lassign [snapshot] nets_before cells_before
 # as the SDC's own helper measures it. The tree stage steers by an estimate, and in the second
 # routed run of release 1.1 a west band register came 58.9 ps early once routed, where this
 # session read the same figure. A leaf whose port registers come more than 50 ps early gets a
-# BUFx12f in front of its loads, about 20 ps later.
+# BUFx12f in front of its loads, as in the clock tree stage.
 proc early_port_leaves {limit} {
     set port_pins [dict create]
     foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {

@@ -87,7 +87,7 @@ The project needs the tools installed on the ASAP7 machine: OpenROAD-flow-script
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; about 16 minutes from a clean clone with an empty HOME on an idle machine (commit `b099022`), 20.5 minutes at `08234db` beside the release run, 15.2 minutes at `e0eed77` on seven cores beside release 1.1's first routed run, 19.3 minutes at `6e1bb47` on seven cores beside the second |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on that database; 11.6 minutes from a clean clone with an empty HOME (commit `56597e1`), with a DRC run of the sign-off command beside it |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make signoff` | the whole flow to GDS (ECO stage included), `make handoff`, the sign-off run, the BIST load's power and IR run, and the project's own scripts: peak IR, `check_floorplan` on the final database with its hop and scan port fault runs, the gate-level scan, four-state and BIST runs, the spare list, the power breakdown, the worst-path excerpts, the clock report, and the fault runs of each |
 | `make test-access` | the test access description (TAP, sequences, chains with their cell order, BIST procedure) from the final database, in `build/test_access/`; the gate-level runs read it |

@@ -8,18 +8,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # band share a band buffer, which takes the tree net whose arrival brings them nearest the
 # mean of the port registers.
 
-# port registers of clk: capture from inputs and launch to outputs, without set_max_delay paths
-set port_pins [dict create]
-foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    if {[$end is_path_delay] || ![$end is_check]} continue
-    if {[get_name [get_property $end endpoint_clock]] ne "clk"} continue
-    dict set port_pins [get_full_name [get_property $end endpoint_clock_pin]] 1
-}
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {![get_property $pin is_register_clock]} continue
-    if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
-    dict set port_pins [get_full_name $pin] 1
-}
+source $::env(DESIGN_FLOW_DIR)/port_registers.tcl
+set port_pins [clock_port_pins clk]
 
 proc mean_arrival {pins} {
     set total 0.0

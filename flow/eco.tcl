@@ -39,6 +39,8 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] nets_before cells_before
 
+source $::env(DESIGN_FLOW_DIR)/port_registers.tcl
+
 # Sign-off holds the port registers of clk to 58.8 ps (5% of the period) around the mean clock
 # arrival of the registers of clk at SS, each read midway between its early and late arrival,
 # as the SDC's own helper measures it. The tree stage steers by an estimate, and in the second
@@ -46,17 +48,7 @@ lassign [snapshot] nets_before cells_before
 # session read the same figure. A leaf whose port registers come more than 50 ps early gets a
 # BUFx12f in front of its loads, as in the clock tree stage.
 proc early_port_leaves {limit} {
-    set port_pins [dict create]
-    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        if {[$end is_path_delay] || ![$end is_check]} continue
-        if {[get_name [get_property $end endpoint_clock]] ne "clk"} continue
-        dict set port_pins [get_full_name [get_property $end endpoint_clock_pin]] 1
-    }
-    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-        if {![get_property $pin is_register_clock]} continue
-        if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
-        dict set port_pins [get_full_name $pin] 1
-    }
+    set port_pins [clock_port_pins clk]
     lassign [::clock_arrival::measure clk] name pins means
     set mean [expr {[dict get $means slow] * 1e12}]
     set leaves [dict create]

@@ -179,3 +179,7 @@ Not run or not passed:
   1.0's views and sign-off's rebuilt check stays open.
 - The clock tree stage's change was judged on this run alone; no stage of another placement
   was run with it.
+- After this run the ECO stage's comment changed (``39ef2d4``), and the clock tree and ECO
+  stages came to share one procedure for the port registers (``2017753``), which returns the
+  same 1,086 registers in the same order on this run's final database; neither stage was run
+  again.

@@ -35,8 +35,8 @@ FLOORPLAN_INPUTS := flow/plan.py flow/protect.tcl flow/scan_clock.tcl flow/scan_
 PLACE_INPUTS := flow/global_place.tcl flow/spare_cells.tcl flow/detail_place.tcl flow/scan_enable.tcl flow/test_buffers.tcl flow/supplies.tcl flow/layer_rc.tcl flow/scan_clock.tcl flow/scan_stitch.tcl flow/scan_order.py
 CTS_INPUTS := flow/macro_clocks.tcl flow/post_cts.tcl flow/band_clocks.tcl flow/port_registers.tcl flow/scan_clock.tcl flow/supplies.tcl flow/layer_rc.tcl
 GRT_INPUTS := flow/supplies.tcl
-ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/port_registers.tcl flow/supplies.tcl
-ROUTE_INPUTS := flow/supplies.tcl scripts/route_gate.py
+ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/port_registers.tcl flow/cut_keepouts.tcl flow/supplies.tcl
+ROUTE_INPUTS := flow/detail_route.tcl flow/cut_keepouts.tcl flow/supplies.tcl scripts/route_gate.py
 
 
 .PHONY: synth floorplan global-place place cts grt route eco eco-steps gds early check-flow check-floorplan check-faults hop-fault scan-port-fault ci-flow place-report picture

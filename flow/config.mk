@@ -70,3 +70,4 @@ export DESIGN_SDC = $(SDC_FILE)
 
 # global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/supplies.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/detail_route.tcl

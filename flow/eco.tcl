@@ -269,6 +269,8 @@ set touched [lsort -unique [concat $touched $bordering]]
 set destroyed [destroy_wires $block $touched]
 puts "eco: [llength $touched] nets touched, $destroyed of them lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(DESIGN_FLOW_DIR)/cut_keepouts.tcl
+cell_cut_keepouts
 
 # A pin that the router finds without access point (DRT-1231) can belong to a net that was not
 # touched: the nets of its cell and of the cells beside it lose their wires too and routing

@@ -395,6 +395,8 @@ Stream pins are on the west edge and verdict pins on the east edge, grouped by l
 
 Signals use M1 to M7. The standard-cell rails are on M1 and M2 and the mesh on M5 and M6. M8 and M9 carry the grid from the bumps and hold no signal. The bumps lie on a 50 um grid at ``(25 + 50i, 25 + 50j)`` um from the die's lower left corner, seven columns (``i`` from 0 to 6) of five. A site is VDD when ``i`` is even and VSS when ``i`` is odd, so the M9 straps through a column of bump centres carry one rail. A column has five straps of 1.9 um, 4 um apart, since M9 may be no wider than 2 um. With one strap of 1.6 um a column and M8 rows of 1.6 um, the median VSS drop at the cells was 8.0 mV at the traffic load, and with these straps and rows 5.1 mV. Each bump feeds its rail at one point, its centre, on the middle strap of its column. The VSS columns stand at 75, 175 and 275 um, so the east edge lies 90.7 um from the nearest VSS column and is fed from one side only. M8 rows (1.9 um) of both rails therefore run every 6.25 um from 6.25 um above the south edge, a VDD row through every bump row with a VSS row 2.9 um above it (wide M8 needs 1.0 um of spacing). They carry four times the current of rows every 25 um for the same drop, so the 90 um to the east edge drops less than the 50 um between columns did with rows every 25 um. M7 straps (0.544 um) of both rails, in pairs every 25 um midway between bump columns (the first at 12.5 um, in the west band), take M8 down to the M6 mesh, so that no cell draws its current more than about 12 um along the mesh. They take about 6% of the M7 tracks.
 
+The router keeps 18 nm between two V1 cuts in every direction, while the deck asks for 23 to 30 nm corner to corner (V1.S.2 to V1.S.4). Many cells draw V1 of their own, inside a pin (the clock gates, the scan flip-flops, XOR2 and XNOR2) or as an obstruction. Before detailed routing, each such library cell gets in the database a V1 obstruction 12 nm wider on each side than each of its cuts, so the router's vias stay at least 30 nm from them. Pin access reads only a cell's own shapes, which is why the obstruction is the cell's and not a blockage of the block. The GDS takes its cells from the library's layout, so the obstructions reach only the router.
+
 Power
 -----
 

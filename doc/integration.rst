@@ -3,7 +3,7 @@ Handan-TRM integration
 
 Handan-TRM is delivered to the chip as one hard block, ``handan_trm``, in ASAP7. The chip holds four of them on one register ring, each with its own six AXI4-Stream lanes from the parsers and its own verdict ports to the policy engine. The function, the pipeline and the registers are given in the specification (*Handan-TRM specification*) and the interface manual (*Handan-TRM interface*). This manual gives what the chip needs to place, connect, power and time the block.
 
-Figures in this manual are from the final database of release 1.0, the closure run at 1.5:1 (run record *Closure at 1.5:1*), on a die of 365.742 x 244.62 um. That database passes sign-off in every mode at every corner.
+Figures in this manual are from the final database of release 1.1, its fourth routed run (run record *Release 1.1, fourth routed run*), on a die of 365.742 x 244.62 um. That database passes sign-off in every mode at every corner.
 
 Views
 -----
@@ -195,7 +195,7 @@ A budget is the time that the chip may take outside the block, counted from the 
 
 The budgets are 40% of the period for the TAP and scan ports in every mode, and for every port in shift. ``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are taken at the next rising edge.
 
-In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. The means below are the sign-off run's mean clock arrivals at the port registers in the functional mode, with the sign-off's ``BUFx2`` on each clock pin.
+In each mode's SDC the budgets name a reference register near the mean clock arrival (``-reference_pin``), so they hold as given with the netlist and parasitics. The timing models count from the block's clock pins, so at the chip an external delay is the budget plus the block's mean clock insertion delay. The means below are the clock arrivals at each clock's reference register, the register nearest the mean arrival of all its registers, in the sign-off run's functional mode, with the sign-off's ``BUFx2`` on each clock pin.
 
 .. list-table:: Mean clock insertion delay
    :header-rows: 1
@@ -205,17 +205,17 @@ In each mode's SDC the budgets name a reference register near the mean clock arr
      - typical
      - fast
    * - ``clk``
-     - 501.6 ps
-     - 376.2 ps
-     - 303.7 ps
+     - 485.6 ps
+     - 365.9 ps
+     - 296.5 ps
    * - ``ring_clk``
-     - 215.6 ps
-     - 162.9 ps
-     - 132.5 ps
+     - 197.3 ps
+     - 140.9 ps
+     - 109.1 ps
    * - ``tck``
-     - 116.5 ps
-     - 83.1 ps
-     - 64.3 ps
+     - 114.9 ps
+     - 82.6 ps
+     - 64.4 ps
 
 Clocks and resets
 -----------------
@@ -273,7 +273,7 @@ Register ring across the chip
 
 The four matchers form one ring with the chip's ring master. The master drives ``ring_in_*`` of the first matcher, each matcher's ``ring_out_*`` drives ``ring_in_*`` of the next, and the last matcher's ``ring_out_*`` returns to the master. Each ``ring_*_ready`` runs back against its data. A request carries a hop count that each node decrements, so the first matcher after the master answers hop 0, the second hop 1 and so on, and the matchers need no strap pins. Responses travel onward around the ring to the master.
 
-A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. The chip-style top times the hops with the late and early models and with ``ring_clk`` reaching every block pin at the same time. On the models of release 1.0's database, the hops leave the following slack for the wire between the blocks and the ``ring_clk`` skew between them.
+A ring hop between two matchers is a path from a register in one block to a register in the next within one ``ring_clk`` period. The ring budgets give each block 2,000 ps of the 4,000 ps period outside itself, so the hop has the whole period less the two blocks' own shares and the uncertainty. The chip-style top times the hops with the late and early models and with ``ring_clk`` reaching every block pin at the same time. On the released models, the hops leave the following slack for the wire between the blocks and the ``ring_clk`` skew between them.
 
 .. list-table::
    :header-rows: 1
@@ -282,16 +282,16 @@ A ring hop between two matchers is a path from a register in one block to a regi
      - setup slack
      - hold slack
    * - slow
-     - 2,639 ps
-     - 323 ps
-   * - typical
      - 3,041 ps
-     - 226 ps
+     - 225 ps
+   * - typical
+     - 3,314 ps
+     - 151 ps
    * - fast
-     - 3,264 ps
-     - 169 ps
+     - 3,464 ps
+     - 104 ps
 
-The hold slack comes from the early models. The figures that release 1.0 gave (hold 484, 354 and 275 ps, setup 2,736 ps at the slow corner) were read with ideal clocks and the late models alone. The ideal clocks hid the spread of each block's ``ring_clk`` tree, 97 ps on setup and hold at the slow corner, and the late models left out the 64 ps by which the earliest clock-to-output of the worst ring output lies below the latest (see `Timing with the models`_).
+The hold slack comes from the early models, and both are read with propagated clocks (see `Timing with the models`_).
 
 Test access
 -----------
@@ -330,18 +330,18 @@ Peak draw is the worse of full-rate traffic and BIST on every macro. Each rail c
      - power
      - current at 0.7 V
      - static drop, VDD / VSS
-   * - traffic (peak)
-     - 55.98 mW
-     - 80.0 mA
-     - 1.41% / 1.71%
-   * - BIST
-     - 39.32 mW
-     - 56.2 mA
-     - 1.23% at the worse rail
+   * - traffic
+     - 32.07 mW
+     - 45.8 mA
+     - 0.91% / 1.43%
+   * - BIST (peak)
+     - 39.62 mW
+     - 56.6 mA
+     - 0.90% / 1.47%
    * - 1.25 times peak
-     - 69.98 mW
-     - 100.0 mA
-     - 2.14% at the worse rail
+     - 49.53 mW
+     - 70.8 mA
+     - 1.83% at the worse rail
 
 The drop is measured from the bump centres on the M9 straps to the cells, so it is the block's own share of the chip's IR budget. Its limit is 3% of the supply at 1.25 times peak draw (2.4% at peak), and the package, the bumps and the chip's grid above M9 come on top of it. The power rests on the macros' typical-only Liberty and is an estimate.
 
@@ -387,7 +387,7 @@ Each mode and corner has two models of the one cell ``handan_trm``, a late one f
    read_liberty -corner slow -max handan_trm_func_slow.lib
    read_liberty -corner slow -min handan_trm_func_slow_early.lib
 
-A late model read alone gives the timer its latest clock-to-output for hold as well, so output hold and the hold of ring hops would come out optimistic. The two models differ only in their clock-to-output tables. In the functional mode the early clock-to-output lies 43 to 147 ps below the late one at the slow corner, 31 to 108 ps at typical and 23 to 85 ps at fast, and 58 to 73 ps on the ring outputs at the slow corner.
+A late model read alone gives the timer its latest clock-to-output for hold as well, so output hold and the hold of ring hops would come out optimistic. The two models differ only in their clock-to-output tables. In the functional mode the early clock-to-output lies 42 to 130 ps below the late one at the slow corner, 30 to 98 ps at typical and 22 to 80 ps at fast, and 44 to 51 ps on the ring outputs at the slow corner.
 
 Both models of a corner are written from one ``write_timing_model`` run on the final database with the mode's SDC and that corner alone loaded, so that no corner takes another's clock-to-output. The SDC leaves out the sign-off's driving cell, which would otherwise go into every arc. ``write_timing_model`` drops the SDC's derates and gives the latest clock-to-output only, so the boundary is measured in the same session with the derates and folded into the models:
 
@@ -412,9 +412,9 @@ The models therefore carry the block's 5% on-chip variation and the macros' 10%,
 Clock-tree latency
 ~~~~~~~~~~~~~~~~~~
 
-Each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which give the clock arrival at the block's earliest and latest register with the early and late derates (``clk`` at the slow corner, 387.1 and 676.4 ps on a rising edge). Every setup, hold and clock-to-output arc already counts from the clock pin, with the block's own tree included.
+Each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which give the clock arrival at the block's earliest and latest register with the early and late derates (``clk`` at the slow corner, 356.7 and 734.9 ps on a rising edge). Every setup, hold and clock-to-output arc already counts from the clock pin, with the block's own tree included.
 
-The chip must time the block with propagated clocks, so that the clock edge is taken at the block's pins. Before the chip's clock tree is built, a clock propagated from its source without buffers reaches every block pin at the same time, as in the chip-style top. With an ideal clock the timer takes the edge to be at the block's registers instead, and moves each clock pin early by a latency arc (``macro clock tree delay`` in its reports). It takes the latest register's figure where a setup path starts or a hold path ends, and the earliest register's where a setup path ends or a hold path starts. That hides the spread between the two, 120 ps on ``ring_clk`` and 289 ps on ``clk`` at the slow corner, on setup and on hold alike. With propagated clocks the arcs serve only the latency report (``report_clock_latency -include_internal_latency``) and a clock tree tool that balances the block on them. The figure to balance the block's clock pins to is the mean insertion delay in `Budgets`_, because the max arc is that of the latest register with the 5% late derate (676.4 ps on ``clk`` at the slow corner against a mean of 501.6 ps).
+The chip must time the block with propagated clocks, so that the clock edge is taken at the block's pins. Before the chip's clock tree is built, a clock propagated from its source without buffers reaches every block pin at the same time, as in the chip-style top. With an ideal clock the timer takes the edge to be at the block's registers instead, and moves each clock pin early by a latency arc (``macro clock tree delay`` in its reports). It takes the latest register's figure where a setup path starts or a hold path ends, and the earliest register's where a setup path ends or a hold path starts. That hides the spread between the two, 32 ps on ``ring_clk`` and 378 ps on ``clk`` at the slow corner, on setup and on hold alike. With propagated clocks the arcs serve only the latency report (``report_clock_latency -include_internal_latency``) and a clock tree tool that balances the block on them. The figure to balance the block's clock pins to is the mean insertion delay in `Budgets`_, because the max arc is that of the latest register with the 5% late derate (734.9 ps on ``clk`` at the slow corner against a mean of 485.6 ps).
 
 Checks
 ~~~~~~
@@ -424,7 +424,7 @@ Checks
 Limitations
 -----------
 
-Release 1.0 passes sign-off with nothing pending. Its narrowest margins are port skew at the slow corner, 57.2 ps against 58.8 ps, hold at the fast corner, +5.8 ps, and setup at the slow corner, +24.6 ps (run record *Closure at 1.5:1*).
+Release 1.1 passes sign-off with nothing pending. Its narrowest margins are setup at the slow corner, +8.7 ps on a west input of lane 5, hold at the fast corner, +11.1 ps, and port skew at the slow corner, 47.5 ps against 58.8 ps (run record *Release 1.1, fourth routed run*).
 
 The views themselves have these limits:
 

@@ -238,7 +238,7 @@ A chain starts at the foot of its part of the channel next to its ``scan_in``, r
 
 ``check_floorplan`` holds the entry from ``scan_in`` to the first cell and the exit from the last cell to ``scan_out`` to 50 um, as it holds every hop between cells, by Manhattan distance between pins. ``make scan-port-fault`` shows it failing when ``scan_in[0]`` and ``scan_out[11]`` are moved to the far ends of the south edge.
 
-The flow with these ports has been run to detailed placement and no further. ``make gate-scan`` on the netlist of that placement (``make gate-placed-netlist``) passes, with the 117 ``ring_clk`` cells in chain 8 behind its two lockup latches. Routing, the final database and the other gate-level runs have not been repeated.
+The released database is release 1.1's fourth routed run (run record *Release 1.1, fourth routed run*). Its chains hold 5,342 cells, the spare flip-flops among them, in chains of 445 or 446, and the 117 ``ring_clk`` cells stand in chain 5 behind its two lockup latches.
 
 .. list-table:: Chains as ``check_floorplan`` measures them
    :header-rows: 1
@@ -253,23 +253,21 @@ The flow with these ports has been run to detailed placement and no further. ``m
      - 46.1 um
      - 344.7 um
      - 8
-   * - release 1.1, global placement
-     - 441 to 442
-     - 43.8 um
-     - 44.6 um
-     - 2
-   * - release 1.1, detailed placement
-     - 441 to 442
-     - 45.8 um
-     - 45.3 um
+   * - release 1.1, final
+     - 445 to 446
+     - 46.0 um
+     - 45.2 um
      - 2
 
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 had its ``scan_in`` ports in one group at 0.36 of the south edge and its ``scan_out`` ports in another at 0.64, and its chains were ordered across the whole width, so its entries and exits reached 345 um. The table gives the chains of its final database (run record *Closure at 1.5:1*). They hold 5,297 cells in chains of 441 or 442, with 8 lockup latches.
+Release 1.0 had its ``scan_in`` ports in one group at 0.36 of the south edge and its ``scan_out`` ports in another at 0.64, and its chains were ordered across the whole width, so its entries and exits reached 345 um. They held 5,297 cells in chains of 441 or 442, with 8 lockup latches.
 
-.. list-table:: Chains of the final database of release 1.0
+Chains of the released database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Chains of the released database
    :header-rows: 1
 
    * - chain
@@ -280,75 +278,75 @@ Release 1.0 had its ``scan_in`` ports in one group at 0.36 of the south edge and
      - inverting
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 441
+     - 445
      - 0
      -
      - yes
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 441
+     - 445
      - 0
      -
      - yes
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 442
+     - 446
      - 0
      -
      - no
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 442
+     - 445
      - 0
      -
-     - no
+     - yes
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 441
+     - 445
      - 0
      -
      - yes
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 442
-     - 48
-     - 114, 162
-     - no
+     - 445
+     - 117
+     - 181, 298
+     - yes
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 441
+     - 445
      - 0
      -
      - yes
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 442
+     - 445
      - 0
      -
-     - no
+     - yes
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 441
+     - 445
      - 0
      -
      - yes
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 441
-     - 0
-     -
-     - yes
-   * - 10
-     - ``scan_in[10]``, ``scan_out[10]``
-     - 442
+     - 446
      - 0
      -
      - no
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 445
+     - 0
+     -
+     - yes
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
-     - 441
-     - 69
-     - 108, 115, 149, 209, 221, 223
+     - 445
+     - 0
+     -
      - yes
 
 The chains are stitched again whenever the design is placed again, so this table holds only for that database. The generated file is the reference for any other.
@@ -474,27 +472,27 @@ The gate-level runs take their chains, TAP sequences and ``tck`` period from the
 
 ``make gate-bist`` plays the BIST procedure in Verilator with behavioural cell models, once with good macro models and once with a stuck bit in each macro named by the description. The good run must read every flag 0 in steps 10 and 12. Each faulty run must raise exactly the flag that the description gives for its macro.
 
-.. list-table:: Results on the final database and netlist of release 1.0 (run record *Closure at 1.5:1*)
+.. list-table:: Results on the released database and netlist (run record *Release 1.1, fourth routed run*)
    :header-rows: 1
 
    * - run
      - result
      - time
    * - ``make test-access``
-     - 12 chains of 441 to 442 cells (5,297), 8 lockup latches, BIST run of 20,487 cycles
-     - not timed in this run (12 s on the outline at 1.5:1)
+     - 12 chains of 445 to 446 cells (5,342), 2 lockup latches, BIST run of 20,487 cycles
+     - not timed
    * - ``make gate-scan``
-     - pass: description and netlist agree, 5,416 shift cycles, 52,970 cell values read, none wrong
-     - 263 s
+     - pass: description and netlist agree, 5,464 shift cycles, 53,420 cell values read, none wrong
+     - 129 s
    * - ``make gate-xprop``
      - pass
-     - 22 s
+     - 14 s
    * - ``make gate-bist``
      - pass: every flag 0 in the good run, and each stuck bit raises its own flag alone
-     - 150 s
+     - 144 s
    * - ``make test-access-faults``
      - each wrong input fails with the message below
-     - not timed in this run (10 min on the outline at 1.5:1)
+     - not timed
 
 ``make test-access-faults`` shows that these checks fail on a wrong description. It is run by ``make gate-faults``.
 

@@ -287,3 +287,12 @@ respectively, in the functional mode.
      - 3
      - 54,004 (672 spare)
      - `Release 1.1, third routed run <release11_third_route.rst>`_
+   * - release 1.1, fourth routed run, ``make gds`` of ``a211199`` (the third run's stages to placement, by their stamps), ``make signoff`` on the same build, ``signoff run --release`` at ``39044aa``
+     - sign-off (SIGNOFF PASS)
+     - +8.7 ps
+     - 0
+     - +11.1 ps (FF)
+     - 0
+     - 0 (five draws)
+     - 54,011 (672 spare)
+     - `Release 1.1, fourth routed run <release11_fourth_route.rst>`_

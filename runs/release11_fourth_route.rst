@@ -40,7 +40,7 @@ database and adds none.
 The obstructions belong to the cells and not to the block, because pin access works out the
 access points once for each kind of cell from that cell's own shapes and leaves the block's
 blockages out. On the third run's global route database, pin access with block blockages
-gave exactly the access points that it gave without them. With the cells' obstructions it
+gave the ``ICGx8DC`` pins exactly the access points that it gave them without any. With the cells' obstructions it
 moved the R0 gates' clock pin access from (0.261, 0.189) um in the cell, directly above a
 cut, to (0.801, 0.153) um, and left no pin without an access point (0 of 178,673)::
 
